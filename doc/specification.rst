@@ -1,0 +1,491 @@
+Lorikeet-CCA specification
+==========================
+
+Lorikeet-CCA is the frequency-domain clear-channel-assessment engine of a
+Wi-Fi 7 access point. It watches four receive chains across a 320 MHz channel
+and tells the MAC, for each of the sixteen 20 MHz subchannels, whether the
+subchannel is busy by energy and whether a known long-training spectrum is
+present. It is one flat block on ASAP7, closed at 1.44 GHz, with 44 SRAM
+macros of the current memory release.
+
+Ports, registers and the report format are in the interface specification
+(``doc/interface.rst``). The Python reference model in ``model/`` implements
+every arithmetic rule of this page bit for bit.
+
+Lanes and chains
+----------------
+
+The block has ``LANES`` lanes, 2 by default and 1 at the smallest. Lane ``l``
+serves chains ``2l`` and ``2l+1``. Each lane owns an input buffer, a streaming
+FFT, a power unit and a differential correlator. The sample FIFO, the frame
+scheduler, the reference table, the decision unit, the report FIFO and the
+register block are shared.
+
+A lane takes one sample per core cycle. In every hop of 512 samples
+(1600 ns, 2304 core cycles at the nominal clock ratio of 4.5) a lane
+transforms two frames of 1024 samples, one for each of its chains, which takes
+2048 of the 2304 cycles.
+
+Clocks and modes
+----------------
+
+=========  ============  ===========  ============================================
+clock      port          period       logic
+=========  ============  ===========  ============================================
+core       ``clk_core``  694.44 ps    everything but the two below
+sample     ``clk_smp``   3.125 ns     write side of the sample FIFO
+register   ``clk_reg``   10 ns        register side of the register bridge
+=========  ============  ===========  ============================================
+
+The three clocks are mutually asynchronous. Setup uncertainty is 3% of each
+period (20.8 ps, 93.8 ps and 300 ps), and hold uncertainty is 8 ps. Sign-off
+applies 5% OCV to cells and nets and 10% to the SRAMs, whose views are
+typical only.
+
+There are two modes, ``func`` (``scan_en`` = 0, ``scan_mode`` = 0, clocks as
+above) and ``shift`` (``scan_en`` = 1, ``scan_mode`` = 1, all three clock
+ports at 100 MHz).
+
+Resets
+------
+
+Each domain has an active-low reset (``rst_core_n``, ``rst_smp_n``,
+``rst_reg_n``) that is asynchronous at the pin. A two-flop synchroniser in
+each domain samples it, and every functional flop of that domain takes a
+synchronous reset from the synchroniser's output, because the ASAP7 scan flops
+have no asynchronous reset. In ``scan_mode`` each synchroniser output is
+replaced by its pin. SRAM contents are never reset.
+
+Each domain's reset state crosses to the domains that need it through a
+further two-flop synchroniser:
+
+* The core reset state goes to the sample domain, where it holds the FIFO's
+  write pointer at zero and drops samples.
+* The sample reset state goes to the core domain, where it holds the FIFO's
+  read pointer at zero, marks the frames in progress bad and restarts framing.
+* The register reset state goes to the core domain, where it drops a pending
+  register access and clears the bridge's core-side acknowledge.
+
+What each reset alone does:
+
+=================  ==========================================================
+reset              effect
+=================  ==========================================================
+``rst_core_n``     Clears the core pipelines, the frame scheduler, the
+                   per-chain results, the report FIFO and all registers to
+                   their reset values. The FIFO drops samples until the core
+                   leaves reset. ``rpt_valid`` is low. The bridge's
+                   core-side acknowledge and read-data registers are kept, so
+                   an access that the core acknowledged before the reset
+                   completes with its data. An access not yet performed waits
+                   and is performed after the reset ends.
+``rst_smp_n``      Clears the FIFO's write side. The core marks the frames in
+                   progress bad, stops reading the FIFO and restarts framing
+                   at sample 0 when the reset ends. Bin state, results and
+                   registers are kept.
+``rst_reg_n``      Clears the register side of the bridge. ``reg_ack`` is low.
+                   The core drops a pending access, so no access is
+                   acknowledged after the reset that was requested before it.
+=================  ==========================================================
+
+Minimum lengths. A reset pulse must reach the second stage of every
+synchroniser that receives it, which takes three periods of the slowest
+receiving clock, and every flop with a synchronous reset must see one edge
+while it is held:
+
+==============  ===========================  ===========
+reset           slowest receiving clock      minimum
+==============  ===========================  ===========
+``rst_core_n``  ``clk_smp`` (3.125 ns)       16 ns
+``rst_smp_n``   ``clk_smp``                  16 ns
+``rst_reg_n``   ``clk_reg`` (10 ns)          40 ns
+==============  ===========================  ===========
+
+Sample acceptance after a reset. A sample is accepted at a rising edge of
+``clk_smp`` only when both the sample side and the core side are out of
+reset as seen in the sample domain. A sample presented in the first two
+``clk_smp`` cycles after ``rst_smp_n`` rises is dropped. After ``rst_core_n``
+rises, samples in the next six ``clk_smp`` cycles may be accepted or dropped,
+and every later sample is accepted. The first accepted sample after any reset
+is sample 0 of the new framing.
+
+Sample format and framing
+-------------------------
+
+``smp_data`` carries one 32-bit sample for each chain. Chain ``c`` occupies
+bits ``[32c+31:32c]``, with the in-phase part ``I`` in the lower 16 bits and
+the quadrature part ``Q`` in the upper 16, both signed two's complement.
+
+Samples are numbered ``n = 0, 1, 2, ...`` from the first sample accepted after
+the framing restarts. Frame ``k`` of an even chain covers samples
+``[512k, 512k+1024)``. Frame ``k`` of an odd chain covers
+``[512k+256, 512k+1280)``. The even chains of both lanes form one frame set
+(parity 0) and the odd chains another (parity 1). Frame sets alternate, and
+each becomes complete 1152 core cycles after the previous one.
+
+Sample FIFO
+-----------
+
+The FIFO has eight entries of ``64*LANES`` bits with Gray-coded pointers. The
+write side is clocked by ``clk_smp`` and the read side by ``clk_core``. Every
+chain's sample leaves the FIFO in the same core cycle. Both pointers stay at
+zero while either side is in reset.
+
+The FIFO cannot overflow in normal operation because the core reads one entry
+a cycle, 4.5 times the write rate. A full FIFO drops the incoming sample and
+sets the sticky status bit ``fifo_overflow``.
+
+Input buffer
+------------
+
+Each chain has a ring of 1536 samples in three 256x64 banks, two samples to a
+word (sample ``2m`` in bits ``[31:0]``, sample ``2m+1`` in ``[63:32]``). The
+ring position of sample ``n`` of chain ``c`` is ``(n - 256*(c mod 2)) mod
+1536``, so every frame starts on a bank boundary and lies in exactly two
+banks. Bank ``b`` holds ring positions ``[512b, 512b+512)``.
+
+A word is written when its second sample arrives. A frame is read one word
+every other cycle. A write that meets a read of the same bank waits one
+cycle, which the one-word write register covers.
+
+Frame scheduler
+---------------
+
+One scheduler serves both lanes, so the lanes run in lock step. It counts
+accepted samples and decides, for each core cycle, what enters the FFTs:
+
+* A frame set is **ready** when 832 of its 1024 samples have been written
+  (``n`` reaches ``512k+832`` for parity 0 and ``512k+1088`` for parity 1).
+  Reading it then takes 1024 cycles without a stall, and reaches the last
+  sample about 160 cycles after it is written. This is a rate margin of 18%
+  against a slow sample clock and 12.5% against a fast one.
+* Frame sets are started in order. A ready frame set starts as soon as the
+  FFT input is free.
+* If a word is read before it has been written (an underrun, caused by a gap
+  in ``smp_valid``), the frame is marked **bad** and reading goes on.
+* A frame set that has not started when sample ``512k+1536`` (parity 0) or
+  ``512k+1792`` (parity 1) arrives would be overwritten. It is skipped and
+  counted in ``FRAMES_LOST``.
+* **Flush.** When a real frame has entered the FFT and not yet drained, and no
+  sample has entered the FFT for 512 consecutive cycles, the scheduler feeds a
+  dummy frame of zeros. Its bins are tagged dummy and discarded.
+* **Cut.** When a frame set becomes ready during a dummy frame, the dummy
+  frame is cut after exactly 512 samples and the real frame starts in the next
+  cycle. Otherwise the dummy frame runs to 1024 samples. A dummy frame
+  counts as drained work, so no second dummy follows unless a real frame
+  entered after it.
+
+The 512 dummy outputs of the first FFT stage are whole blocks for every later
+stage, so a cut keeps every stage aligned and still drains the previous frame.
+The scheduler announces each start, cut and flush three cycles ahead of the
+first sample, so the delay-line memories can read ahead.
+
+Streaming FFT
+-------------
+
+Each lane has a single-path delay-feedback FFT of 1024 points in radix 2^4,
+with 16-bit I and Q everywhere. The pipeline registers between stages run every
+cycle and carry a valid bit, a frame-start marker and the frame's tag. Each
+stage's delay line and count advance only when a valid sample reaches that
+stage, and every stage count and twiddle index restarts at the frame-start
+marker.
+
+=====  ===========  ===============================
+stage  delay        storage
+=====  ===========  ===============================
+1      512          ``fakeram_256x64``, two samples a word
+2      256          ``fakeregfile_128x64``, two samples a word
+3      128          ``fakeregfile_64x64``, two samples a word
+4      64           ``fakeregfile_64x64``, one sample a word
+5      32           ``fakeregfile_32x46``, one sample a word
+6-10   16, 8, 4,    flops
+       2, 1
+=====  ===========  ===============================
+
+Arithmetic. Stage ``s`` (``s = 1 ... 10``) has delay ``D = 2^(10-s)``. Within
+each block of ``2D`` samples at its input, positions ``u < D`` are stored, and
+at position ``u >= D`` the stored sample ``a`` and the incoming ``b`` form
+
+* ``a' = (a + b + 1) >>> 1`` in the output position of ``a``,
+* ``b' = (a - b + 1) >>> 1`` in the output position of ``b``,
+
+computed separately on I and Q in 17 bits, so no stage overflows (the
+scaling schedule halves at every stage). The output of stage ``s`` is then
+multiplied by a twiddle ``W_L^e = exp(-2 pi j e / L)`` that depends on the
+output position ``q`` (0 to 1023) within the frame, with ``q[i]`` its bit
+``i``:
+
+======  =======================================================  =====
+after   twiddle                                                  kind
+======  =======================================================  =====
+1       ``W_4^(q[9]*q[8])``                                      trivial
+2       ``W_8^(q[7]*(q[9] + 2q[8]))``                            W8
+3       ``W_16^(q[6]*(q[9] + 2q[8] + 4q[7]))``                   W16
+4       ``W_1024^((q[9] + 2q[8] + 4q[7] + 8q[6]) * q[5:0])``     general
+5       ``W_4^(q[5]*q[4])``                                      trivial
+6       ``W_8^(q[3]*(q[5] + 2q[4]))``                            W8
+7       ``W_16^(q[2]*(q[5] + 2q[4] + 4q[3]))``                   W16
+8       ``W_64^((q[5] + 2q[4] + 4q[3] + 8q[2]) * q[1:0])``       general
+9       ``W_4^(q[1]*q[0])``                                      trivial
+10      none
+======  =======================================================  =====
+
+A twiddle whose angle is a multiple of 90 degrees is exact: ``1``, ``-j``,
+``-1`` or ``j`` swap and negate I and Q, and a negation saturates (``-(-32768)
+= 32767``). Every other twiddle uses the coefficients
+``c = min(32767, floor(cos(2 pi e / L) * 32768 + 0.5))`` and
+``s = min(32767, floor(sin(2 pi e / L) * 32768 + 0.5))`` and forms
+
+* ``I' = sat16((I*c + Q*s + 16384) >>> 15)``,
+* ``Q' = sat16((Q*c - I*s + 16384) >>> 15)``,
+
+where ``sat16`` clamps to ``[-32768, 32767]``. The result is the DFT of the
+frame divided by 1024, in bit-reversed order: output position ``q`` holds bin
+``k = bitrev10(q)``. The general multipliers are pipelined over at least three
+register stages, and the twiddle tables are constants in logic.
+
+Each output carries the tag of the frame it belongs to (chain parity, frame
+number, bad, dummy). During the first half of a block, a stage outputs the
+second half of the previous frame's block, so it keeps the previous tag for
+those outputs. After a cut, the first stage emits 512 outputs of the dummy
+frame's stored half, which are tagged dummy.
+
+Bins leave both lanes in the same cycle. Output can pause between bins while
+the input pauses.
+
+Power unit
+----------
+
+For each bin of each chain the unit keeps a 64-bit state word, the average
+``A`` in bits ``[31:0]`` and the floor ``F`` in bits ``[63:32]``, in four
+256x64 banks per chain, addressed in output order (bank ``q mod 4``, word
+``q >> 2``). A lane has eight banks. Each bank sees a read and a write every
+four cycles. A write-back waits in a register until its bank has no read in
+that cycle.
+
+For a bin ``X = (I, Q)`` of a good frame, with the shifts ``a``, ``d`` and
+``u`` from ``AVG_CTRL``:
+
+* ``P = I^2 + Q^2`` (32 bits, unsigned),
+* ``A' = A + ((P - A) >>> a)``, with ``P - A`` signed in 33 bits,
+* ``F' = F - ((F - A') >> d)`` if ``A' < F``, else ``F' = F + ((A' - F) >> u)``.
+
+The first frame of a chain after a core reset, or after ``CTRL.enable`` rises,
+takes ``A' = P`` and ``F' = P`` without reading the state. A bad frame leaves
+the state unchanged.
+
+Bin ``k`` belongs to subchannel ``j = ((k + 512) mod 1024) >> 6``, so
+subchannel 0 is the lowest 20 MHz of the channel. Over a frame the unit sums
+``SA[j] = sum A'`` and ``SF[j] = sum F'`` in 38 bits, and flags the subchannel
+when ``16 * SA[j] > R * SF[j]``, with ``R`` from ``ENERGY_RATIO`` (a ratio
+in units of 1/16).
+
+Differential correlator
+-----------------------
+
+The correlator stores the frame's even bins, which are output positions 0 to
+511, in one 256x64 bank, two bins a word at the output position. For each odd
+bin ``k`` (output position ``q >= 512``) it reads the even bin ``k-1`` from
+position ``q - 512`` and forms
+
+* ``D = X_k * conj(X_(k-1))`` in 33 bits on each part,
+* ``D' = D >>> 10`` on each part.
+
+For the subchannel ``j`` of bin ``k``, ``REF_SEL[j]`` names four spectra
+``m_0 ... m_3``. For each ``r``, the 4-bit codes ``ck`` of spectrum ``m_r`` at
+bin ``k`` and ``cp`` at bin ``k-1`` are read from the reference table. A code
+holds a mask bit (bit 3), a sign bit (bit 2) and a rotation (bits 1:0), and
+stands for ``R = (-1)^sign * j^rot``. The term is zero if either code is
+masked, and otherwise ``D' * conj(R_k) * R_(k-1)``, which is ``D'`` rotated by
+``(rot(cp) - rot(ck)) mod 4`` quarter turns and negated when the two signs
+differ.
+
+Each lane accumulates 16 x 4 complex sums in 28 bits over the frame. After the
+frame's last bin, the scores ``min(2^32 - 1, (re^2 + im^2) >> 20)`` are
+serialised one a cycle while the next frame's even bins arrive, and the sums
+are cleared for the next frame.
+
+Reference table
+---------------
+
+The table holds 16 spectra of 1024 four-bit codes. The word of bin ``k`` holds
+the codes of all 16 spectra, spectrum ``m`` in bits ``[4m+3:4m]``. Words are
+interleaved over four 256x64 banks by natural bin number (bank ``k mod 4``,
+word ``k >> 2``), so the two reads of an odd bin fall in different banks. One
+read serves both lanes.
+
+The banks have no write mask. The register port writes a word in two halves:
+the lower half goes into a 32-bit staging register, and the upper half
+commits all 64 bits. ``CTRL.ref_clear`` writes ``0x8888_8888_8888_8888``
+(every code masked) into every word in 256 cycles.
+
+A register access to the table takes the first cycle in which its bank is
+idle. During the odd half of a frame two banks are read in every cycle, so an
+access can wait up to 256 core cycles.
+
+Decision unit and report FIFO
+-----------------------------
+
+The decision unit keeps the newest good result of every chain: its energy
+flags, ``SA`` sums and 64 scores. All are zero after a core reset. When a frame
+set has finished in both lanes, the unit replaces the results of the frame
+set's chains (unless the frame set is bad) and forms one report from all
+chains:
+
+* energy busy for subchannel ``j`` when any chain flags it;
+* ``S[j][r]`` = sum of the chains' scores for ``j`` and ``r``, in 34 bits;
+  the best ``r`` is the largest sum, the lowest ``r`` on a tie;
+* preamble present for ``j`` when the best sum exceeds ``PRE_THRESH``.
+
+Dummy frames make no report. A report is written into the report FIFO, which
+holds two reports of 17 beats. A report that finds no room is dropped and
+counted in ``REPORTS_DROPPED``.
+
+Shadowed parameters
+-------------------
+
+``AVG_CTRL``, ``ENERGY_RATIO``, ``PRE_THRESH`` and ``REF_SEL`` are written
+into shadow copies. The power unit and the correlator take the shadow values
+when a frame's first bin leaves the FFT, and the correlator passes the
+spectrum number of each score on to the decision unit. The decision unit takes
+``PRE_THRESH`` with the frame set's first score. A frame uses one set of
+values throughout.
+
+Latency
+-------
+
+Core cycles from a frame's last sample at the port to the first report beat
+with its flags, with ``rpt_ready`` high and no reference-table access:
+
+==========================================================  ======
+step                                                        cycles
+==========================================================  ======
+sample FIFO and buffer write                                8
+rest of the frame read after its last sample is written     160
+gap to the other parity's frame, which pushes the bins out  128
+FFT delay lines (1023 samples) and pipeline registers       1063
+power unit and correlator after the last bin, 64 scores     80
+decision and report FIFO                                    12
+total                                                       1451
+==========================================================  ======
+
+The last frame before the stream stops waits for the flush in place of the
+128-cycle gap, about 1840 cycles. A frame set that becomes ready during a dummy
+frame waits at most 512 cycles for the cut, about 1960 cycles. The bound is
+2200 cycles for every frame that is not bad.
+
+Memories
+--------
+
+The memory release withdraws the 256x128 single-port macro. The input buffer,
+the bin state and the reference table were planned on it, and each 256x128
+becomes two 256x64 banks side by side with the same address timing, so the
+read latency is unchanged. ``flow/memory_map.py`` maps each logical array onto
+the release's shapes and is run again when the release changes.
+
+=====================  ========================  ========  ======  =====
+array                  shape                     per lane  shared  total
+=====================  ========================  ========  ======  =====
+input buffer           ``fakeram_256x64``        6                 12
+FFT delay 512          ``fakeram_256x64``        1                 2
+FFT delay 256          ``fakeregfile_128x64``    1                 2
+FFT delays 128 and 64  ``fakeregfile_64x64``     2                 4
+FFT delay 32           ``fakeregfile_32x46``     1                 2
+bin state              ``fakeram_256x64``        8                 16
+even bins              ``fakeram_256x64``        1                 2
+reference table        ``fakeram_256x64``                4         4
+total                                                              44
+=====================  ========================  ========  ======  =====
+
+Every SRAM read takes two cycles from the address register to the data
+register: the macro latches the address at the first edge and the data
+register captures its output at the second. The kit's simulation models do not
+serve (the single-port ones OR a write into the old word, the register files'
+pins differ from their views, and the 32x46 model does not parse), so the
+project keeps its own model of each shape in ``rtl/models/``, with plain
+overwrite and two-port pins.
+
+Unit boundaries
+---------------
+
+The core units share one convention: ``rst`` is the active-high synchronous
+reset from the core's synchroniser, a ``*_valid``, ``*_done`` or ``*_req``
+signal qualifies one cycle, and a cycle ``t`` is the cycle in which a signal
+is presented before the clock edge that samples it. ``rtl/lorikeet_cca.sv``
+and ``rtl/lane.sv`` connect the units below, and ``rtl/lkt_pkg.sv`` holds the
+tag layout ``{dummy, bad, parity, frame[15:0]}`` and the latencies.
+
+Sample FIFO (``sample_fifo``)
+  ``smp_valid`` and ``smp_data`` are registered at ``clk_smp`` before the
+  write. On the read side ``r_valid`` is high for one cycle for each sample set
+  read, with ``r_data`` in the same cycle. The core reads whenever the FIFO is
+  not empty. ``wside_rst`` is the write side's reset state seen in the core
+  domain, and ``overflow`` is the sticky overflow bit in the core domain.
+
+Frame scheduler (``frame_sched``)
+  ``wr_en``, ``wr_pos`` and ``wr_data`` follow each accepted sample by one
+  cycle. ``wr_pos`` is the even chains' ring position, and the odd chains'
+  position is ``(wr_pos - 256) mod 1536``. While ``enable`` is low no sample
+  is written. A read ``rd_en`` in cycle ``t`` of ring word ``rd_word`` (0 to
+  767) of the chain with parity ``rd_odd`` makes every lane's input buffer put
+  the word's lower sample on its output in cycle ``t+4`` and the upper one in
+  ``t+5``. ``rd_zero`` in place of ``rd_en`` gives two zero samples. The FFT
+  control ``fft_in_valid``, ``fft_in_start`` and ``fft_in_tag`` is aligned with
+  those samples, and ``fft_pre_valid`` and ``fft_pre_start`` lead them by three
+  cycles. ``lost`` pulses once for each skipped frame set.
+
+Input buffer (``input_buffer``)
+  Bits ``[31:0]`` of ``wr_data`` are the lane's even chain and ``[63:32]`` its
+  odd chain. A word is written into each chain's bank when the upper sample of
+  its pair arrives. A write that meets a read of the same bank waits one cycle
+  in the write register.
+
+FFT (``fft``)
+  ``pre_valid`` and ``pre_start`` in cycle ``t-3`` announce ``in_valid`` and
+  ``in_start`` in cycle ``t``, which come with ``in_tag``, ``in_re`` and
+  ``in_im``. Each output carries ``out_q``, the output position, and
+  ``out_tag``. ``out_start`` marks ``out_q = 0`` of a frame that is not
+  dummy. Outputs of dummy frames, and the dummy outputs after a cut, have the
+  dummy bit of their tag set.
+
+Power unit (``power_unit``)
+  It takes the shadow parameters at ``bin_start`` and ignores bins whose tag
+  is dummy. After a frame's last bin it pulses ``done`` with ``done_tag``,
+  ``flags`` and ``sums`` (``SA[j]`` in bits ``[38j+37:38j]``). ``init_req``
+  makes the next frame of each parity an initial one, as a reset does.
+
+Correlator (``correlator``)
+  The reference words ``ref_k`` and ``ref_km1`` of bin ``bitrev10(q)`` and the
+  bin below arrive ``REF_LAT`` = 4 cycles after the bin at the FFT output. It
+  takes ``REF_SEL`` at ``bin_start``. After the frame's last bin it sends the
+  64 scores in consecutive cycles, ``sc_idx`` = ``4j + r`` from 0 to 63, with
+  the spectrum ``sc_spec`` that score used, the frame's ``sc_tag``, and
+  ``sc_last`` on the last.
+
+Reference table (``ref_table``)
+  Lane 0's ``bin_valid`` and ``bin_q`` address the table for both lanes. The
+  access port takes a one-cycle ``acc_req`` with ``acc_write``, ``acc_addr``
+  (``2k + h``) and ``acc_wdata`` held until the one-cycle ``acc_done``, which
+  comes with ``acc_rdata``. ``clear_start`` starts a clear, and ``clear_busy``
+  is high until it is done.
+
+Decision unit (``decision``) and report FIFO (``report_fifo``)
+  The decision unit takes lane 0's ``done`` and score stream as the events of a
+  frame set, and every lane's flags, sums and scores. It takes ``PRE_THRESH``
+  with the frame set's first score. When it has both the power results and
+  the last score of a frame set it writes the 17 beats of the report in
+  consecutive cycles if ``rq_room`` shows room for a whole report, and
+  otherwise drops the report. It pulses ``cnt_done`` once for each frame set,
+  ``cnt_bad`` for a bad one and ``cnt_dropped`` for a dropped report. The
+  report FIFO holds 34 beats. ``rpt_ready`` only enables the load of the
+  output registers, so a beat and the next one never share a cycle at the
+  port.
+
+Register bridge (``reg_bridge``) and register block (``reg_block``)
+  The bridge turns the four-phase handshake into a one-cycle ``acc_req`` in
+  the core domain, with ``acc_write``, ``acc_addr`` and ``acc_wdata`` held
+  until ``reg_block`` answers with a one-cycle ``acc_done`` and
+  ``acc_rdata``. The register block forwards table addresses (``0x800`` and
+  up) over the ``ta_*`` port and answers the rest in the cycle after the
+  request. It pulses ``init_req`` when ``CTRL.enable`` rises and
+  ``clear_start`` when ``CTRL.ref_clear`` is written with 1.
