@@ -1,0 +1,118 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each worked concrete cases
+through the plan and reported only faults that a case showed. The plan was
+fixed as below, and the specification follows the fixed plan. Serious findings
+are covered by a named bench run or layout run. Bench runs are named as in
+``design.json`` (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Chain 0's frame is read out, then ``smp_valid`` is low for 90 samples.
+       A flush that ran until the FFT drained (1063 samples) or a full 1024
+       delayed chain 1's frame to 2453 cycles, and the next two frames also
+       missed 2200. The flush also fired in every hop.
+     - serious
+     - Pipeline registers run freely with a valid bit and a frame-start
+       marker. The flush starts after 512 idle cycles, is one dummy frame,
+       and is cut after exactly 512 samples when a real frame is ready.
+     - ``test=gaps``
+   * - R2
+     - With the FIFO empty at pointer 13, ``rst_core_n`` clears the read
+       pointer while the write side still writes. After the reset the core
+       sees 14 entries in an 8-entry FIFO and reads stale samples twice into
+       a frame reported good.
+     - serious
+     - Each side's reset is synchronised into the other domain, both pointers
+       stay at 0 while either is in reset, and a sample-side reset marks the
+       frames in progress bad and restarts framing.
+     - ``test=reset_core``, ``test=reset_smp``, ``test=reset_min``
+   * - R3
+     - The core acknowledges a read with data 0x123, then ``rst_core_n``
+       clears the acknowledge and data registers. The register side has
+       already caught the acknowledge and returns 0.
+     - serious
+     - The core-side acknowledge and read-data registers are cleared only by
+       the end of the handshake or by the register-side reset. A pending
+       access is dropped when the core sees the register-side reset.
+     - ``test=reset_core``, ``test=reset_reg``
+   * - R4
+     - Writing spectra 0 to 7 of bin 5 overwrites spectra 8 to 15 of the same
+       word, because the bank has no write mask.
+     - serious
+     - A 64-bit staging register; the upper-half write commits the word.
+     - ``test=regs``
+   * - R5
+     - The SRAM views are typical only, so their 50 ps hold applies at the
+       fast corner. A 50 ps clock lead at the slow corner shrinks to about
+       31 ps there, leaving +1 ps (LVT) or -3 ps (SLVT) of hold slack and
+       about 18,600 hold buffers in the pin channels.
+     - serious
+     - SRAM clock pins lead their driving registers by at least 45 ps at the
+       fast corner, with those registers in the pin channel.
+     - Post-tree timing at SS and FF with hold slack and hold-cell count at
+       SRAM inputs (not yet run: the clock tree is the next stage)
+   * - R6
+     - Rows in the 11 um pin channels are about 7 um long, and stock tap
+       insertion skips rows under 14 um beside a macro, so about 6,000
+       channel registers break the 30 um tap rule.
+     - serious
+     - The floorplan script places a tap in every channel row segment, and
+       the floorplan check counts them.
+     - ``signoff run --early`` on the placed design, ``make check-floorplan``
+   * - R7
+     - The latency table left out a second 128-cycle gap while pipeline
+       registers advanced only with samples (1579, not 1450).
+     - minor
+     - Free-running pipeline registers (R1); the table gives the flush and
+       cut cases too.
+     - ``test=workload`` (``FIGURE frame_latency_cycles``)
+   * - R8
+     - The kit's SRAM models OR a write into the old word, the register-file
+       models have single-port pins against two-port views, and the 32x46
+       model does not parse.
+     - minor
+     - The project's own model of each shape, used by the bench and by
+       sign-off.
+     - Every bench run, and gate simulation in sign-off
+   * - R9
+     - A short ``rst_reg_n`` could let a waiting reference-table access (up
+       to 256 core cycles) be acknowledged as the next request.
+     - minor
+     - The core drops a pending access on a register-side reset, and the
+       specification derives each reset's minimum length.
+     - ``test=reset_reg``
+   * - R10
+     - A bin-state write-back could meet a read of the same bank when the FFT
+       output pauses.
+     - minor
+     - The write-back waits in a register until its bank has no read.
+     - ``test=gaps``
+   * - R11
+     - The stage budget of 560 ps was about 40 ps too generous, since a scan
+       flop's clock-to-output is 80 to 95 ps at SS.
+     - minor
+     - 520 ps a stage and 500 ps between distant registers.
+     - Placed timing at SS (``runs/``)
+   * - R12
+     - The rate margin was stated as 17%. It is 18% against a slow sample
+       clock and 12.5% against a fast one.
+     - minor
+     - Corrected in the plan.
+     - Specification, frame scheduler
+   * - R13
+     - With banks interleaved in output order both reads of an odd bin fall
+       in one bank.
+     - minor
+     - The reference banks are interleaved by natural bin number.
+     - ``test=workload`` (scores against the model)
