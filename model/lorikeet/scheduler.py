@@ -1,0 +1,200 @@
+"""Cycle-level model of the frame scheduler and of the latency to the report.
+
+All times are core cycles. The model rests on these assumptions:
+
+* Sample n is written into the input buffer in cycle write_cycles[n], and the
+  scheduler may act on that write from the next cycle on.
+* The scheduler decides in cycle c what enters the FFT in cycle c + 4, which
+  is the buffer's read latency. A real frame reads the word of samples
+  (2m, 2m+1) in the decision cycle of sample 2m, and dummy samples come from
+  rd_zero through the same path, so every decision simply shifts by 4.
+* A word is readable in cycle c when its upper sample was written before c.
+  Reading an unwritten word is an underrun; the frame goes on and is bad.
+* A frame set is ready once sample 832 of it (first sample + 831) is written,
+  and it is lost when sample first + 1536 is written before it starts.
+* A dummy frame starts after 512 consecutive decision cycles without an FFT
+  input, when the newest frame that entered is real. It is cut after 512
+  samples when a frame set is ready at that point, and otherwise it runs
+  to 1024 samples.
+* Output position q of a frame leaves the FFT fft_latency cycles after FFT
+  input advance number (first + q + 1023), counting every real and dummy
+  sample that entered. Its first bin therefore leaves with its own last
+  sample, and its last bin 1023 advances later.
+* The report's first beat follows the last bin by 80 cycles (power unit,
+  correlator and 64 scores) and 12 cycles (decision and report FIFO), and
+  the sample FIFO and buffer write take 8 cycles from the port.
+"""
+
+import math
+from dataclasses import dataclass, field
+
+HOP = 512
+ODD_OFFSET = 256
+POINTS = 1024
+READY_SAMPLE = 832
+OVERWRITE_SAMPLE = 1536
+READ_LATENCY = 4
+FLUSH_IDLE = 512
+CUT_LENGTH = 512
+
+PORT_TO_WRITE = 8
+LAST_BIN_TO_SCORES = 80
+SCORES_TO_REPORT = 12
+FFT_LATENCY = 40
+
+NEVER = math.inf
+
+
+@dataclass
+class FrameEvent:
+    frame_set: tuple
+    first: int
+    start: int = None
+    underrun: bool = False
+    lost: bool = False
+    lost_cycle: int = None
+    first_bin: int = None
+    last_bin: int = None
+
+    @property
+    def last_sample(self):
+        return self.first + POINTS - 1
+
+    @property
+    def report(self):
+        """Cycle of the report's first beat."""
+        if self.last_bin is None:
+            return None
+        return self.last_bin + LAST_BIN_TO_SCORES + SCORES_TO_REPORT
+
+
+@dataclass
+class DummyEvent:
+    start: int
+    length: int = 0
+    cut: bool = False
+
+
+@dataclass
+class Schedule:
+    events: list = field(default_factory=list)
+    advances: list = field(default_factory=list)
+
+    def frames(self):
+        return {e.frame_set: e for e in self.events if isinstance(e, FrameEvent)}
+
+    def dummies(self):
+        return [e for e in self.events if isinstance(e, DummyEvent)]
+
+
+def frame_set_order(sample_count):
+    """(k, parity, first sample) of every frame set that can become ready."""
+    k = 0
+    while HOP * k + READY_SAMPLE <= sample_count:
+        for parity in (0, 1):
+            first = HOP * k + ODD_OFFSET * parity
+            if first + READY_SAMPLE <= sample_count:
+                yield (k, parity), first
+        k += 1
+
+
+def simulate(write_cycles, fft_latency=FFT_LATENCY):
+    """Events of the scheduler for the given buffer write cycles, in start order."""
+
+    def written(n):
+        return write_cycles[n] if n < len(write_cycles) else NEVER
+
+    schedule = Schedule()
+    waiting = [FrameEvent(frame_set, first) for frame_set, first in frame_set_order(len(write_cycles))]
+    owners = []
+    current = None
+    position = 0
+    idle = 0
+    undrained = False
+    cycle = 0
+    while waiting or current is not None or undrained:
+
+        # frame sets overwritten before they started
+        while waiting and written(waiting[0].first + OVERWRITE_SAMPLE) <= cycle:
+            lost = waiting.pop(0)
+            lost.lost = True
+            lost.lost_cycle = written(lost.first + OVERWRITE_SAMPLE)
+            schedule.events.append(lost)
+
+        ready = bool(waiting) and written(waiting[0].first + READY_SAMPLE - 1) < cycle
+
+        # cut or end of a dummy frame
+        if isinstance(current, DummyEvent):
+            if position == CUT_LENGTH and ready:
+                current.cut = True
+                current = None
+            elif position == POINTS:
+                current = None
+        elif current is not None and position == POINTS:
+            current = None
+
+        # start a frame set, or a dummy frame to flush the last one
+        if current is None:
+            if ready:
+                current = waiting.pop(0)
+                current.start = cycle + READ_LATENCY
+                schedule.events.append(current)
+                position = 0
+            elif undrained and idle >= FLUSH_IDLE:
+                current = DummyEvent(cycle + READ_LATENCY)
+                schedule.events.append(current)
+                position = 0
+                undrained = False
+            elif not waiting and not undrained:
+                break
+
+        # one FFT input
+        if current is None:
+            idle += 1
+        else:
+            idle = 0
+            if isinstance(current, FrameEvent):
+                undrained = True
+                if position % 2 == 0 and written(current.first + position + 1) >= cycle:
+                    current.underrun = True
+            else:
+                current.length += 1
+            schedule.advances.append(cycle + READ_LATENCY)
+            owners.append(current)
+            position += 1
+        cycle += 1
+
+    bin_cycles(schedule, owners, fft_latency)
+    return schedule
+
+
+def bin_cycles(schedule, owners, fft_latency):
+    entry = {}
+    for index, owner in enumerate(owners):
+        entry.setdefault(id(owner), index)
+    for event in schedule.events:
+        if isinstance(event, FrameEvent) and not event.lost:
+            first = entry[id(event)]
+            if first + POINTS - 1 < len(schedule.advances):
+                event.first_bin = schedule.advances[first + POINTS - 1] + fft_latency
+            if first + 2 * POINTS - 2 < len(schedule.advances):
+                event.last_bin = schedule.advances[first + 2 * POINTS - 2] + fft_latency
+
+
+def write_cycles_for(count, ratio=4.5, gaps=None):
+    """Buffer write cycles for samples at one per ratio core cycles.
+
+    gaps maps a sample number n to the sample periods missing just before n.
+    """
+    gaps = gaps or {}
+    cycles = []
+    missing = 0
+    for n in range(count):
+        missing += gaps.get(n, 0)
+        cycles.append(math.floor(ratio * (n + missing)) + PORT_TO_WRITE)
+    return cycles
+
+
+def latency(event, write_cycles):
+    """Cycles from the frame's last sample at the port to its report."""
+    return event.report - (write_cycles[event.last_sample] - PORT_TO_WRITE)
