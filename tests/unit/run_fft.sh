@@ -1,0 +1,185 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+seed=${1:-1}
+out=build/fft
+reference=${FFT_REF:-model/lorikeet/fft.py}
+mkdir -p "$out"
+
+if [[ ! -f "$reference" ]]; then
+  echo "FAIL: reference $reference not found" >&2
+  exit 1
+fi
+
+# STIMULUS AND EXPECTED BINS
+python3 - "$seed" "$reference" "$out" <<'EOF'
+import importlib.util
+import json
+import math
+import random
+import sys
+
+import numpy as np
+
+seed, reference, out = int(sys.argv[1]), sys.argv[2], sys.argv[3]
+spec = importlib.util.spec_from_file_location("reference", reference)
+model = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(model)
+
+DUMMY = 1 << 18
+BAD = 1 << 17
+rng = random.Random(seed)
+stream = []
+frames = []
+
+
+def idle(count):
+    stream.extend([(0, 0, 0, 0, 0)] * count)
+
+
+def frame(number, parity, re, im, gaps=0.0, bad=(), length=1024, dummy=False):
+    tag = (DUMMY if dummy else 0) | (parity << 16) | number
+    for n in range(length):
+        while rng.random() < gaps:
+            idle(1)
+        stream.append((1, int(n == 0), tag | (BAD if n in bad else 0), re[n] & 0xFFFF, im[n] & 0xFFFF))
+    if not dummy:
+        frames.append({"tag": tag, "bad": bool(bad), "re": re, "im": im, "last": len(stream) - 1,
+                       "numpy": max(map(abs, re + im)) < 16384})
+
+
+def uniform(limit):
+    return [rng.randint(-limit, limit - 1) for _ in range(1024)]
+
+
+def tones():
+    re, im = [], []
+    for n in range(1024):
+        z = 9000 * np.exp(2j * math.pi * 37 * n / 1024) + 7000 * np.exp(-2j * math.pi * 300.5 * n / 1024)
+        re.append(int(round(z.real)))
+        im.append(int(round(z.imag)))
+    return re, im
+
+
+def extremes():
+    return [rng.choice((-32768, 32767)) for _ in range(1024)]
+
+
+zeros = [0] * 1024
+idle(8)
+frame(1, 0, uniform(16384), uniform(16384))
+frame(2, 1, *tones())
+frame(3, 0, uniform(32768), uniform(32768), gaps=0.3)
+frame(4, 1, extremes(), extremes())
+frame(5, 0, [-32768] * 1024, [-32768] * 1024)
+frame(6, 1, uniform(16384), uniform(16384), gaps=0.2, bad=range(700, 1024))
+frame(7, 0, uniform(32768), uniform(32768), bad={1023})
+idle(512)
+frame(0, 0, zeros, zeros, length=512, dummy=True)
+frame(8, 1, [32767 if n == 5 else 0 for n in range(1024)], zeros)
+frame(9, 0, uniform(32768), uniform(32768), gaps=0.1, bad={300})
+idle(512)
+frame(0, 0, zeros, zeros, dummy=True)
+idle(40)
+
+# Reference bins. Below half scale no twiddle saturates, so the reference
+# must then be within a few LSB of numpy.
+worst = 0.0
+for item in frames:
+    item["out_re"], item["out_im"] = model.fft_frame(item["re"], item["im"])
+    if item["numpy"]:
+        spectrum = np.fft.fft(np.array(item["re"]) + 1j * np.array(item["im"])) / 1024
+        rev = [int(f"{q:010b}"[::-1], 2) for q in range(1024)]
+        ours = np.array(item["out_re"]) + 1j * np.array(item["out_im"])
+        error = np.max(np.maximum(abs(ours.real - spectrum[rev].real), abs(ours.imag - spectrum[rev].imag)))
+        worst = max(worst, error)
+print(f"reference against numpy FFT/1024: worst error {worst:.2f} LSB")
+if worst > 5.0:
+    sys.exit("FAIL: reference is more than 5 LSB from numpy")
+
+with open(f"{out}/stimulus.hex", "w") as handle:
+    for valid, start, tag, re, im in stream:
+        handle.write(f"{(valid << 52) | (start << 51) | (tag << 32) | (im << 16) | re:014x}\n")
+with open(f"{out}/expected.json", "w") as handle:
+    json.dump({"cycles": len(stream), "inputs": sum(s[0] for s in stream), "frames": frames}, handle)
+EOF
+
+cycles=$(python3 -c "import json; print(json.load(open('$out/expected.json'))['cycles'])")
+
+# BUILD AND RUN
+verilator --binary --timing -j 4 \
+  --top-module fft_tb --Mdir "$out/obj" -o fft_tb \
+  rtl/lkt_pkg.sv rtl/models/*.sv rtl/sram_sp_256x64.sv rtl/sram_tp.sv rtl/fft*.sv tests/unit/fft_tb.sv \
+  > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "FAIL: build" >&2; exit 1; }
+"$out/obj/fft_tb" +cycles="$cycles" +stimulus="$out/stimulus.hex" +log="$out/outputs.log" > "$out/sim.log" 2>&1 \
+  || { tail -30 "$out/sim.log"; echo "FAIL: simulation" >&2; exit 1; }
+
+# CHECK
+python3 - "$out" <<'EOF'
+import json
+import sys
+
+out = sys.argv[1]
+DUMMY = 1 << 18
+BAD = 1 << 17
+expected = json.load(open(f"{out}/expected.json"))
+frames = {item["tag"]: item for item in expected["frames"]}
+seen = {tag: 0 for tag in frames}
+errors = []
+latency = []
+dummies = 0
+lines = open(f"{out}/outputs.log").read().split("\n")[:-1]
+
+
+def signed(text):
+    value = int(text, 16)
+    return value - 65536 if value >= 32768 else value
+
+
+for line in lines:
+    fields = line.split()
+    if len(fields) != 6:
+        sys.exit(f"FAIL: unparsed output line {line!r}")
+    cycle, q, tag, start = int(fields[0]), int(fields[1]), int(fields[2], 16), int(fields[3])
+    re, im = signed(fields[4]), signed(fields[5])
+    if tag & DUMMY:
+        dummies += 1
+        if start:
+            errors.append(f"cycle {cycle}: out_start on a dummy output")
+        continue
+    item = frames.get(tag & ~BAD)
+    if item is None:
+        errors.append(f"cycle {cycle}: tag {tag:05x} belongs to no frame")
+        continue
+    position = seen[tag & ~BAD]
+    seen[tag & ~BAD] += 1
+    if q != position:
+        errors.append(f"cycle {cycle}: frame {tag & 0xFFFF} out_q {q}, expected {position}")
+    if bool(tag & BAD) != item["bad"]:
+        errors.append(f"cycle {cycle}: frame {tag & 0xFFFF} q {q} bad bit {bool(tag & BAD)}")
+    if start != (q == 0):
+        errors.append(f"cycle {cycle}: frame {tag & 0xFFFF} q {q} out_start {start}")
+    if q < 1024 and (re, im) != (item["out_re"][q], item["out_im"][q]):
+        errors.append(f"cycle {cycle}: frame {tag & 0xFFFF} q {q} got ({re}, {im}), "
+                      f"expected ({item['out_re'][q]}, {item['out_im'][q]})")
+    if q == 0:
+        latency.append(cycle - item["last"])
+
+for tag, count in seen.items():
+    if count != 1024:
+        errors.append(f"frame {tag & 0xFFFF}: {count} outputs")
+# One output leaves for every input, so all but the real bins are dummy.
+if len(lines) != expected["inputs"]:
+    errors.append(f"{len(lines)} outputs for {expected['inputs']} inputs")
+if dummies != expected["inputs"] - 1024 * len(frames):
+    errors.append(f"{dummies} dummy outputs, expected {expected['inputs'] - 1024 * len(frames)}")
+
+for message in errors[:20]:
+    print(message)
+print(f"{len(frames)} frames, {len(lines)} outputs ({dummies} dummy), {len(errors)} errors")
+if latency:
+    print(f"last sample to out_q = 0: {min(latency)} to {max(latency)} cycles")
+if errors:
+    sys.exit("FAIL")
+print("PASS")
+EOF
