@@ -1,1 +1,0 @@
-"""Bit-exact reference model of the Lorikeet-CCA block."""

@@ -1,5 +1,3 @@
-"""Whole-block model: registers, frame sets, per-chain results and reports."""
-
 import numpy as np
 
 from .correlator import CANDIDATES, code_matrix, frame_scores
@@ -145,7 +143,7 @@ class Block:
             self.table[k] = data << 32 | self.staging
 
     def read_reg(self, addr):
-        """Register read; ref_clear is done at once, so CTRL bit 1 reads 0."""
+        """Register read. A clear is done at once, so CTRL bit 1 reads 0."""
         addr &= 0xFFF
         if addr >= TABLE:
             k, half = divmod(addr - TABLE, 2)

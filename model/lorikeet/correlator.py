@@ -1,5 +1,3 @@
-"""Differential correlator against the reference spectra."""
-
 import numpy as np
 
 from .fft import POINTS, bitrev10

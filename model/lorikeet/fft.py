@@ -1,5 +1,3 @@
-"""Streaming radix-2^4 FFT of 1024 points, modelled stage by stage on a whole frame."""
-
 import math
 
 import numpy as np
@@ -33,7 +31,7 @@ def coefficient(angle):
 
 
 def twiddle_exponent(stage, q):
-    """Twiddle W_L^e after a stage, as (L, e); L is 1 where there is none."""
+    """Twiddle W_L^e after a stage as (L, e), with L = 1 after the last stage."""
     k1 = bit(q, 9) + 2 * bit(q, 8) + 4 * bit(q, 7) + 8 * bit(q, 6)
     k2 = bit(q, 5) + 2 * bit(q, 4) + 4 * bit(q, 3) + 8 * bit(q, 2)
     if stage == 1:
@@ -126,7 +124,7 @@ def butterfly(values, delay):
 
 
 def fft_arrays(re, im):
-    """FFT of frames along the last axis; int64 arrays in, output-position order out."""
+    """FFT of int64 frames along the last axis, returned in output-position order."""
     re = np.asarray(re, dtype=np.int64)
     im = np.asarray(im, dtype=np.int64)
     for stage in range(1, STAGES + 1):
@@ -139,7 +137,7 @@ def fft_arrays(re, im):
 
 
 def fft_frame(re, im):
-    """FFT of one frame of 1024 samples; position q of the output holds bin bitrev10(q)."""
+    """FFT of one frame of 1024 samples, with bin bitrev10(q) at output position q."""
     if len(re) != POINTS or len(im) != POINTS:
         raise ValueError("a frame has 1024 samples")
     out_re, out_im = fft_arrays(re, im)

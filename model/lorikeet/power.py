@@ -1,5 +1,3 @@
-"""Per-bin power average, noise floor and per-subchannel energy flags."""
-
 import numpy as np
 
 from .fft import POINTS, bitrev10
@@ -35,7 +33,7 @@ class PowerChain:
         return int(self.floor[q]) << 32 | int(self.average[q])
 
     def frame(self, out_re, out_im, a, d, u, ratio, init, bad):
-        """One frame in output-position order; returns (flags16, SA, SF)."""
+        """(flags16, SA, SF) of one frame given in output-position order."""
         re = np.asarray(out_re, dtype=np.int64)
         im = np.asarray(out_im, dtype=np.int64)
         power = re * re + im * im

@@ -1,30 +1,3 @@
-"""Cycle-level model of the frame scheduler and of the latency to the report.
-
-All times are core cycles. The model rests on these assumptions:
-
-* Sample n is written into the input buffer in cycle write_cycles[n], and the
-  scheduler may act on that write from the next cycle on.
-* The scheduler decides in cycle c what enters the FFT in cycle c + 4, which
-  is the buffer's read latency. A real frame reads the word of samples
-  (2m, 2m+1) in the decision cycle of sample 2m, and dummy samples come from
-  rd_zero through the same path, so every decision simply shifts by 4.
-* A word is readable in cycle c when its upper sample was written before c.
-  Reading an unwritten word is an underrun; the frame goes on and is bad.
-* A frame set is ready once sample 832 of it (first sample + 831) is written,
-  and it is lost when sample first + 1536 is written before it starts.
-* A dummy frame starts after 512 consecutive decision cycles without an FFT
-  input, when the newest frame that entered is real. It is cut after 512
-  samples when a frame set is ready at that point, and otherwise it runs
-  to 1024 samples.
-* Output position q of a frame leaves the FFT fft_latency cycles after FFT
-  input advance number (first + q + 1023), counting every real and dummy
-  sample that entered. Its first bin therefore leaves with its own last
-  sample, and its last bin 1023 advances later.
-* The report's first beat follows the last bin by 80 cycles (power unit,
-  correlator and 64 scores) and 12 cycles (decision and report FIFO), and
-  the sample FIFO and buffer write take 8 cycles from the port.
-"""
-
 import math
 from dataclasses import dataclass, field
 
@@ -99,7 +72,36 @@ def frame_set_order(sample_count):
 
 
 def simulate(write_cycles, fft_latency=FFT_LATENCY):
-    """Events of the scheduler for the given buffer write cycles, in start order."""
+    """Scheduler events for the given buffer write cycles, as a Schedule.
+
+    Schedule.events holds a FrameEvent for every frame set that became ready
+    (started or lost) and a DummyEvent for every dummy frame, in the order in
+    which they started or were lost. Schedule.advances holds the cycle of every
+    FFT input. Times are core cycles, and the model rests on these assumptions:
+
+    * Sample n is written into the input buffer in cycle write_cycles[n], and
+      the scheduler can act on that write from the next cycle on.
+    * The scheduler decides in cycle c what enters the FFT in cycle c + 4, the
+      read latency of the input buffer. A real frame reads the word of samples
+      2m and 2m+1 in the decision cycle of sample 2m. Dummy samples come from
+      rd_zero through the same path, so they are shifted by 4 cycles as well.
+    * A word is readable in cycle c when its upper sample was written before c.
+      Reading an unwritten word is an underrun, which marks the frame bad while
+      the read goes on.
+    * A frame set is ready once sample first + 831 is written, and it is lost
+      when sample first + 1536 is written before it has started.
+    * A dummy frame starts after 512 consecutive decision cycles without an FFT
+      input, provided the newest frame that entered is real. It is cut after
+      512 samples when a frame set is ready at that point, and otherwise it
+      runs to 1024 samples.
+    * Output position q of a frame leaves the FFT fft_latency cycles after the
+      FFT input that comes q + 1023 inputs after the frame's first, counting
+      every real and dummy sample. The first bin therefore leaves with the
+      frame's own last sample, and the last bin 1023 inputs later.
+    * The first report beat follows the last bin by 80 cycles (power unit,
+      correlator and 64 scores) and 12 cycles (decision and report FIFO). The
+      sample FIFO and the buffer write take 8 cycles from the port.
+    """
 
     def written(n):
         return write_cycles[n] if n < len(write_cycles) else NEVER

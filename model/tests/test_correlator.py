@@ -55,7 +55,7 @@ def test_masked_table_scores_zero():
 
 
 def test_matched_spectrum_scores_high():
-    # every bin 20000 * j^rot(k); spectrum 5 carries the same rotations
+    # bins 20000 j^rot(k) against spectrum 5 with the same rotations
     rotation = [(k * k) % 4 for k in range(1024)]
     table = [MASKED & ~(0xF << 20) | rotation[k] << 20 for k in range(1024)]
     re = [0] * 1024

@@ -76,3 +76,11 @@ def test_energy_flag_on_a_burst():
             loud[q] = 1000
     flags, _, _ = chain.frame(loud, [0] * 1024, 2, 1, 6, 32, init=False, bad=False)
     assert flags == 1 << 3
+
+
+def test_flag_needs_strictly_greater():
+    chain = PowerChain()
+    flags, sa, sf = chain.frame([7] * 1024, [1] * 1024, 2, 1, 6, 16, init=True, bad=False)
+    assert sa == sf and flags == 0
+    flags, _, _ = chain.frame([7] * 1024, [1] * 1024, 2, 1, 6, 15, init=True, bad=False)
+    assert flags == 0xFFFF

@@ -91,3 +91,15 @@ def test_fast_samples_lose_frame_sets():
     for event in lost:
         assert event.start is None and event.report is None
         assert event.lost_cycle == writes[event.first + 1536]
+
+
+def test_underrun_boundary():
+    # word of samples 1022 and 1023 is read in the decision cycle of sample 1022
+    outcomes = set()
+    for gap in range(30, 45):
+        writes, _, frames = run(512 * 8, {512 * 2 + 1023: gap})
+        event = frames[(2, 0)]
+        read = event.start - 4 + 1022
+        assert event.underrun == (writes[event.last_sample] >= read)
+        outcomes.add(event.underrun)
+    assert outcomes == {False, True}
