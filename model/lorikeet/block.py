@@ -203,6 +203,7 @@ class Block:
         return reports
 
     def frame_set(self, data, k, parity, bad, shadow, codes):
+        data = np.asarray(data, dtype=np.int64)
         start = HOP * k + ODD_OFFSET * parity
         chains = list(range(parity, self.chains, 2))
         frame = data[start:start + POINTS, chains, :]
