@@ -116,3 +116,13 @@ are covered by a named bench run or layout run. Bench runs are named as in
      - minor
      - The reference banks are interleaved by natural bin number.
      - ``test=workload`` (scores against the model)
+   * - R14
+     - Found by the reference model after the review. A gap of 86 samples
+       makes a frame set ready during a dummy frame; it waits for the cut,
+       and if the stream then stops its bins wait for a second flush, 2348
+       cycles after its last sample.
+     - minor
+     - None yet. The sustained workload and the review's gap cases stay
+       within 1839 cycles. A shorter idle count for the flush after a cut
+       would remove it, and is not yet in the plan.
+     - ``model/tests/test_scheduler.py``

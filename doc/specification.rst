@@ -209,8 +209,10 @@ at position ``u >= D`` the stored sample ``a`` and the incoming ``b`` form
 * ``a' = (a + b + 1) >>> 1`` in the output position of ``a``,
 * ``b' = (a - b + 1) >>> 1`` in the output position of ``b``,
 
-computed separately on I and Q in 17 bits, so no stage overflows (the
-scaling schedule halves at every stage). The output of stage ``s`` is then
+computed separately on I and Q in 17 bits (the scaling schedule halves at
+every stage). The sum never overflows. The difference wraps for exactly one
+pair, ``a = 32767`` and ``b = -32768``, which halves to -32768, and the model
+does the same. The output of stage ``s`` is then
 multiplied by a twiddle ``W_L^e = exp(-2 pi j e / L)`` that depends on the
 output position ``q`` (0 to 1023) within the frame, with ``q[i]`` its bit
 ``i``:
@@ -361,18 +363,25 @@ with its flags, with ``rpt_ready`` high and no reference-table access:
 step                                                        cycles
 ==========================================================  ======
 sample FIFO and buffer write                                8
-rest of the frame read after its last sample is written     160
+rest of the frame read after its last sample is written     168
 gap to the other parity's frame, which pushes the bins out  128
 FFT delay lines (1023 samples) and pipeline registers       1063
 power unit and correlator after the last bin, 64 scores     80
 decision and report FIFO                                    12
-total                                                       1451
+total                                                       1459
 ==========================================================  ======
 
-The last frame before the stream stops waits for the flush in place of the
-128-cycle gap, about 1840 cycles. A frame set that becomes ready during a dummy
-frame waits at most 512 cycles for the cut, about 1960 cycles. The bound is
-2200 cycles for every frame that is not bad.
+The reference model's scheduler (``model/lorikeet/scheduler.py``) gives 1455
+cycles for continuous input. The last frame set before the stream stops waits
+for the flush in place of the 128-cycle gap, 1839 cycles. After gaps of 114,
+230 and 340 samples every frame set stays within 1839 cycles, because a frame
+set that waits for a cut loses the 128-cycle gap after it.
+
+One case misses the 2200-cycle bound: a frame set that becomes ready during a
+dummy frame, waits for the cut, and is the last before the stream stops. It
+then waits for a second flush, up to 2348 cycles (a gap of 86 samples before
+it). The bound holds for the sustained workload and for every other case that
+the model has run. The case stays open in the design review.
 
 Memories
 --------
