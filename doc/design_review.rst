@@ -125,4 +125,5 @@ are covered by a named bench run or layout run. Bench runs are named as in
      - None yet. The sustained workload and the review's gap cases stay
        within 1839 cycles. A shorter idle count for the flush after a cut
        would remove it, and is not yet in the plan.
-     - ``model/tests/test_scheduler.py``
+     - ``test_cut_then_stream_stops`` in the model's tests, kept as an
+       expected failure (2348 cycles) until the plan fixes it

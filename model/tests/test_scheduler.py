@@ -103,3 +103,10 @@ def test_underrun_boundary():
         assert event.underrun == (writes[event.last_sample] >= read)
         outcomes.add(event.underrun)
     assert outcomes == {False, True}
+
+
+@pytest.mark.xfail(strict=True, reason="R14: a cut followed by the end of the stream waits for a second flush")
+def test_cut_then_stream_stops():
+    writes, schedule, frames = run(512 * 4 + 256 + 1024, {GAP_AFTER: 86})
+    assert [(d.length, d.cut) for d in schedule.dummies()] == [(512, True), (1024, False)]
+    assert latency(frames[(4, 1)], writes) <= 2200
