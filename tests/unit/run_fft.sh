@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 set -euo pipefail
+cd "$(dirname "$0")/../.."
 
 seed=${1:-1}
 out=build/fft
@@ -78,6 +79,7 @@ idle(512)
 frame(0, 0, zeros, zeros, length=512, dummy=True)
 frame(8, 1, [32767 if n == 5 else 0 for n in range(1024)], zeros)
 frame(9, 0, uniform(32768), uniform(32768), gaps=0.1, bad={300})
+frame(10, 1, uniform(16384), uniform(16384), gaps=0.6)
 idle(512)
 frame(0, 0, zeros, zeros, dummy=True)
 idle(40)
