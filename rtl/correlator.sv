@@ -95,7 +95,7 @@ module correlator
   );
 
   // PRODUCT D = X_k * conj(X_k-1)
-  // The read for an even position serves the odd position after it too; the
+  // The read for an even position serves the odd position after it too. The
   // read-data register keeps the word because no other access comes between.
   logic signed [15:0] prev_re;
   logic signed [15:0] prev_im;

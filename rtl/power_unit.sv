@@ -122,11 +122,11 @@ module power_unit
   );
 
   // STATE BANKS
-  // A bank sees at most one read every four cycles, because the bins of a
-  // frame arrive in order and take the banks in turn. A write-back that meets
-  // a read of its bank is held for one cycle; the held write always finds its
-  // bank free in the next cycle, and the following write-back goes to another
-  // bank, so one hold register is enough and nothing is lost.
+  // A bank sees at most one read in four cycles, because the bins of a frame
+  // arrive in order and take the banks in turn. A write-back that meets a
+  // read of its bank waits one cycle in the hold register. Its bank is free in
+  // the next cycle and the write-back after it goes to another bank, so one
+  // register is enough. A bin is read again only in its chain's next frame.
   logic        read_0;
   logic        write_7;
   logic [63:0] wb_data;

@@ -101,6 +101,8 @@ module backend_tb;
   bit score_wrong [MAX_FRAMES];
   int monitor_errors;
   int hold_uses;
+  int done_latency;                            // longest seen, in cycles
+  int score_latency;
 
   task automatic report(input string text);
     errors++;
@@ -199,6 +201,9 @@ module backend_tb;
             power_wrong[done_count] = 1'b1;
           end
         end
+        if (done_count < frames_ended && now - last_bin[done_count] > done_latency) begin
+          done_latency = now - last_bin[done_count];
+        end
         if (done_count >= frames_ended || now - last_bin[done_count] > DONE_LIMIT) begin
           report($sformatf("frame %0d: done late or early", done_count));
           power_wrong[done_count] = 1'b1;
@@ -230,6 +235,9 @@ module backend_tb;
         if (score_count % 64 != 0 && score_cycle != now - 1) begin
           report($sformatf("frame %0d: score %0d does not follow the one before", frame, score_count % 64));
           score_wrong[frame] = 1'b1;
+        end
+        if (score_count % 64 == 63 && frame < frames_ended && now - last_bin[frame] > score_latency) begin
+          score_latency = now - last_bin[frame];
         end
         if (score_count % 64 == 63 && (frame >= frames_ended || now - last_bin[frame] > SCORE_LIMIT)) begin
           report($sformatf("frame %0d: last score late or early", frame));
@@ -379,6 +387,7 @@ module backend_tb;
     end
     $display("%0d cycles, %0d frames, %0d held write-backs, %0d of them read back, %0d errors",
              cycles, frames, hold_uses, held_reads, errors);
+    $display("last bin to done %0d cycles, to the last score %0d cycles", done_latency, score_latency);
     $display("backend: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "backend bench failed");

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Usage: tests/unit/run_backend.sh [SEED ...]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -21,8 +20,7 @@ verilator --binary --timing -j 4 --Mdir "$out/obj" -o backend_tb --top-module ba
   "${rtl[@]}" tests/unit/backend_tb.sv > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
 
 # STIMULUS AND EXPECTED RESULTS
-# The reference arithmetic comes from the block's Python model when it has
-# the power and correlator rules, and from the local stand-in otherwise.
+# The expected values come from the block's Python model.
 generate() {
   python3 - "$1" "$2" <<'EOF'
 import os
@@ -33,8 +31,9 @@ seed = int(sys.argv[1])
 folder = sys.argv[2]
 os.makedirs(folder, exist_ok=True)
 
-sys.path.insert(0, "build/backend")
-import backend_ref as ref
+sys.path.insert(0, "model")
+from lorikeet.correlator import frame_scores
+from lorikeet.power import SUBCHANNEL, PowerChain
 
 rng = random.Random(seed)
 
@@ -82,7 +81,7 @@ def frame(parity, number, bad=False, dummy=False, length=1024, pause="light", da
     tag = (int(dummy) << 18) | (int(bad) << 17) | (parity << 16) | (number & 0xFFFF)
     levels = [rng.choice([0, 0, 1, 2, 4]) for _ in range(16)]
     for q in range(length):
-        level = levels[ref.subchannel(ref.bitrev10(q))]
+        level = levels[SUBCHANNEL[q]]
         c = dict(rst=0, init=int(q == init_at), valid=1, start=int(q == 0 and not dummy), q=q,
                  tag=tag, re=sample(data, level), im=sample(data, level))
         cycles.append(c)
@@ -172,7 +171,7 @@ def signed16(x):
 pending = [1, 1]
 summary = []
 state_rows = [[], []]
-state = [[(0, 0)] * 1024 for _ in range(2)]
+chains = [PowerChain(), PowerChain()]
 power_rows = []
 score_rows = []
 current = None
@@ -199,16 +198,18 @@ for c in cycles:
     if c["q"] == 1023:
         parity = (current["tag"] >> 16) & 1
         bad = (current["tag"] >> 17) & 1
-        new, flags, sa, sf = ref.power_frame(state[parity], current["bins"], current["a"], current["d"],
-                                             current["u"], current["ratio"], current["seed"])
+        re = [x for x, _ in current["bins"]]
+        im = [y for _, y in current["bins"]]
+        chain = chains[parity]
+        flags, sa, sf = chain.frame(re, im, current["a"], current["d"], current["u"], current["ratio"],
+                                    current["seed"], bad)
         if not bad:
-            state[parity] = new
-            state_rows[parity] += [(floor << 32) | avg for avg, floor in new]
+            state_rows[parity] += [chain.state_word(q) for q in range(1024)]
         summary.append(f"{parity}{'b' if bad else ''}{'s' if current['seed'] else ''}")
-        flag_bits = sum(int(f) << j for j, f in enumerate(flags))
-        sum_bits = sum(s << (38 * j) for j, s in enumerate(sa))
-        power_rows.append((bad << 643) | (current["tag"] << 624) | (flag_bits << 608) | sum_bits)
-        for idx, (score, spec) in enumerate(ref.corr_frame(current["bins"], table, current["sel"])):
+        sum_bits = sum(x << (38 * j) for j, x in enumerate(sa))
+        power_rows.append((bad << 643) | (current["tag"] << 624) | (flags << 608) | sum_bits)
+        ref_sel = [(current["sel"] >> (16 * j)) & 0xFFFF for j in range(16)]
+        for idx, (score, spec) in enumerate(frame_scores(re, im, table, ref_sel)):
             score_rows.append((current["tag"] << 42) | (idx << 36) | (spec << 32) | score)
         current = None
 
@@ -251,7 +252,7 @@ for seed in "${seeds[@]}"; do
   if ! "$out/obj/backend_tb" $(cat "$dir/args") > "$dir/sim.log" 2>&1; then
     status=1
   fi
-  grep -E "held write-backs|passed" "$dir/sim.log" || tail -n 5 "$dir/sim.log"
+  grep -E "held write-backs|last bin|passed" "$dir/sim.log" || tail -n 5 "$dir/sim.log"
   grep -q "^backend: [0-9]* passed, 0 failed$" "$dir/sim.log" || status=1
 done
 
