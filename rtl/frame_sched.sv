@@ -68,11 +68,11 @@ module frame_sched
     end
   end
 
+  // These load in every cycle, so the FIFO's valid does not fan out to them. They are read only with wr_en, and
+  // the FIFO's data changes only when it is read.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      wr_pos  <= ring_pos;
-      wr_data <= smp_data;
-    end
+    wr_pos  <= ring_pos;
+    wr_data <= smp_data;
   end
 
   // SAMPLE COUNT
@@ -105,10 +105,11 @@ module frame_sched
   logic        overwrite;
   logic        skip;
   logic        start_real;
+  logic        may_start;     // the FFT input takes a new frame after this cycle
 
   assign set_ready = accept & (offset == 8'd63) & (blocks >= 3'd3);
   assign overwrite = accept & (offset == 8'd0) & (blocks == 3'd6) & (pending == 2'd3);
-  assign skip      = overwrite & ~start_real;
+  assign skip      = overwrite & ~may_start;
 
   always_ff @(posedge clk) begin
     if (rst | hold) begin
@@ -163,15 +164,13 @@ module frame_sched
   logic       last_word;
   logic       underrun;
 
-  logic [11:0] margin;       // two's complement
-
   assign slot        = rd_en | rd_zero;
   assign real_ready  = (pending != 2'd0) & ~hold;
   assign last_word   = (words == 9'd511);
-  assign start_real  = ~slot & real_ready & (~busy | (dummy & words == 9'd256));
+  assign may_start   = ~slot & (~busy | (dummy & words == 9'd256));
+  assign start_real  = may_start & real_ready;
   assign start_dummy = ~slot & ~busy & ~real_ready & undrained & (quiet == 9'd511);
   assign next_word   = ~slot & busy & ~start_real;
-  assign underrun    = margin[11];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -206,21 +205,24 @@ module frame_sched
     end
   end
 
-  // UNDERRUN MARGIN
-  // Samples written, counted two cycles late, less the upper sample of the next word and one. A word is safe to
-  // read when its upper sample was accepted three cycles before the read, so a negative margin is an underrun.
-  // At a start, (samples so far - 256s) = 576 + 256*pending + (offset - 64) mod 256.
+  // UNDERRUN
+  // avail counts the set's samples accepted up to two cycles ago, and word j is safe to read when avail > 2j+1,
+  // which is avail/2 > j. Between two decisions avail/2 and j each advance by at most one, so the first underrun
+  // of a frame is the first decision with avail/2 == j, and the bad bit holds it from there. avail saturates at
+  // 1024, the whole frame. At a start it is 576 + 256*pending + (offset - 64) mod 256.
   logic [7:0]  past_ready;
-  logic [11:0] margin_start;
+  logic [10:0] avail_sum;
+  logic [10:0] avail;
 
-  assign past_ready   = offset - 8'd64;
-  assign margin_start = 12'd572 + {2'b00, pending, past_ready};
+  assign past_ready = offset - 8'd64;
+  assign avail_sum  = 11'd576 + {1'b0, pending, past_ready};
+  assign underrun   = (avail[10:1] == {1'b0, words});
 
   always_ff @(posedge clk) begin
     if (start_real) begin
-      margin <= margin_start;
-    end else if (busy) begin
-      margin <= margin + {11'd0, wr_en} - {10'd0, next_word, 1'b0};
+      avail <= avail_sum[10] ? 11'd1024 : avail_sum;
+    end else if (wr_en & ~avail[10]) begin
+      avail <= avail + 11'd1;
     end
   end
 

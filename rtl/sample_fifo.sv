@@ -76,8 +76,8 @@ module sample_fifo #(
   );
 
   assign full      = (wgray == {~rgray_w[3:2], rgray_w[1:0]});
-  assign push      = in_valid & ~w_hold & ~w_hold_q & ~full;
-  assign drop      = in_valid & ~w_hold & ~w_hold_q & full;
+  assign push      = in_valid & ~w_hold & ~full;
+  assign drop      = in_valid & ~w_hold & full;
   assign wbin_next = wbin + 4'd1;
 
   always_ff @(posedge wclk) begin
@@ -104,7 +104,9 @@ module sample_fifo #(
 
   // READ-SIDE HOLD
   // The write side's hold, which a core reset also raises, comes back within the minimum core reset length, so
-  // the read pointer is held until both pointers are clear.
+  // the read pointer is held until both pointers are clear. The hold is registered to keep the core reset's tree
+  // out of the read enable. An entry read in the first cycle of a hold is either cleared from r_valid by the core
+  // reset or discarded by the scheduler, whose own hold follows wside_rst by the same cycle.
   logic r_hold;
 
   cdc_sync u_wside_sync (
@@ -113,11 +115,18 @@ module sample_fifo #(
     .q   (wside_rst)
   );
 
-  assign r_hold = rrst | wside_rst;
+  always_ff @(posedge rclk) begin
+    r_hold <= rrst | wside_rst;
+  end
 
   // READ POINTER
+  // filled compares the next read pointer with the write pointer as synchronised one cycle earlier. The view is
+  // at most one entry behind, and the read enable comes straight from registers.
   logic [3:0] wgray_r;
   logic [3:0] rbin_next;
+  logic [3:0] rgray_next;
+  logic [3:0] rgray_after;
+  logic       filled;
   logic       pop;
 
   cdc_sync #(.WIDTH(4)) u_wptr_sync (
@@ -126,16 +135,22 @@ module sample_fifo #(
     .q   (wgray_r)
   );
 
-  assign pop       = ~r_hold & (rgray != wgray_r);
-  assign rbin_next = rbin + 4'd1;
+  assign pop         = filled & ~r_hold;
+  assign rbin_next   = rbin + 4'd1;
+  assign rgray_next  = rbin_next ^ (rbin_next >> 1);
+  assign rgray_after = pop ? rgray_next : rgray;
 
   always_ff @(posedge rclk) begin
     if (r_hold) begin
-      rbin  <= '0;
-      rgray <= '0;
-    end else if (pop) begin
-      rbin  <= rbin_next;
-      rgray <= rbin_next ^ (rbin_next >> 1);
+      rbin   <= '0;
+      rgray  <= '0;
+      filled <= 1'b0;
+    end else begin
+      if (pop) begin
+        rbin  <= rbin_next;
+        rgray <= rgray_next;
+      end
+      filled <= (rgray_after != wgray_r);
     end
   end
 

@@ -781,7 +781,7 @@ module frontend_tb;
 
       "enable": begin
         wait_real_sample(3, 600);
-        enable_pulse(60);
+        enable_pulse(2000);
         wait_real_sample(n_real + 2, 10);
         finish_stream(written_g[key(epoch, 0)] + 256 * 6 + 1023);
         expect_count("bad frame sets", n_bad, 1, 1);
