@@ -965,7 +965,7 @@ module lorikeet_cca_tb;
     end
   endtask
 
-  task automatic test_regs();
+  task automatic test_registers();
     int samples;
     int ratio_trigger;
     int thresh_trigger;
@@ -1506,7 +1506,7 @@ module lorikeet_cca_tb;
       "workload":        test_workload();
       "gaps":            test_gaps();
       "backpressure":    test_backpressure();
-      "regs":            test_regs();
+      "registers":       test_registers();
       "resets":          test_resets();
       "min_resets":      test_min_resets();
       "sweep_fifo":      test_sweep_fifo();

@@ -318,8 +318,8 @@ def backpressure(content):
     return case, require_flags(case, scores=False)
 
 
-def regs(content):
-    case = Case("regs", 0x1004, content)
+def registers(content):
+    case = Case("registers", 0x1004, content)
     count = 10 * HOP
     samples = case.samples(0, count)
     writes = scored_setup(case, samples, extra=[(0x003, 0x0005_0203)])
@@ -457,7 +457,7 @@ def write_common(content):
 def main():
     content = Content()
     write_common(content)
-    for build in (workload, gaps, backpressure, regs, resets, min_resets, sweep_fifo,
+    for build in (workload, gaps, backpressure, registers, resets, min_resets, sweep_fifo,
                   sweep_handshake):
         case, summary = build(content)
         case.write()
