@@ -1,0 +1,32 @@
+# TOOLS
+SYNTH_EXE := gatesyn
+PNR_EXE   := laypnr
+SIM_EXE   := poppy
+EQ_EXE    := eqcheck
+
+# A session of the router, for Tcl scripts in OpenROAD's commands.
+PNR_RUN   := $(PNR_EXE) -no_init -exit -threads $(THREADS)
+
+# SYNTHESIS
+$(NETLIST): $(PLATFORM_DIR).manifest $(STAMPS)/rtl.sha $(STAMPS)/synth.sha
+	rm -rf $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)
+	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) $(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-6]|PROOF-001" $(SYNTH_DIR)/synth.log
+
+# TIMING OF THE NETLIST
+$(TIMING_DIR)/%/summary.txt: $(NETLIST) $(STAMPS)/timing.sha
+	rm -rf $(TIMING_DIR)/$*
+	mkdir -p $(TIMING_DIR)/$*
+	TIMING_DIR=$(TIMING_DIR)/$* SDC_FILE=constraints/$*.sdc $(PNR_RUN) flow/timing_netlist.tcl \
+	  > $(TIMING_DIR)/$*/session.log 2>&1 || { tail -20 $(TIMING_DIR)/$*/session.log; exit 1; }
+	$(PYTHON) flow/check_timing_log.py $(TIMING_DIR)/$*/session.log $(TIMING_DIR)/$*/check_setup.txt $@
+	cat $@
+
+# EQUIVALENCE
+$(EQCHECK_DIR)/passed: $(NETLIST) $(STAMPS)/eqcheck.sha
+	$(PYTHON) tools/eqcheck.py --top $(DESIGN) --netlist $(NETLIST) --stages $(SYNTH_DIR)/stages \
+	  --platform $(PLATFORM_DIR) --vt $(VT_LIST) --lanes $(LANES) --clocks $(CLOCKS) --resets $(RESETS) \
+	  --threads $(THREADS) --wall 5400 --out $(EQCHECK_DIR) $(RTL_FILES)
+	touch $@
