@@ -1,0 +1,120 @@
+# DESIGN
+DESIGN       := lorikeet_cca
+LANES        ?= 2
+RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CLOCKS       := clk_core clk_smp clk_reg
+RESETS       := rst_core_n rst_smp_n rst_reg_n
+
+# PLACES
+# Every result lands below build/, which is a cache and never committed.
+BUILD        := build
+STAMPS       := $(BUILD)/stamps
+FLOW_HOME    ?= /opt/orfs/flow
+KIT_DIR      := $(FLOW_HOME)/platforms/asap7
+PLATFORM_DIR := $(abspath $(BUILD)/platform/asap7)
+SYNTH_DIR    := $(abspath $(BUILD)/synth)
+NETLIST      := $(SYNTH_DIR)/$(DESIGN).v
+TIMING_DIR   := $(abspath $(BUILD)/synth/timing)
+EQCHECK_DIR  := $(abspath $(BUILD)/eqcheck)
+FLOW_OUT     := $(abspath $(BUILD)/flow)
+CHECKS_DIR   := $(abspath $(BUILD)/checks)
+
+# INPUTS OF THE STEPS
+RELEASE_DATA := flow/memories.toml
+FUNC_SDC     := constraints/func.sdc
+SHIFT_SDC    := constraints/shift.sdc
+FLOW_SDC     := constraints/flow.sdc
+VT_LIST      := LVT SLVT
+THREADS      ?= 4
+PYTHON       := python3
+
+# Release shapes are also checked in these layouts once the flow writes them.
+RELEASE_DEFS :=
+RELEASE_GDS  :=
+
+export DESIGN LANES PLATFORM_DIR SYNTH_DIR NETLIST VT_LIST THREADS FLOW_OUT
+
+.PHONY: all platform synth timing memory-map check-release eqcheck flow test-checks ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: platform synth timing memory-map check-release test-checks eqcheck flow
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the content of its inputs changes, so a step reruns on new content and
+# never on a new date alone.
+STAMP_kit      := $(KIT_DIR)
+STAMP_platform := flow/platform.py $(RELEASE_DATA)
+STAMP_rtl      := design.json $(RTL_FILES)
+STAMP_synth    := tools/synth.tcl tools/tools.mk $(FUNC_SDC)
+STAMP_timing   := flow/timing_netlist.tcl flow/check_timing_log.py $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SDC)
+STAMP_cells    := flow/cell_report.py flow/release.py
+STAMP_map      := flow/memory_map.py flow/release.py $(RELEASE_DATA)
+STAMP_release  := flow/check_release.py flow/release.py $(RELEASE_DATA)
+STAMP_checks   := flow/test_checks.py $(wildcard tests/cases/release_* tests/cases/cells_* tests/cases/timing_*)
+STAMP_eqcheck  := tools/eqcheck.py
+
+$(STAMPS)/%.sha: FORCE
+	@$(PYTHON) flow/stamp.py $@ $(STAMP_$*)
+
+# MEMORY RELEASE
+$(PLATFORM_DIR).manifest: $(STAMPS)/kit.sha $(STAMPS)/platform.sha
+	$(PYTHON) flow/platform.py --kit $(KIT_DIR) --out $(PLATFORM_DIR) --release $(RELEASE_DATA)
+
+platform: $(PLATFORM_DIR).manifest
+
+# SYNTHESIS
+# The rule that runs synthesis is in tools/tools.mk.
+synth: $(NETLIST) $(SYNTH_DIR)/cells.json
+
+$(SYNTH_DIR)/cells.json: $(NETLIST) $(STAMPS)/cells.sha
+	$(PYTHON) flow/cell_report.py --netlist $(NETLIST) --top $(DESIGN) --platform $(PLATFORM_DIR) \
+	  --json $@ | tee $(SYNTH_DIR)/cells.txt
+
+# TIMING OF THE NETLIST
+# Ideal clocks and no wires, in each mode; the rule is in tools/tools.mk.
+timing: $(TIMING_DIR)/func/summary.txt $(TIMING_DIR)/shift/summary.txt $(TIMING_DIR)/flow/summary.txt
+
+# ARRAYS ONTO RELEASE SHAPES
+memory-map: $(BUILD)/memory_map.json
+
+$(BUILD)/memory_map.json: $(PLATFORM_DIR).manifest $(NETLIST) $(STAMPS)/map.sha
+	$(PYTHON) flow/memory_map.py --platform $(PLATFORM_DIR) --arrays $(RELEASE_DATA) --lanes $(LANES) \
+	  --netlist $(NETLIST) --top $(DESIGN) --json $@ | tee $(BUILD)/memory_map.txt
+
+# RELEASE SHAPES IN THE RESULTS
+check-release: $(BUILD)/check_release.txt
+
+$(BUILD)/check_release.txt: $(PLATFORM_DIR).manifest $(NETLIST) $(RELEASE_DEFS) $(RELEASE_GDS) $(STAMPS)/release.sha
+	$(PYTHON) flow/check_release.py --platform $(PLATFORM_DIR) --kit $(KIT_DIR) --release $(RELEASE_DATA) \
+	  --netlist $(NETLIST) $(addprefix --def ,$(RELEASE_DEFS)) $(addprefix --gds ,$(RELEASE_GDS)) > $@.tmp \
+	  || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
+
+# CHECKS ON BAD INPUTS
+# Each check of the flow is shown to fail on a small bad input from tests/cases.
+test-checks: $(CHECKS_DIR)/passed
+
+$(CHECKS_DIR)/passed: $(PLATFORM_DIR).manifest $(NETLIST) $(STAMPS)/checks.sha $(STAMPS)/map.sha \
+                      $(STAMPS)/release.sha $(STAMPS)/cells.sha $(STAMPS)/timing.sha $(STAMPS)/platform.sha
+	$(PYTHON) flow/test_checks.py --platform $(PLATFORM_DIR) --kit $(KIT_DIR) --arrays $(RELEASE_DATA) \
+	  --netlist $(NETLIST) --work $(CHECKS_DIR)
+	touch $@
+
+# EQUIVALENCE
+# The rule is in tools/tools.mk.
+eqcheck: $(EQCHECK_DIR)/passed
+
+# LAYOUT
+# The layout's stages add themselves as prerequisites of flow.
+flow: synth timing
+
+ci: test-checks
+
+clean:
+	rm -rf $(BUILD)/platform $(BUILD)/synth $(BUILD)/eqcheck $(BUILD)/checks $(BUILD)/stamps \
+	  $(BUILD)/memory_map.* $(BUILD)/check_release.txt
+
+FORCE:
+
+include tools/tools.mk

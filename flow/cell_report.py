@@ -1,0 +1,109 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import json
+import re
+import sys
+
+import release
+
+VT_SUFFIX = {"_ASAP7_75t_L": "LVT", "_ASAP7_75t_SL": "SLVT", "_ASAP7_75t_R": "RVT", "_ASAP7_75t_SRAM": "SRAM"}
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Count cells, flops, threshold flavours and macros of a netlist.")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--platform", required=True, help="release copy of the kit")
+    parser.add_argument("--slvt-max", type=float, default=0.32, help="largest SLVT share of standard cells")
+    parser.add_argument("--flops", default=r"DFFHQNx[123]_", help="flop masters that may appear")
+    parser.add_argument("--json", required=True)
+    args = parser.parse_args()
+
+    lef = release.lef_macros(args.platform)
+    modules = release.netlist_modules([args.netlist])
+    if args.top not in modules:
+        sys.exit(f"cells: {args.netlist} has no module {args.top}")
+
+    # FLATTEN
+    masters = collections.Counter()
+    stack = [(args.top, 1)]
+    while stack:
+        module, copies = stack.pop()
+        for master, _ in modules[module]:
+            if master in modules:
+                stack.append((master, copies))
+            else:
+                masters[master] += copies
+
+    # CLASSIFY
+    faults = []
+    unknown = sorted(name for name in masters if name not in lef)
+    if unknown:
+        faults.append(f"masters without a LEF view: {', '.join(unknown[:10])}")
+    counts = collections.Counter()
+    area = collections.Counter()
+    macros = collections.Counter()
+    flops = collections.Counter()
+    for master, number in masters.items():
+        data = lef.get(master, {"class": "", "width": 0.0, "height": 0.0})
+        size = data["width"] * data["height"] * number
+        if data["class"] == "BLOCK":
+            macros[master] += number
+            area["macros"] += size
+            continue
+        vt = next((flavour for suffix, flavour in VT_SUFFIX.items() if master.endswith(suffix)), "other")
+        counts[vt] += number
+        area["cells"] += size
+        if SEQUENTIAL.match(master):
+            flops[master] += number
+    cells = sum(counts.values())
+    slvt_share = counts["SLVT"] / cells if cells else 0.0
+
+    if slvt_share > args.slvt_max:
+        faults.append(f"SLVT is {100 * slvt_share:.1f}% of cells, over {100 * args.slvt_max:.0f}%")
+    if counts["RVT"] or counts["SRAM"] or counts["other"]:
+        faults.append(f"cells outside LVT and SLVT: RVT {counts['RVT']}, SRAM {counts['SRAM']}, "
+                      f"other {counts['other']}")
+    barred = sorted(master for master in flops if not re.match(args.flops, master))
+    if barred:
+        faults.append(f"sequential masters outside {args.flops}: {', '.join(barred)}")
+
+    # REPORT
+    lines = [
+        f"netlist            {args.netlist}",
+        f"standard cells     {cells}",
+        f"flops              {sum(flops.values())}",
+        f"LVT                {counts['LVT']} ({100 * counts['LVT'] / max(cells, 1):.1f}%)",
+        f"SLVT               {counts['SLVT']} ({100 * slvt_share:.1f}%, at most {100 * args.slvt_max:.0f}%)",
+        f"RVT                {counts['RVT']}",
+        f"cell area          {area['cells']:.1f} um2",
+        f"macros             {sum(macros.values())}",
+        f"macro area         {area['macros']:.1f} um2",
+    ]
+    lines += [f"  {name:<24} {number}" for name, number in sorted(macros.items())]
+    lines += ["flop masters"] + [f"  {name:<24} {number}" for name, number in sorted(flops.items())]
+    print("\n".join(lines))
+    with open(args.json, "w") as handle:
+        json.dump({
+            "netlist": args.netlist,
+            "cells": cells,
+            "flops": sum(flops.values()),
+            "vt": dict(counts),
+            "slvt_share": round(slvt_share, 4),
+            "cell_area_um2": round(area["cells"], 1),
+            "macros": dict(macros),
+            "macro_count": sum(macros.values()),
+            "macro_area_um2": round(area["macros"], 1),
+            "flop_masters": dict(flops),
+            "faults": faults,
+        }, handle, indent=2)
+    for fault in faults:
+        print(f"cells: {fault}")
+    if faults:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
