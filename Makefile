@@ -32,6 +32,9 @@ PYTHON       := python3
 RELEASE_DEFS :=
 RELEASE_GDS  :=
 
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+
 export DESIGN LANES PLATFORM_DIR SYNTH_DIR NETLIST VT_LIST THREADS FLOW_OUT
 
 .PHONY: all platform synth timing memory-map check-release eqcheck flow test-checks ci clean FORCE
