@@ -36,7 +36,7 @@ are covered by a named bench run or layout run. Bench runs are named as in
      - Each side's reset is synchronised into the other domain, both pointers
        stay at 0 while either is in reset, and a sample-side reset marks the
        frames in progress bad and restarts framing.
-     - ``test=reset_core``, ``test=reset_smp``, ``test=reset_min``
+     - ``test=resets``, ``test=min_resets``, ``test=sweep_fifo``
    * - R3
      - The core acknowledges a read with data 0x123, then ``rst_core_n``
        clears the acknowledge and data registers. The register side has
@@ -45,13 +45,13 @@ are covered by a named bench run or layout run. Bench runs are named as in
      - The core-side acknowledge and read-data registers are cleared only by
        the end of the handshake or by the register-side reset. A pending
        access is dropped when the core sees the register-side reset.
-     - ``test=reset_core``, ``test=reset_reg``
+     - ``test=resets``, ``test=sweep_handshake``
    * - R4
      - Writing spectra 0 to 7 of bin 5 overwrites spectra 8 to 15 of the same
        word, because the bank has no write mask.
      - serious
      - A 64-bit staging register; the upper-half write commits the word.
-     - ``test=regs``
+     - ``test=registers``
    * - R5
      - The SRAM views are typical only, so their 50 ps hold applies at the
        fast corner. A 50 ps clock lead at the slow corner shrinks to about
@@ -91,7 +91,7 @@ are covered by a named bench run or layout run. Bench runs are named as in
      - minor
      - The core drops a pending access on a register-side reset, and the
        specification derives each reset's minimum length.
-     - ``test=reset_reg``
+     - ``test=resets``, ``test=sweep_handshake``
    * - R10
      - A bin-state write-back could meet a read of the same bank when the FFT
        output pauses.
