@@ -123,6 +123,10 @@ to ``clk_reg``:
 
 An access takes about 60 ns, and up to 240 ns more when it waits for a
 reference-table bank. ``reg_ack`` is low while the register side is in reset.
+Because ``rst_reg_n`` is synchronised, ``reg_ack`` can still rise at either of
+the two ``clk_reg`` edges after the pin falls; from the third edge on it is
+low. The staging register of the reference table has no reset, so a
+requester writes the lower half before the upper half after any reset.
 
 Registers
 ---------
