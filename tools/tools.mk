@@ -7,6 +7,9 @@ EQ_EXE    := eqcheck
 # A session of the router, for Tcl scripts in OpenROAD's commands.
 PNR_RUN   := $(PNR_EXE) -no_init -exit -threads $(THREADS)
 
+# The same with the thread count written after it, for the layout's stages.
+PNR_RUN_THREADS := $(PNR_EXE) -no_init -exit -threads
+
 # SYNTHESIS
 $(NETLIST): $(PLATFORM_DIR).manifest $(STAMPS)/rtl.sha $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR)/stages
