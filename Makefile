@@ -121,3 +121,63 @@ clean:
 FORCE:
 
 include tools/tools.mk
+
+# ---------------------------------------------------------------------------------------------------------
+# LAYOUT THROUGH PLACEMENT
+# Each stage reads the last one's database and writes its own, with a DEF of it for the open tools. A stage
+# reruns when the content of its scripts, settings or inputs changes.
+PLACE_THREADS  := 8
+PICTURE_WIDTH  := 1000
+OPENROAD       ?= openroad
+FLOW_LOGS      := $(FLOW_OUT)/logs
+FLOW_TIME      := /usr/bin/time -v -o
+
+STAMP_floorplan := flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl $(NETLIST) $(PLATFORM_DIR).manifest
+STAMP_pdn       := flow/settings.tcl flow/pdn.tcl $(FLOW_OUT)/1_floorplan.def
+STAMP_place     := flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(FLOW_SDC) \
+                   $(FLOW_OUT)/2_pdn.def
+STAMP_fpcheck   := flow/check_floorplan.py flow/settings.tcl tests/cases/floorplan
+
+$(STAMPS)/floorplan.sha: $(NETLIST) $(PLATFORM_DIR).manifest
+$(STAMPS)/pdn.sha: $(FLOW_OUT)/1_floorplan.odb
+$(STAMPS)/place.sha: $(FLOW_OUT)/2_pdn.odb
+
+.PHONY: floorplan pdn place picture check-floorplan
+
+floorplan: $(FLOW_OUT)/1_floorplan.odb
+pdn: $(FLOW_OUT)/2_pdn.odb
+place: $(FLOW_OUT)/3_place.odb
+picture: $(FLOW_OUT)/$(DESIGN).png
+check-floorplan: $(FLOW_OUT)/check_floorplan.txt
+flow: place check-floorplan
+
+$(FLOW_OUT)/1_floorplan.odb: $(STAMPS)/floorplan.sha
+	mkdir -p $(FLOW_LOGS)
+	$(FLOW_TIME) $(FLOW_LOGS)/1_floorplan.time $(PNR_RUN) flow/floorplan.tcl > $(FLOW_LOGS)/1_floorplan.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/1_floorplan.log; exit 1; }
+	grep -E "^(Floorplan|Scan):" $(FLOW_LOGS)/1_floorplan.log
+
+$(FLOW_OUT)/2_pdn.odb: $(STAMPS)/pdn.sha
+	$(FLOW_TIME) $(FLOW_LOGS)/2_pdn.time $(PNR_RUN) flow/pdn.tcl > $(FLOW_LOGS)/2_pdn.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/2_pdn.log; exit 1; }
+
+$(FLOW_OUT)/3_place.odb: $(STAMPS)/place.sha
+	SDC_FILE=$(FLOW_SDC) $(FLOW_TIME) $(FLOW_LOGS)/3_place.time $(PNR_RUN_THREADS) $(PLACE_THREADS) flow/place.tcl \
+	  > $(FLOW_LOGS)/3_place.log 2>&1 || { tail -20 $(FLOW_LOGS)/3_place.log; exit 1; }
+	grep -E "^Scan:" $(FLOW_LOGS)/3_place.log
+	head -2 $(FLOW_OUT)/3_place_timing.rpt
+
+$(FLOW_OUT)/$(DESIGN).png: $(FLOW_OUT)/3_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_OUT)/3_place.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/picture.log; exit 1; }
+
+# The check must also fail, with its verdict and not an error, on the bad layout in tests/cases.
+$(FLOW_OUT)/check_floorplan.txt: $(FLOW_OUT)/3_place.odb $(STAMPS)/fpcheck.sha
+	$(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
+	  --floorplan $(FLOW_OUT)/1_1_floorplan.def --placed $(FLOW_OUT)/3_place.def | tee $@.tmp
+	$(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
+	  --floorplan tests/cases/floorplan/bad_placed.def --placed tests/cases/floorplan/bad_placed.def \
+	  > $(FLOW_OUT)/check_floorplan_bad.txt; status=$$?; tail -1 $(FLOW_OUT)/check_floorplan_bad.txt; \
+	  test $$status -eq 1
+	mv $@.tmp $@

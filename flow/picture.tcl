@@ -1,0 +1,15 @@
+source [file dirname [info script]]/settings.tcl
+
+foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Cells, macros and pins, without wires or the grid
+save_image -width $::env(PICTURE_WIDTH) \
+  -display_option {{Nets/*} false} \
+  -display_option {{Shape Types/Routing/*} false} \
+  -display_option {{Misc/Instances/Names} false} \
+  -display_option {{Misc/Scale bar} true} \
+  -display_option {{Misc/Detailed view} true} \
+  $::env(PICTURE_PNG)

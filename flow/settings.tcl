@@ -1,0 +1,85 @@
+# LIBRARIES
+set platform_dir $::env(PLATFORM_DIR)
+set vt_list [expr {[info exists ::env(VT_LIST)] ? $::env(VT_LIST) : "LVT SLVT"}]
+set macro_masters {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46}
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+set slow_libs {}
+foreach vt $vt_list {
+  set tag [string map {VT {}} $vt]
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+# The constraints' port driver is an RVT buffer, read for timing and barred from use.
+lappend slow_libs [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_2*.lib*]
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+proc read_libraries {} {
+  foreach lef [concat [list $::tech_lef] $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib [concat $::slow_libs $::macro_libs] {
+    read_liberty $lib
+  }
+}
+
+# FLOORPLAN
+set target_utilisation 0.56     ;# cells and macros over the core, from the synthesized netlist
+set utilisation_tolerance 0.01
+set aspect_ratio 1.5            ;# width over height
+set core_margin 1.08            ;# die edge to core edge, 4 rows and 20 sites
+set channel_width 11.0          ;# pin channel between the two macros of a pair
+set min_channel_width 9.0
+set max_channel_width 16.5
+set min_band_height 40.0        ;# logic band between an outer macro row and the centre row
+set macro_halo 2.0              ;# rows are cut this far from a macro
+set macro_grid_halo 1.0         ;# core straps stop this far from a macro, inside the row cut so edge rails keep their vias
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25.0
+set tap_rule 30.0               ;# kit rule: every cell within this distance of a tap
+
+# PINS
+set pin_hor_layer M4
+set pin_ver_layer M5
+set pin_corner_avoidance 3.0
+set clock_pin_span 10.0         ;# clk_core and rst_core_n sit within this span around the south centre
+
+# POWER GRID
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set macro_m5_pitch 2.16
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 21.6
+set m8_width 1.6
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_pitch 21.6
+set m8_resistance 8.4e-3        ;# the platform gives M8 and M9 no resistance
+set m9_resistance 8.9e-3
+
+# SCAN
+set scan_master_prefix SDFH
+set core_chains 8
+set scan_domains {clk_core {0 1 2 3 4 5 6 7} clk_smp {8} clk_reg {9}}
+set sync_first_stage {meta}
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_fanout 32
+
+# PLACEMENT
+set place_threads 8
+set place_density 0.62
+set min_routing_layer M2
+set max_routing_layer M7
+set dont_use_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
