@@ -12,6 +12,7 @@ module lorikeet_cca_tb;
   localparam int    PARAM_BASE   = 8;
   localparam int    LIST_BASE    = 24;
   localparam int    LATENCY_MAX  = 2200;
+  localparam int    LATENCY_SLACK = 40;     // core cycles from the model scheduler's figure
   localparam int    GOLDEN       = 32'h9E37_79B9;
   localparam int    PLAN_MAGIC   = 32'h4C4B_5450;
   localparam int    REQUIRED     = 1 << 8;
@@ -21,18 +22,18 @@ module lorikeet_cca_tb;
   localparam real   ACK_DROP_MAX = 200.0;    // ns from reg_req low to reg_ack low
 
   // REGISTER MAP
-  localparam logic [11:0] A_ID              = 12'h000;
-  localparam logic [11:0] A_CTRL            = 12'h001;
-  localparam logic [11:0] A_STATUS          = 12'h002;
-  localparam logic [11:0] A_AVG_CTRL        = 12'h003;
-  localparam logic [11:0] A_ENERGY_RATIO    = 12'h004;
-  localparam logic [11:0] A_PRE_THRESH      = 12'h005;
-  localparam logic [11:0] A_REF_SEL         = 12'h010;
-  localparam logic [11:0] A_FRAMES_DONE     = 12'h020;
-  localparam logic [11:0] A_FRAMES_LOST     = 12'h021;
-  localparam logic [11:0] A_FRAMES_BAD      = 12'h022;
-  localparam logic [11:0] A_REPORTS_DROPPED = 12'h023;
-  localparam logic [11:0] A_TABLE           = 12'h800;
+  localparam int          A_ID              = 'h000;
+  localparam int          A_CTRL            = 'h001;
+  localparam int          A_STATUS          = 'h002;
+  localparam int          A_AVG_CTRL        = 'h003;
+  localparam int          A_ENERGY_RATIO    = 'h004;
+  localparam int          A_PRE_THRESH      = 'h005;
+  localparam int          A_REF_SEL         = 'h010;
+  localparam int          A_FRAMES_DONE     = 'h020;
+  localparam int          A_FRAMES_LOST     = 'h021;
+  localparam int          A_FRAMES_BAD      = 'h022;
+  localparam int          A_REPORTS_DROPPED = 'h023;
+  localparam int          A_TABLE           = 'h800;
 
   localparam logic [31:0] ID_VALUE          = 32'h4C4B_0002;
   localparam logic [31:0] AVG_CTRL_RESET    = 32'h0006_0102;
@@ -400,7 +401,7 @@ module lorikeet_cca_tb;
   real acc_ack_time;
   bit  ack_q;
 
-  task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+  task automatic reg_access(input bit write, input int addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit acked,
                             input bit timed = 1, input bit immediate = 0);
     real start;
@@ -414,7 +415,7 @@ module lorikeet_cca_tb;
       wait (!reg_abort);
     end
     reg_write    = write;
-    reg_addr     = addr;
+    reg_addr     = 12'(addr);
     reg_wdata    = wdata;
     reg_req      = 1'b1;
     acc_open     = 1;
@@ -474,7 +475,7 @@ module lorikeet_cca_tb;
     acc_open = 0;
   endtask
 
-  task automatic reg_write_checked(input logic [11:0] addr, input logic [31:0] data);
+  task automatic reg_write_checked(input int addr, input logic [31:0] data);
     logic [31:0] rdata;
     bit          acked;
     reg_access(1, addr, data, rdata, acked);
@@ -483,7 +484,7 @@ module lorikeet_cca_tb;
     end
   endtask
 
-  task automatic reg_read_checked(input logic [11:0] addr, output logic [31:0] data);
+  task automatic reg_read_checked(input int addr, output logic [31:0] data);
     bit acked;
     reg_access(0, addr, 32'h0, data, acked);
     if (!acked) begin
@@ -491,7 +492,7 @@ module lorikeet_cca_tb;
     end
   endtask
 
-  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] value, input string what);
+  task automatic reg_expect(input int addr, input logic [31:0] value, input string what);
     logic [31:0] data;
     reg_read_checked(addr, data);
     if (data !== value) begin
@@ -546,10 +547,11 @@ module lorikeet_cca_tb;
   int          dropped;
   int          worst_latency;
   int          latency_checked;
+  int          worst_deviation;
+  bit          verbose;
   bit          hold_valid;
   logic [64:0] hold_beat;
   bit          abandon;
-  real         header_time [0:MAX_REPORTS-1];
 
   always @(negedge clk_core) begin
     rng_core = xorshift(rng_core);
@@ -606,7 +608,6 @@ module lorikeet_cca_tb;
       end
       match_header(data);
       if (exp_index >= 0) begin
-        header_time[exp_index] = $realtime;
         check_latency(exp_index, data);
       end
     end
@@ -633,6 +634,8 @@ module lorikeet_cca_tb;
     int  last;
     int  epoch;
     int  cycles;
+    int  predicted;
+    int  deviation;
     real took;
     if ((meta_of(index) & LATENCY) == 0 || header[59]) begin
       return;
@@ -647,6 +650,20 @@ module lorikeet_cca_tb;
     end
     if (cycles > LATENCY_MAX) begin
       fail($sformatf("report %0d came %0d core cycles after its last sample", index, cycles));
+    end
+
+    // The model's scheduler gives each frame set's latency at the nominal clock ratio.
+    predicted = meta_of(index) >> 16;
+    deviation = (cycles > predicted) ? cycles - predicted : predicted - cycles;
+    if (deviation > worst_deviation) begin
+      worst_deviation = deviation;
+    end
+    if (verbose) begin
+      $display("report %0d: %0d core cycles, model %0d", index, cycles, predicted);
+    end
+    if (deviation > LATENCY_SLACK) begin
+      fail($sformatf("report %0d came %0d core cycles after its last sample, the model's scheduler %0d",
+                     index, cycles, predicted));
     end
   endtask
 
@@ -728,10 +745,10 @@ module lorikeet_cca_tb;
 
   task automatic load_table();
     for (int i = 0; i < plan_mem[4]; i++) begin
-      logic [10:0] k;
+      int k;
       k = load_mem[2 * i][9:0];
-      reg_write_checked(A_TABLE + {k[9:0], 1'b0}, load_mem[2 * i + 1][31:0]);
-      reg_write_checked(A_TABLE + {k[9:0], 1'b1}, load_mem[2 * i + 1][63:32]);
+      reg_write_checked(A_TABLE + 2 * k, load_mem[2 * i + 1][31:0]);
+      reg_write_checked(A_TABLE + 2 * k + 1, load_mem[2 * i + 1][63:32]);
     end
   endtask
 
@@ -820,6 +837,7 @@ module lorikeet_cca_tb;
     due = frame_sets_in(samples);
     $display("FIGURE frame_latency_cycles %0d", worst_latency);
     $display("FIGURE frames_lost %0d", due - received);
+    $display("workload: latency within %0d core cycles of the model's scheduler", worst_deviation);
     if (latency_checked != due) begin
       fail($sformatf("latency measured on %0d of %0d frame sets", latency_checked, due));
     end
@@ -838,7 +856,8 @@ module lorikeet_cca_tb;
     wait_sample(samples - 1);
     smp_mode = SMP_IDLE;
     wait_reports(10000.0);
-    $display("gaps: %0d frame sets, worst latency %0d core cycles", latency_checked, worst_latency);
+    $display("gaps: %0d frame sets, worst latency %0d core cycles, %0d from the model's scheduler",
+             latency_checked, worst_latency, worst_deviation);
     if (latency_checked != exp_count) begin
       fail($sformatf("latency measured on %0d of %0d frame sets", latency_checked, exp_count));
     end
@@ -894,10 +913,9 @@ module lorikeet_cca_tb;
 
   // TEST: REGISTERS AND THE REFERENCE TABLE
   logic [63:0] table_model [0:1023];
-  bit          table_known [0:1023];
   logic [31:0] staging_model;
 
-  task automatic table_write(input logic [11:0] addr, input logic [31:0] data);
+  task automatic table_write(input int addr, input logic [31:0] data);
     int k;
     k = (addr - A_TABLE) >> 1;
     reg_write_checked(addr, data);
@@ -905,7 +923,6 @@ module lorikeet_cca_tb;
       staging_model = data;
     end else begin
       table_model[k] = {data, staging_model};
-      table_known[k] = 1;
     end
   endtask
 
@@ -914,7 +931,7 @@ module lorikeet_cca_tb;
     reg_expect(A_TABLE + 2 * k + 1, table_model[k][63:32], what);
   endtask
 
-  task automatic rw_pattern(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] reset_value);
+  task automatic rw_pattern(input int addr, input logic [31:0] mask, input logic [31:0] reset_value);
     logic [31:0] pattern;
     pattern = rand_main() & mask;
     reg_write_checked(addr, pattern);
@@ -924,7 +941,7 @@ module lorikeet_cca_tb;
     reg_write_checked(addr, reset_value);
   endtask
 
-  task automatic ro_pattern(input logic [11:0] addr, input logic [31:0] value);
+  task automatic ro_pattern(input int addr, input logic [31:0] value);
     reg_write_checked(addr, 32'hFFFF_FFFF);
     reg_expect(addr, value, "write to a read-only register");
   endtask
@@ -991,11 +1008,8 @@ module lorikeet_cca_tb;
     ro_pattern(A_STATUS, 32'h0);
     ro_pattern(A_FRAMES_DONE, 32'h0);
     ro_pattern(A_REPORTS_DROPPED, 32'h0);
-    foreach (table_known[k]) begin
-      table_known[k] = 0;
-    end
     for (int i = 0; i < 4; i++) begin
-      logic [11:0] unlisted;
+      int unlisted;
       unlisted = (i == 0) ? 12'h006 : (i == 1) ? 12'h00F : (i == 2) ? 12'h024 : 12'h7FF;
       reg_write_checked(unlisted, 32'hFFFF_FFFF);
       reg_expect(unlisted, 32'h0, "unlisted address");
@@ -1116,16 +1130,26 @@ module lorikeet_cca_tb;
     reg_expect(A_FRAMES_BAD, 32'h1, "bad frame set after rst_smp_n");
     reg_expect(A_FRAMES_DONE, first_e1, "FRAMES_DONE after rst_smp_n");
 
-    // R9: rst_reg_n while an upper-half table write waits for a bank in a frame's odd half
+    // R9: a minimum rst_reg_n while an upper-half write waits for its bank. Bin 600 lies in
+    // bank 0, which the correlator reads through output positions 512 to 767 of a frame,
+    // from about 850 cycles after the frame's last sample. A probe read at that phase of the
+    // frame before must wait, so the write waits too and the request after the reset
+    // reaches the core while it still waits.
     k = 600;
     reg_write_checked(A_TABLE + 2 * k, MASKED_HALF);
-    wait_sample(1279 + 180);
+    wait_sample(1023 + 200);
+    reg_read_checked(A_TABLE + 2 * k, data);
+    if (acc_ack_time - acc_req_time < 100.0) begin
+      fail($sformatf("probe of bank 0 took %0.0f ns, so the write below would not wait",
+                     acc_ack_time - acc_req_time));
+    end
+    wait_sample(1279 + 200);
     fork
       reg_access(1, A_TABLE + 2 * k + 1, 32'h1234_5678, data, write_acked, 0);
       begin
         wait (reg_req === 1'b1);
         #(reg_period);
-        pulse_reg_reset(100.0);
+        pulse_reg_reset(40.0);
       end
     join
     reg_access(0, A_TABLE + 2 * k + 1, 32'h0, data, acked, 1, 1);
@@ -1312,7 +1336,7 @@ module lorikeet_cca_tb;
     // register side: an access cut before its acknowledge is never acknowledged, and a
     // write may or may not have been performed
     for (int c = 0; c < cycles; c++) begin
-      write = c % 2;
+      write = c[0];
       next = rand_main();
       fork
         reg_access(write, A_PRE_THRESH, next, data, acked, 0);
@@ -1340,7 +1364,7 @@ module lorikeet_cca_tb;
     // core side: an access meeting rst_core_n completes once, with the value from before
     // the reset or the reset value
     for (int c = 0; c < cycles; c++) begin
-      write = c % 2;
+      write = c[0];
       next = rand_main();
       reset_start = 0.0;
       fork
@@ -1451,6 +1475,8 @@ module lorikeet_cca_tb;
     dropped = 0;
     worst_latency = 0;
     latency_checked = 0;
+    worst_deviation = 0;
+    verbose = $test$plusargs("verbose");
     hold_valid = 0;
     hold_beat = '0;
     abandon = 0;

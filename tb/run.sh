@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 mode="${1:-verilator}"
 shift || true
-out=build/tb
+out="${TB_OUT:-build/tb}"
 mkdir -p "$out/logs"
 
 # RUNS
@@ -24,7 +24,7 @@ fi
 # FILE LIST
 # TB_DESIGN_FILES replaces the RTL with other design files, such as a netlist.
 if [ -n "${TB_DESIGN_FILES:-}" ]; then
-  read -r -a design <<< "$TB_DESIGN_FILES"
+  read -r -d "" -a design <<< "$TB_DESIGN_FILES"
 else
   design=(rtl/lkt_pkg.sv)
   for file in rtl/*.sv; do
