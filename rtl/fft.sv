@@ -19,70 +19,52 @@ module fft
   output logic [15:0]      out_im
 );
 
-  // Every stage with a memory sees its advances four cycles ahead of the data:
-  // three from the announcement and one from the register after the read data.
+  // Every stage with a memory sees its advances three cycles ahead of the
+  // data, the read latency of its bank. The look-ahead of a stage is delayed
+  // by the latency of the twiddle before it.
 
   // STAGE INPUTS (x), BUTTERFLY OUTPUTS (y) AND LOOK-AHEAD (ahead)
-  logic             x_valid [1:10];
-  logic             x_start [1:10];
-  logic [TAG_W-1:0] x_tag   [1:10];
-  logic [31:0]      x_data  [1:10];
-  logic             y_valid [1:10];
-  logic             y_start [1:10];
-  logic [TAG_W-1:0] y_tag   [1:10];
-  logic [9:0]       y_q     [1:10];
-  logic [31:0]      y_data  [1:10];
-  logic [9:0]       q_now   [1:10];
-  logic             ahead_valid     [1:5];
-  logic             ahead_start     [1:5];
-  logic             ahead_out_valid [1:5];
-  logic             ahead_out_mark  [1:5];
-  logic [9:0]       ahead_out_q     [1:5];
-
-  logic             in_valid_q;
-  logic             in_start_q;
-  logic [TAG_W-1:0] in_tag_q;
-  logic [31:0]      in_data_q;
+  logic        x_valid     [1:10];
+  logic        x_start     [1:10];
+  logic [31:0] x_data      [1:10];
+  logic        y_mark      [1:10];
+  logic [9:0]  y_q         [1:10];
+  logic [31:0] y_data      [1:10];
+  logic        ahead_valid [1:5];
+  logic        ahead_start [1:5];
+  logic        ahead_mark  [1:5];
+  logic [9:0]  ahead_q     [1:5];
 
   // INPUT REGISTERS
   always_ff @(posedge clk) begin
     if (rst) begin
       ahead_valid[1] <= 1'b0;
       ahead_start[1] <= 1'b0;
-      in_valid_q     <= 1'b0;
-      in_start_q     <= 1'b0;
-      in_tag_q       <= '0;
       x_valid[1]     <= 1'b0;
       x_start[1]     <= 1'b0;
-      x_tag[1]       <= '0;
     end else begin
       ahead_valid[1] <= pre_valid;
       ahead_start[1] <= pre_start;
-      in_valid_q     <= in_valid;
-      in_start_q     <= in_start;
-      in_tag_q       <= in_tag;
-      x_valid[1]     <= in_valid_q;
-      x_start[1]     <= in_start_q;
-      x_tag[1]       <= in_tag_q;
+      x_valid[1]     <= in_valid;
+      x_start[1]     <= in_start;
     end
   end
 
   always_ff @(posedge clk) begin
-    in_data_q <= {in_im, in_re};
-    x_data[1] <= in_data_q;
+    x_data[1] <= {in_im, in_re};
   end
 
   // LOOK-AHEAD BETWEEN MEMORY STAGES
-  // One register to stage 2 behind a W4 twiddle, three to stages 3 to 5
-  // behind a multiplier.
+  // One register to stage 2 behind the W4 twiddle, two to stages 3 and 4
+  // behind the constant twiddles, four to stage 5 behind the multiplier.
   logic       ahead2_valid;
   logic       ahead2_start;
-  logic [2:0] ahead3_valid;
-  logic [2:0] ahead3_start;
-  logic [2:0] ahead4_valid;
-  logic [2:0] ahead4_start;
-  logic [2:0] ahead5_valid;
-  logic [2:0] ahead5_start;
+  logic [1:0] ahead3_valid;
+  logic [1:0] ahead3_start;
+  logic [1:0] ahead4_valid;
+  logic [1:0] ahead4_start;
+  logic [3:0] ahead5_valid;
+  logic [3:0] ahead5_start;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -95,25 +77,25 @@ module fft
       ahead5_valid <= '0;
       ahead5_start <= '0;
     end else begin
-      ahead2_valid <= ahead_out_valid[1];
-      ahead2_start <= ahead_out_mark[1];
-      ahead3_valid <= {ahead3_valid[1:0], ahead_out_valid[2]};
-      ahead3_start <= {ahead3_start[1:0], ahead_out_mark[2]};
-      ahead4_valid <= {ahead4_valid[1:0], ahead_out_valid[3]};
-      ahead4_start <= {ahead4_start[1:0], ahead_out_mark[3]};
-      ahead5_valid <= {ahead5_valid[1:0], ahead_out_valid[4]};
-      ahead5_start <= {ahead5_start[1:0], ahead_out_mark[4]};
+      ahead2_valid <= ahead_valid[1];
+      ahead2_start <= ahead_mark[1];
+      ahead3_valid <= {ahead3_valid[0], ahead_valid[2]};
+      ahead3_start <= {ahead3_start[0], ahead_mark[2]};
+      ahead4_valid <= {ahead4_valid[0], ahead_valid[3]};
+      ahead4_start <= {ahead4_start[0], ahead_mark[3]};
+      ahead5_valid <= {ahead5_valid[2:0], ahead_valid[4]};
+      ahead5_start <= {ahead5_start[2:0], ahead_mark[4]};
     end
   end
 
   assign ahead_valid[2] = ahead2_valid;
   assign ahead_start[2] = ahead2_start;
-  assign ahead_valid[3] = ahead3_valid[2];
-  assign ahead_start[3] = ahead3_start[2];
-  assign ahead_valid[4] = ahead4_valid[2];
-  assign ahead_start[4] = ahead4_start[2];
-  assign ahead_valid[5] = ahead5_valid[2];
-  assign ahead_start[5] = ahead5_start[2];
+  assign ahead_valid[3] = ahead3_valid[1];
+  assign ahead_start[3] = ahead3_start[1];
+  assign ahead_valid[4] = ahead4_valid[1];
+  assign ahead_start[4] = ahead4_start[1];
+  assign ahead_valid[5] = ahead5_valid[3];
+  assign ahead_start[5] = ahead5_start[3];
 
   // STAGE 1, DELAY 512, SINGLE-PORT BANK
   logic        d512_rd_req;
@@ -130,29 +112,24 @@ module fft
     .AW          (8),
     .WIDTH       (64)
   ) u_stage1 (
-    .clk             (clk),
-    .rst             (rst),
-    .ahead_valid     (ahead_valid[1]),
-    .ahead_start     (ahead_start[1]),
-    .ahead_out_valid (ahead_out_valid[1]),
-    .ahead_out_mark  (ahead_out_mark[1]),
-    .ahead_out_q     (ahead_out_q[1]),
-    .in_valid        (x_valid[1]),
-    .in_start        (x_start[1]),
-    .in_tag          (x_tag[1]),
-    .in_data         (x_data[1]),
-    .q_now           (q_now[1]),
-    .out_valid       (y_valid[1]),
-    .out_start       (y_start[1]),
-    .out_tag         (y_tag[1]),
-    .out_q           (y_q[1]),
-    .out_data        (y_data[1]),
-    .rd_req          (d512_rd_req),
-    .rd_addr         (d512_rd_addr),
-    .rdata           (d512_rdata),
-    .wr_req          (d512_wr_req),
-    .wr_addr         (d512_wr_addr),
-    .wdata           (d512_wdata)
+    .clk         (clk),
+    .rst         (rst),
+    .ahead_valid (ahead_valid[1]),
+    .ahead_start (ahead_start[1]),
+    .ahead_mark  (ahead_mark[1]),
+    .ahead_q     (ahead_q[1]),
+    .in_valid    (x_valid[1]),
+    .in_start    (x_start[1]),
+    .in_data     (x_data[1]),
+    .out_mark    (y_mark[1]),
+    .out_q       (y_q[1]),
+    .out_data    (y_data[1]),
+    .rd_req      (d512_rd_req),
+    .rd_addr     (d512_rd_addr),
+    .rdata       (d512_rdata),
+    .wr_req      (d512_wr_req),
+    .wr_addr     (d512_wr_addr),
+    .wdata       (d512_wdata)
   );
 
   sram_sp_256x64 u_d512 (
@@ -168,13 +145,11 @@ module fft
     .clk       (clk),
     .rst       (rst),
     .turn      (y_q[1][9] & y_q[1][8]),
-    .in_valid  (y_valid[1]),
-    .in_start  (y_start[1]),
-    .in_tag    (y_tag[1]),
+    .in_valid  (x_valid[1]),
+    .in_start  (y_mark[1]),
     .in_data   (y_data[1]),
     .out_valid (x_valid[2]),
     .out_start (x_start[2]),
-    .out_tag   (x_tag[2]),
     .out_data  (x_data[2])
   );
 
@@ -185,7 +160,6 @@ module fft
   logic        d256_wr_req;
   logic [6:0]  d256_wr_addr;
   logic [63:0] d256_wdata;
-  logic [33:0] coef2;
 
   fft_stage_mem #(
     .DELAY       (256),
@@ -194,29 +168,24 @@ module fft
     .AW          (7),
     .WIDTH       (64)
   ) u_stage2 (
-    .clk             (clk),
-    .rst             (rst),
-    .ahead_valid     (ahead_valid[2]),
-    .ahead_start     (ahead_start[2]),
-    .ahead_out_valid (ahead_out_valid[2]),
-    .ahead_out_mark  (ahead_out_mark[2]),
-    .ahead_out_q     (ahead_out_q[2]),
-    .in_valid        (x_valid[2]),
-    .in_start        (x_start[2]),
-    .in_tag          (x_tag[2]),
-    .in_data         (x_data[2]),
-    .q_now           (q_now[2]),
-    .out_valid       (y_valid[2]),
-    .out_start       (y_start[2]),
-    .out_tag         (y_tag[2]),
-    .out_q           (y_q[2]),
-    .out_data        (y_data[2]),
-    .rd_req          (d256_rd_req),
-    .rd_addr         (d256_rd_addr),
-    .rdata           (d256_rdata),
-    .wr_req          (d256_wr_req),
-    .wr_addr         (d256_wr_addr),
-    .wdata           (d256_wdata)
+    .clk         (clk),
+    .rst         (rst),
+    .ahead_valid (ahead_valid[2]),
+    .ahead_start (ahead_start[2]),
+    .ahead_mark  (ahead_mark[2]),
+    .ahead_q     (ahead_q[2]),
+    .in_valid    (x_valid[2]),
+    .in_start    (x_start[2]),
+    .in_data     (x_data[2]),
+    .out_mark    (y_mark[2]),
+    .out_q       (y_q[2]),
+    .out_data    (y_data[2]),
+    .rd_req      (d256_rd_req),
+    .rd_addr     (d256_rd_addr),
+    .rdata       (d256_rdata),
+    .wr_req      (d256_wr_req),
+    .wr_addr     (d256_wr_addr),
+    .wdata       (d256_wdata)
   );
 
   sram_tp #(
@@ -232,23 +201,16 @@ module fft
     .wdata   (d256_wdata)
   );
 
-  fft_twiddle_w8 u_table2 (
-    .clk   (clk),
-    .index (q_now[2][9:7]),
-    .coef  (coef2)
-  );
-
-  fft_cmul u_twiddle2 (
+  // W8^(q7 (q9 + 2 q8)) is W16 to twice that power
+  fft_rotate u_twiddle2 (
     .clk       (clk),
     .rst       (rst),
-    .coef      (coef2),
-    .in_valid  (y_valid[2]),
-    .in_start  (y_start[2]),
-    .in_tag    (y_tag[2]),
+    .power     ({y_q[2][7] & y_q[2][8], y_q[2][7] & y_q[2][9], 1'b0}),
+    .in_valid  (x_valid[2]),
+    .in_start  (y_mark[2]),
     .in_data   (y_data[2]),
     .out_valid (x_valid[3]),
     .out_start (x_start[3]),
-    .out_tag   (x_tag[3]),
     .out_data  (x_data[3])
   );
 
@@ -259,7 +221,6 @@ module fft
   logic        d128_wr_req;
   logic [5:0]  d128_wr_addr;
   logic [63:0] d128_wdata;
-  logic [33:0] coef3;
 
   fft_stage_mem #(
     .DELAY       (128),
@@ -268,29 +229,24 @@ module fft
     .AW          (6),
     .WIDTH       (64)
   ) u_stage3 (
-    .clk             (clk),
-    .rst             (rst),
-    .ahead_valid     (ahead_valid[3]),
-    .ahead_start     (ahead_start[3]),
-    .ahead_out_valid (ahead_out_valid[3]),
-    .ahead_out_mark  (ahead_out_mark[3]),
-    .ahead_out_q     (ahead_out_q[3]),
-    .in_valid        (x_valid[3]),
-    .in_start        (x_start[3]),
-    .in_tag          (x_tag[3]),
-    .in_data         (x_data[3]),
-    .q_now           (q_now[3]),
-    .out_valid       (y_valid[3]),
-    .out_start       (y_start[3]),
-    .out_tag         (y_tag[3]),
-    .out_q           (y_q[3]),
-    .out_data        (y_data[3]),
-    .rd_req          (d128_rd_req),
-    .rd_addr         (d128_rd_addr),
-    .rdata           (d128_rdata),
-    .wr_req          (d128_wr_req),
-    .wr_addr         (d128_wr_addr),
-    .wdata           (d128_wdata)
+    .clk         (clk),
+    .rst         (rst),
+    .ahead_valid (ahead_valid[3]),
+    .ahead_start (ahead_start[3]),
+    .ahead_mark  (ahead_mark[3]),
+    .ahead_q     (ahead_q[3]),
+    .in_valid    (x_valid[3]),
+    .in_start    (x_start[3]),
+    .in_data     (x_data[3]),
+    .out_mark    (y_mark[3]),
+    .out_q       (y_q[3]),
+    .out_data    (y_data[3]),
+    .rd_req      (d128_rd_req),
+    .rd_addr     (d128_rd_addr),
+    .rdata       (d128_rdata),
+    .wr_req      (d128_wr_req),
+    .wr_addr     (d128_wr_addr),
+    .wdata       (d128_wdata)
   );
 
   sram_tp #(
@@ -306,23 +262,16 @@ module fft
     .wdata   (d128_wdata)
   );
 
-  fft_twiddle_w16 u_table3 (
-    .clk   (clk),
-    .index (q_now[3][9:6]),
-    .coef  (coef3)
-  );
-
-  fft_cmul u_twiddle3 (
+  // W16^(q6 (q9 + 2 q8 + 4 q7))
+  fft_rotate u_twiddle3 (
     .clk       (clk),
     .rst       (rst),
-    .coef      (coef3),
-    .in_valid  (y_valid[3]),
-    .in_start  (y_start[3]),
-    .in_tag    (y_tag[3]),
+    .power     ({y_q[3][6] & y_q[3][7], y_q[3][6] & y_q[3][8], y_q[3][6] & y_q[3][9]}),
+    .in_valid  (x_valid[3]),
+    .in_start  (y_mark[3]),
     .in_data   (y_data[3]),
     .out_valid (x_valid[4]),
     .out_start (x_start[4]),
-    .out_tag   (x_tag[4]),
     .out_data  (x_data[4])
   );
 
@@ -333,8 +282,7 @@ module fft
   logic        d64_wr_req;
   logic [5:0]  d64_wr_addr;
   logic [63:0] d64_wdata;
-  logic [9:0]  ahead4_q;
-  logic [33:0] coef4;
+  logic [50:0] coef4;
 
   fft_stage_mem #(
     .DELAY       (64),
@@ -343,29 +291,24 @@ module fft
     .AW          (6),
     .WIDTH       (64)
   ) u_stage4 (
-    .clk             (clk),
-    .rst             (rst),
-    .ahead_valid     (ahead_valid[4]),
-    .ahead_start     (ahead_start[4]),
-    .ahead_out_valid (ahead_out_valid[4]),
-    .ahead_out_mark  (ahead_out_mark[4]),
-    .ahead_out_q     (ahead_out_q[4]),
-    .in_valid        (x_valid[4]),
-    .in_start        (x_start[4]),
-    .in_tag          (x_tag[4]),
-    .in_data         (x_data[4]),
-    .q_now           (q_now[4]),
-    .out_valid       (y_valid[4]),
-    .out_start       (y_start[4]),
-    .out_tag         (y_tag[4]),
-    .out_q           (y_q[4]),
-    .out_data        (y_data[4]),
-    .rd_req          (d64_rd_req),
-    .rd_addr         (d64_rd_addr),
-    .rdata           (d64_rdata),
-    .wr_req          (d64_wr_req),
-    .wr_addr         (d64_wr_addr),
-    .wdata           (d64_wdata)
+    .clk         (clk),
+    .rst         (rst),
+    .ahead_valid (ahead_valid[4]),
+    .ahead_start (ahead_start[4]),
+    .ahead_mark  (ahead_mark[4]),
+    .ahead_q     (ahead_q[4]),
+    .in_valid    (x_valid[4]),
+    .in_start    (x_start[4]),
+    .in_data     (x_data[4]),
+    .out_mark    (y_mark[4]),
+    .out_q       (y_q[4]),
+    .out_data    (y_data[4]),
+    .rd_req      (d64_rd_req),
+    .rd_addr     (d64_rd_addr),
+    .rdata       (d64_rdata),
+    .wr_req      (d64_wr_req),
+    .wr_addr     (d64_wr_addr),
+    .wdata       (d64_wdata)
   );
 
   sram_tp #(
@@ -381,15 +324,11 @@ module fft
     .wdata   (d64_wdata)
   );
 
-  // The general table takes three cycles, so it starts from the look-ahead
-  // position and its coefficient meets the butterfly output.
-  always_ff @(posedge clk) begin
-    ahead4_q <= ahead_out_q[4];
-  end
-
+  // The general table takes four cycles, so it starts from the look-ahead
+  // position and its coefficient meets the multiplier's input register.
   fft_twiddle_w1024 u_table4 (
     .clk  (clk),
-    .q    (ahead4_q),
+    .q    (ahead_q[4]),
     .coef (coef4)
   );
 
@@ -397,13 +336,11 @@ module fft
     .clk       (clk),
     .rst       (rst),
     .coef      (coef4),
-    .in_valid  (y_valid[4]),
-    .in_start  (y_start[4]),
-    .in_tag    (y_tag[4]),
+    .in_valid  (x_valid[4]),
+    .in_start  (y_mark[4]),
     .in_data   (y_data[4]),
     .out_valid (x_valid[5]),
     .out_start (x_start[5]),
-    .out_tag   (x_tag[5]),
     .out_data  (x_data[5])
   );
 
@@ -422,29 +359,24 @@ module fft
     .AW          (5),
     .WIDTH       (46)
   ) u_stage5 (
-    .clk             (clk),
-    .rst             (rst),
-    .ahead_valid     (ahead_valid[5]),
-    .ahead_start     (ahead_start[5]),
-    .ahead_out_valid (ahead_out_valid[5]),
-    .ahead_out_mark  (ahead_out_mark[5]),
-    .ahead_out_q     (ahead_out_q[5]),
-    .in_valid        (x_valid[5]),
-    .in_start        (x_start[5]),
-    .in_tag          (x_tag[5]),
-    .in_data         (x_data[5]),
-    .q_now           (q_now[5]),
-    .out_valid       (y_valid[5]),
-    .out_start       (y_start[5]),
-    .out_tag         (y_tag[5]),
-    .out_q           (y_q[5]),
-    .out_data        (y_data[5]),
-    .rd_req          (d32_rd_req),
-    .rd_addr         (d32_rd_addr),
-    .rdata           (d32_rdata),
-    .wr_req          (d32_wr_req),
-    .wr_addr         (d32_wr_addr),
-    .wdata           (d32_wdata)
+    .clk         (clk),
+    .rst         (rst),
+    .ahead_valid (ahead_valid[5]),
+    .ahead_start (ahead_start[5]),
+    .ahead_mark  (ahead_mark[5]),
+    .ahead_q     (ahead_q[5]),
+    .in_valid    (x_valid[5]),
+    .in_start    (x_start[5]),
+    .in_data     (x_data[5]),
+    .out_mark    (y_mark[5]),
+    .out_q       (y_q[5]),
+    .out_data    (y_data[5]),
+    .rd_req      (d32_rd_req),
+    .rd_addr     (d32_rd_addr),
+    .rdata       (d32_rdata),
+    .wr_req      (d32_wr_req),
+    .wr_addr     (d32_wr_addr),
+    .wdata       (d32_wdata)
   );
 
   sram_tp #(
@@ -464,13 +396,11 @@ module fft
     .clk       (clk),
     .rst       (rst),
     .turn      (y_q[5][5] & y_q[5][4]),
-    .in_valid  (y_valid[5]),
-    .in_start  (y_start[5]),
-    .in_tag    (y_tag[5]),
+    .in_valid  (x_valid[5]),
+    .in_start  (y_mark[5]),
     .in_data   (y_data[5]),
     .out_valid (x_valid[6]),
     .out_start (x_start[6]),
-    .out_tag   (x_tag[6]),
     .out_data  (x_data[6])
   );
 
@@ -479,82 +409,60 @@ module fft
     fft_stage_reg #(
       .DELAY (1 << (10 - s))
     ) u_stage (
-      .clk       (clk),
-      .rst       (rst),
-      .in_valid  (x_valid[s]),
-      .in_start  (x_start[s]),
-      .in_tag    (x_tag[s]),
-      .in_data   (x_data[s]),
-      .q_now     (q_now[s]),
-      .out_valid (y_valid[s]),
-      .out_start (y_start[s]),
-      .out_tag   (y_tag[s]),
-      .out_q     (y_q[s]),
-      .out_data  (y_data[s])
+      .clk      (clk),
+      .rst      (rst),
+      .in_valid (x_valid[s]),
+      .in_start (x_start[s]),
+      .in_data  (x_data[s]),
+      .out_mark (y_mark[s]),
+      .out_q    (y_q[s]),
+      .out_data (y_data[s])
     );
   end
 
-  logic [33:0] coef6;
-  logic [33:0] coef7;
-  logic [33:0] coef8;
-
-  fft_twiddle_w8 u_table6 (
-    .clk   (clk),
-    .index (q_now[6][5:3]),
-    .coef  (coef6)
-  );
-
-  fft_cmul u_twiddle6 (
+  // W8^(q3 (q5 + 2 q4)) is W16 to twice that power
+  fft_rotate u_twiddle6 (
     .clk       (clk),
     .rst       (rst),
-    .coef      (coef6),
-    .in_valid  (y_valid[6]),
-    .in_start  (y_start[6]),
-    .in_tag    (y_tag[6]),
+    .power     ({y_q[6][3] & y_q[6][4], y_q[6][3] & y_q[6][5], 1'b0}),
+    .in_valid  (x_valid[6]),
+    .in_start  (y_mark[6]),
     .in_data   (y_data[6]),
     .out_valid (x_valid[7]),
     .out_start (x_start[7]),
-    .out_tag   (x_tag[7]),
     .out_data  (x_data[7])
   );
 
-  fft_twiddle_w16 u_table7 (
-    .clk   (clk),
-    .index (q_now[7][5:2]),
-    .coef  (coef7)
-  );
-
-  fft_cmul u_twiddle7 (
+  // W16^(q2 (q5 + 2 q4 + 4 q3))
+  fft_rotate u_twiddle7 (
     .clk       (clk),
     .rst       (rst),
-    .coef      (coef7),
-    .in_valid  (y_valid[7]),
-    .in_start  (y_start[7]),
-    .in_tag    (y_tag[7]),
+    .power     ({y_q[7][2] & y_q[7][3], y_q[7][2] & y_q[7][4], y_q[7][2] & y_q[7][5]}),
+    .in_valid  (x_valid[7]),
+    .in_start  (y_mark[7]),
     .in_data   (y_data[7]),
     .out_valid (x_valid[8]),
     .out_start (x_start[8]),
-    .out_tag   (x_tag[8]),
     .out_data  (x_data[8])
   );
 
+  logic [50:0] coef8;
+
   fft_twiddle_w64 u_table8 (
-    .clk   (clk),
-    .index (q_now[8][5:0]),
-    .coef  (coef8)
+    .clk  (clk),
+    .q    (y_q[8][5:0]),
+    .coef (coef8)
   );
 
   fft_cmul u_twiddle8 (
     .clk       (clk),
     .rst       (rst),
     .coef      (coef8),
-    .in_valid  (y_valid[8]),
-    .in_start  (y_start[8]),
-    .in_tag    (y_tag[8]),
+    .in_valid  (x_valid[8]),
+    .in_start  (y_mark[8]),
     .in_data   (y_data[8]),
     .out_valid (x_valid[9]),
     .out_start (x_start[9]),
-    .out_tag   (x_tag[9]),
     .out_data  (x_data[9])
   );
 
@@ -562,22 +470,63 @@ module fft
     .clk       (clk),
     .rst       (rst),
     .turn      (y_q[9][1] & y_q[9][0]),
-    .in_valid  (y_valid[9]),
-    .in_start  (y_start[9]),
-    .in_tag    (y_tag[9]),
+    .in_valid  (x_valid[9]),
+    .in_start  (y_mark[9]),
     .in_data   (y_data[9]),
     .out_valid (x_valid[10]),
     .out_start (x_start[10]),
-    .out_tag   (x_tag[10]),
     .out_data  (x_data[10])
   );
 
-  // OUTPUT
-  assign out_valid = y_valid[10];
-  assign out_start = y_start[10] & ~y_tag[10][TAG_DUMMY];
-  assign out_q     = y_q[10];
-  assign out_tag   = y_tag[10];
-  assign out_re    = y_data[10][15:0];
-  assign out_im    = y_data[10][31:16];
+  // FRAME TAGS
+  // Each frame that enters is marked exactly once at the output, in order,
+  // and its first output leaves after its last input. So the tag is kept once
+  // per frame, from its start at the input to its marker at the output, and
+  // a bad bit raised part-way is merged into it. At most two frames are
+  // between the two points, the one coming in and the one about to come out.
+  localparam logic [TAG_W-1:0] IDLE_TAG = 1 << TAG_DUMMY;
+
+  logic [TAG_W-1:0] tag_slot [2];
+  logic             tag_in;       // slot of the next frame to start
+  logic             tag_out;      // slot of the next frame to leave
+
+  always_ff @(posedge clk) begin
+    if (in_valid & in_start) begin
+      tag_slot[tag_in] <= in_tag;
+    end else if (in_valid & in_tag[TAG_BAD]) begin
+      tag_slot[~tag_in][TAG_BAD] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_in  <= 1'b0;
+      tag_out <= 1'b0;
+    end else begin
+      tag_in  <= tag_in ^ (in_valid & in_start);
+      tag_out <= tag_out ^ y_mark[10];
+    end
+  end
+
+  // OUTPUT REGISTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      out_start <= 1'b0;
+      out_tag   <= IDLE_TAG;
+    end else begin
+      out_valid <= x_valid[10];
+      out_start <= y_mark[10] & ~tag_slot[tag_out][TAG_DUMMY];
+      if (y_mark[10]) begin
+        out_tag <= tag_slot[tag_out];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_q  <= y_q[10];
+    out_re <= y_data[10][15:0];
+    out_im <= y_data[10][31:16];
+  end
 
 endmodule

@@ -1,18 +1,14 @@
 // Pipeline register with the W4 twiddle of stages 1, 5 and 9.
-module fft_trivial
-  import lkt_pkg::*;
-(
-  input  logic             clk,
-  input  logic             rst,
-  input  logic             turn,       // multiply by -j
-  input  logic             in_valid,
-  input  logic             in_start,
-  input  logic [TAG_W-1:0] in_tag,
-  input  logic [31:0]      in_data,    // {im, re}
-  output logic             out_valid,
-  output logic             out_start,
-  output logic [TAG_W-1:0] out_tag,
-  output logic [31:0]      out_data
+module fft_trivial (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        turn,       // multiply by -j
+  input  logic        in_valid,
+  input  logic        in_start,
+  input  logic [31:0] in_data,    // {im, re}
+  output logic        out_valid,
+  output logic        out_start,
+  output logic [31:0] out_data
 );
 
   logic [15:0] neg_re;
@@ -24,11 +20,9 @@ module fft_trivial
     if (rst) begin
       out_valid <= 1'b0;
       out_start <= 1'b0;
-      out_tag   <= '0;
     end else begin
       out_valid <= in_valid;
       out_start <= in_start;
-      out_tag   <= in_tag;
     end
   end
 
