@@ -28,43 +28,63 @@ module power_unit
 );
 
   // Stage 0 is the input register and stage n holds a bin n cycles later.
-  // The state read returns in stage 3, the write-back leaves in stage 7 and
-  // the flag of a subchannel is set from stage 10.
-  localparam int LAST = 7;
+  // The state is read from stage 0 and returns in stage 2, the write-back
+  // leaves from stage 5 and the subchannel sums take the bin in stage 6.
+  localparam int LAST   = 6;
+  localparam int CTRL_W = 14;
+  localparam int DIFF_W = SUM_W + 9;          // 16 * SA - R * SF - 1
 
   // STAGES
-  logic [LAST:0]  valid;                       // per stage
-  logic [LAST:0]  start;                       // frame start marker per stage
-  logic [7:0][9:0] pos;                        // output position, stages 0 to 7
-  logic [7:0]     chain;
-  logic [7:0]     good;                        // frame not bad
-  logic [4:0]     seed;                        // frame seeds A and F with P
-  logic [15:0]    re_in;
-  logic [15:0]    im_in;
-  logic [1:0]     init_pending;
-  logic           frame_seed;
+  // The flops of the library have only an inverted output, so a register
+  // that copies another costs an inverter unless it stores the complement.
+  // Odd stages of the control pipeline therefore hold inverted values, and
+  // a name ending in _n marks a data register that does the same.
+  localparam logic [LAST:0] ODD = 7'b0101010;
+
+  logic [LAST:0]             valid_q;
+  logic [LAST:0][CTRL_W-1:0] ctrl_q;
+  logic [CTRL_W-1:0]         ctrl_in;
+  // Every stage is decoded alike, and the fields that a stage leaves unread
+  // have no flops behind them after synthesis.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [LAST:0]             valid;
+  logic [LAST:0][9:0]        pos;
+  logic [LAST:0]             chain;
+  logic [LAST:0]             good;            // frame not bad
+  logic [LAST:0]             start;
+  logic [LAST:0]             seed;            // frame seeds A and F with P
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]                init_pending;
+  logic                      frame_seed;
+  logic                      seed_frame;
+  logic [15:0]               re_in;
+  logic [15:0]               im_in;
+
+  assign ctrl_in = {seed_frame, bin_start, ~bin_tag[TAG_BAD], bin_tag[TAG_PARITY], bin_q};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid <= '0;
+      valid_q <= ODD;
     end else begin
-      valid <= {valid[LAST-1:0], bin_valid & ~bin_tag[TAG_DUMMY]};
+      valid_q <= {~valid_q[LAST-1:0], bin_valid & ~bin_tag[TAG_DUMMY]};
     end
   end
 
   always_ff @(posedge clk) begin
-    start <= {start[LAST-1:0], bin_start};
-    pos   <= {pos[6:0], bin_q};
-    chain <= {chain[6:0], bin_tag[TAG_PARITY]};
-    good  <= {good[6:0], ~bin_tag[TAG_BAD]};
-    seed  <= {seed[3:0], (bin_valid && bin_start) ? frame_seed : seed[0]};
-    re_in <= bin_re;
-    im_in <= bin_im;
+    ctrl_q <= {~ctrl_q[LAST-1:0], ctrl_in};
+    re_in  <= bin_re;
+    im_in  <= bin_im;
+  end
+
+  for (genvar n = 0; n <= LAST; n++) begin : g_stage
+    assign valid[n] = valid_q[n] ^ ODD[n];
+    assign {seed[n], start[n], good[n], chain[n], pos[n]} = ODD[n] ? ~ctrl_q[n] : ctrl_q[n];
   end
 
   // Keep the initial request of a parity until a good frame of that parity
   // has started, because a bad frame writes no state.
   assign frame_seed = init_pending[bin_tag[TAG_PARITY]] | init_req;
+  assign seed_frame = (bin_valid && bin_start) ? frame_seed : seed[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -81,16 +101,16 @@ module power_unit
   end
 
   // FRAME PARAMETERS
-  // Captured with the first bin and handed down the stages with the start
-  // marker, so the tail of a frame keeps its own values while the next begins.
+  // Captured with the first bin and handed on with the start marker, so the
+  // tail of a frame keeps its own values while the next one begins.
   logic [3:0] avg_shift_0;
   logic [3:0] floor_down_0;
   logic [3:0] floor_up_0;
   logic [7:0] ratio_0;
-  logic [3:0] avg_shift_4;
-  logic [3:0] floor_down_6;
-  logic [3:0] floor_up_6;
-  logic [7:0] ratio_8;
+  logic [3:0] avg_shift_3;
+  logic [3:0] floor_down_4;
+  logic [3:0] floor_up_4;
+  logic [7:0] ratio_5;
 
   always_ff @(posedge clk) begin
     if (bin_valid && bin_start) begin
@@ -99,67 +119,80 @@ module power_unit
       floor_up_0   <= floor_up;
       ratio_0      <= energy_ratio;
     end
+    if (valid[2] && start[2]) begin
+      avg_shift_3 <= seed[2] ? 4'd0 : avg_shift_0;
+    end
     if (valid[3] && start[3]) begin
-      avg_shift_4 <= avg_shift_0;
+      floor_down_4 <= floor_down_0;
+      floor_up_4   <= floor_up_0;
     end
-    if (valid[5] && start[5]) begin
-      floor_down_6 <= floor_down_0;
-      floor_up_6   <= floor_up_0;
-    end
-    if (valid[7] && start[7]) begin
-      ratio_8 <= ratio_0;
+    if (valid[4] && start[4]) begin
+      ratio_5 <= ratio_0;
     end
   end
 
   // BIN POWER
-  logic [31:0] power_3;
+  logic [31:0] power_2;
 
   pwr_energy u_energy (
     .clk   (clk),
     .re    (re_in),
     .im    (im_in),
-    .power (power_3)
+    .power (power_2)
   );
 
   // STATE BANKS
-  // A bank sees at most one read in four cycles, because the bins of a frame
-  // arrive in order and take the banks in turn. A write-back that meets a
-  // read of its bank waits one cycle in the hold register. Its bank is free in
-  // the next cycle and the write-back after it goes to another bank, so one
-  // register is enough. A bin is read again only in its chain's next frame.
-  logic        read_0;
-  logic        write_7;
-  logic [63:0] wb_data;
-  logic        wb_blocked;
-  logic        hold_valid;
-  logic        hold_chain;
-  logic [1:0]  hold_bank;
-  logic [7:0]  hold_addr;
-  logic [63:0] hold_data;
-  logic [63:0] bank_rdata [2][4];
-  logic [31:0] avg_7;
-  logic [31:0] floor_7;
+  // The macros are driven straight from the pipeline registers, so a read
+  // from stage 0 returns in the data register in stage 2. A bank sees at most
+  // one read in four cycles, because the bins of a frame take the banks in
+  // turn. A write-back that meets a read of its bank is written one cycle
+  // later from stage 6, when its bank is free. The write-back in stage 5 is
+  // then always for the next bank, so the two never meet, and each bank
+  // position chooses between the two by itself.
+  logic              read_0;
+  logic              write_5;
+  logic              blocked_5;
+  logic              held_6;
+  logic [31:0]       avg_5;
+  logic [31:0]       floor_5;
+  logic [31:0]       avg_6;
+  logic [31:0]       floor_6;
+  logic [63:0]       macro_rdata [2][4];
+  logic [63:0]       state_2;
 
-  assign read_0     = valid[0] & good[0] & ~seed[0];
-  assign write_7    = valid[7] & good[7];
-  assign wb_data    = {floor_7, avg_7};
-  assign wb_blocked = write_7 & read_0 & (chain[0] == chain[7]) & (pos[0][1:0] == pos[7][1:0]);
+  // Bins of a frame arrive in order, so the positions of stages 5 and 6
+  // come from a count in place of a longer pipeline.
+  logic [9:0] pos_5;
+  logic [9:0] pos_6;
+
+  assign pos_5 = start[5] ? 10'd0 : pos_6 + 10'd1;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      hold_valid <= 1'b0;
-    end else begin
-      hold_valid <= wb_blocked;
+    if (valid[5]) begin
+      pos_6 <= pos_5;
     end
   end
 
+  assign read_0    = valid[0] & good[0] & ~seed[0];
+  assign write_5   = valid[5] & good[5];
+  assign blocked_5 = write_5 & read_0 & (chain[0] == chain[5]) & (pos[0][1:0] == pos_5[1:0]);
+
   always_ff @(posedge clk) begin
-    if (wb_blocked) begin
-      hold_chain <= chain[7];
-      hold_bank  <= pos[7][1:0];
-      hold_addr  <= pos[7][9:2];
-      hold_data  <= wb_data;
+    if (rst) begin
+      held_6 <= 1'b0;
+    end else begin
+      held_6 <= blocked_5;
     end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_port
+    logic        held;
+    logic [7:0]  waddr;
+    logic [63:0] wdata;
+
+    assign held  = held_6 && pos_6[1:0] == b;
+    assign waddr = held ? pos_6[9:2] : pos_5[9:2];
+    assign wdata = held ? {floor_6, avg_6} : {floor_5, avg_5};
   end
 
   for (genvar c = 0; c < 2; c++) begin : g_chain
@@ -169,171 +202,140 @@ module power_unit
       logic bank_direct;
 
       assign bank_read   = read_0 && chain[0] == c && pos[0][1:0] == b;
-      assign bank_held   = hold_valid && hold_chain == c && hold_bank == b;
-      assign bank_direct = write_7 && chain[7] == c && pos[7][1:0] == b && !bank_read;
+      assign bank_held   = held_6 && chain[6] == c && pos_6[1:0] == b;
+      assign bank_direct = write_5 && chain[5] == c && pos_5[1:0] == b && !bank_read;
 
-      sram_sp_256x64 u_bank (
-        .clk   (clk),
-        .req   (bank_read | bank_held | bank_direct),
-        .write (~bank_read),
-        .addr  (bank_read ? pos[0][9:2] : (bank_held ? hold_addr : pos[7][9:2])),
-        .wdata (bank_held ? hold_data : wb_data),
-        .rdata (bank_rdata[c][b])
-      );
+      // The floorplan finds each macro by this instance path.
+      if (1) begin : u_bank
+        fakeram_256x64 u_macro (
+          .rd_out  (macro_rdata[c][b]),
+          .addr_in (bank_read ? pos[0][9:2] : g_port[b].waddr),
+          .we_in   (~bank_read),
+          .wd_in   (g_port[b].wdata),
+          .clk     (clk),
+          .ce_in   (bank_read | bank_held | bank_direct)
+        );
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    state_2 <= macro_rdata[chain[1]][pos[1][1:0]];
   end
 
   // AVERAGE
-  // An initial frame reads nothing, so it takes A = 0 and no shift to give A' = P.
-  logic [63:0]        state_3;
+  // An initial frame reads nothing. It takes A = 0 and F = P with no shift,
+  // which gives A' = P and F' = P below.
+  logic [31:0]        avg_2;
+  logic [31:0]        floor_2;
+  logic signed [32:0] delta_3;
+  logic signed [32:0] excess_3;               // F - A
   logic [31:0]        avg_3;
-  logic signed [32:0] delta_4;
+  logic signed [32:0] step_3;
+  logic signed [32:0] gap_3;                  // F - A'
+  logic signed [32:0] gap_less_3;             // F - A' - 1
   logic [31:0]        avg_4;
-  logic [31:0]        floor_4;
-  logic [3:0]         shift_4;
-  logic [31:0]        avg_next;
-  logic [31:0]        avg_5;
-  logic [31:0]        floor_5;
+  logic               below_4;
+  logic signed [32:0] gap_4;
 
-  assign state_3 = bank_rdata[chain[3]][pos[3][1:0]];
-  assign avg_3   = seed[3] ? 32'd0 : state_3[31:0];
+  assign avg_2   = seed[2] ? 32'd0 : state_2[31:0];
+  assign floor_2 = seed[2] ? power_2 : state_2[63:32];
 
   always_ff @(posedge clk) begin
-    delta_4 <= $signed({1'b0, power_3}) - $signed({1'b0, avg_3});
-    avg_4   <= avg_3;
-    floor_4 <= state_3[63:32];
+    delta_3  <= $signed({1'b0, power_2}) - $signed({1'b0, avg_2});
+    excess_3 <= $signed({1'b0, floor_2}) - $signed({1'b0, avg_2});
+    avg_3    <= avg_2;
   end
 
-  assign shift_4  = seed[4] ? 4'd0 : avg_shift_4;
-  assign avg_next = 32'($signed({1'b0, avg_4}) + (delta_4 >>> shift_4));
-
-  // An initial frame starts the floor at A', which makes F' = A'.
-  always_ff @(posedge clk) begin
-    avg_5   <= avg_next;
-    floor_5 <= seed[4] ? avg_next : floor_4;
-  end
+  assign step_3     = delta_3 >>> avg_shift_3;
+  assign gap_3      = excess_3 - step_3;
+  assign gap_less_3 = excess_3 + ~step_3;
 
   // FLOOR
-  logic        below_6;
-  logic [31:0] gap_6;
-  logic [31:0] avg_6;
-  logic [31:0] floor_6;
+  // F' = F - ((F - A') >> d) if A' < F, else F + ((A' - F) >> u). With
+  // G = F - A', the second shift is ~((G - 1) >>> u). The register holds G
+  // if A' < F and G - 1 otherwise, so with F = A' + G both cases give
+  // F' = A' + held + ~shifted + 1.
+  logic [31:0] shifted_4;
+  logic [31:0] floor_next;
 
   always_ff @(posedge clk) begin
-    below_6 <= avg_5 < floor_5;
-    gap_6   <= (avg_5 < floor_5) ? floor_5 - avg_5 : avg_5 - floor_5;
-    avg_6   <= avg_5;
-    floor_6 <= floor_5;
+    avg_4   <= avg_3 + 32'(step_3);
+    below_4 <= ~gap_less_3[32];
+    gap_4   <= gap_less_3[32] ? gap_less_3 : gap_3;
   end
 
+  assign shifted_4  = 32'(gap_4 >>> (below_4 ? floor_down_4 : floor_up_4));
+  assign floor_next = avg_4 + 32'(gap_4) + ~shifted_4 + 32'd1;
+
   always_ff @(posedge clk) begin
-    avg_7   <= avg_6;
-    floor_7 <= below_6 ? floor_6 - (gap_6 >> floor_down_6) : floor_6 + (gap_6 >> floor_up_6);
+    avg_5   <= avg_4;
+    floor_5 <= floor_next;
+  end
+
+  // WRITE-BACK HOLD AND RATIO PRODUCT
+  logic [39:0] ratio_floor_6;
+
+  always_ff @(posedge clk) begin
+    avg_6         <= avg_5;
+    floor_6       <= floor_5;
+    ratio_floor_6 <= floor_5 * ratio_5;
   end
 
   // SUBCHANNEL SUMS
-  // Subchannel j = {~q[0], q[1], q[2], q[3]} for bin k = bitrev10(q). The
-  // first 16 bins of a frame start the sums and the last 16 complete them.
-  logic [3:0]        sub_6;
-  logic [15:0]       sum_write_7;
-  logic [15:0]       sum_add_7;
-  logic              sub_last_7;
-  logic [3:0]        sub_7;
-  logic [SUM_W-1:0]  sum_avg [16];
-  logic [SUM_W-1:0]  sum_floor [16];
-  logic [SUM_W-1:0]  sum_avg_base;
-  logic [SUM_W-1:0]  sum_floor_base;
-  logic [SUM_W-1:0]  sum_avg_next;
-  logic [SUM_W-1:0]  sum_floor_next;
+  // Bin k = bitrev10(q) lies in subchannel j = {~q[0], q[1], q[2], q[3]}, so
+  // the subchannels recur in the order of q[3:0] and the sums of a chain
+  // turn through rings of 16, one step per bin. The first 16 bins of a frame
+  // start the sums afresh. Besides SA, held inverted for the output, each
+  // place keeps the difference 16 * SA - R * SF - 1, whose sign bit is the
+  // inverted energy flag.
+  logic              first_6;
+  logic [SUM_W-1:0]  avg_ring_n [16];
+  logic [DIFF_W-1:0] diff_ring [16];
 
-  assign sub_6 = {~pos[6][0], pos[6][1], pos[6][2], pos[6][3]};
+  assign first_6 = pos_6[9:4] == 6'd0;
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 16; j++) begin
-      sum_write_7[j] <= valid[6] && sub_6 == 4'(j);
-      sum_add_7[j]   <= valid[6] && sub_6 == 4'(j) && pos[6][9:4] != 6'd0;
+    if (valid[6]) begin
+      avg_ring_n[0] <= (first_6 ? '1 : avg_ring_n[15]) - SUM_W'(avg_6);
+      diff_ring[0]  <= (first_6 ? '0 : diff_ring[15]) + DIFF_W'({avg_6, 4'd0})
+                       + ~DIFF_W'(ratio_floor_6) + DIFF_W'(!first_6);
+      for (int i = 1; i < 16; i++) begin
+        avg_ring_n[i] <= avg_ring_n[i-1];
+        diff_ring[i]  <= diff_ring[i-1];
+      end
     end
-    sub_last_7 <= pos[6][9:4] == 6'h3f;
-    sub_7      <= sub_6;
+  end
+
+  // RESULT
+  // In the cycle after a frame's last bin the rings hold its sums with
+  // subchannel q[3:0] = 15 - i in place i. The next frame's first bin
+  // reaches them one cycle later at the earliest.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done <= 1'b0;
+    end else begin
+      done <= valid[6] && pos_6 == 10'd1023;
+    end
   end
 
   always_comb begin
-    sum_avg_base   = '0;
-    sum_floor_base = '0;
     for (int j = 0; j < 16; j++) begin
-      sum_avg_base   = sum_avg_base | (sum_add_7[j] ? sum_avg[j] : '0);
-      sum_floor_base = sum_floor_base | (sum_add_7[j] ? sum_floor[j] : '0);
+      logic [3:0] place;
+      place = {~j[0], ~j[1], ~j[2], j[3]};
+      sums[SUM_W*j +: SUM_W] = ~avg_ring_n[place];
+      flags[j]               = ~diff_ring[place][DIFF_W-1];
     end
   end
 
-  assign sum_avg_next   = sum_avg_base + SUM_W'(avg_7);
-  assign sum_floor_next = sum_floor_base + SUM_W'(floor_7);
+  logic [TAG_W-1:0] done_tag_n;
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 16; j++) begin
-      if (sum_write_7[j]) begin
-        sum_avg[j]   <= sum_avg_next;
-        sum_floor[j] <= sum_floor_next;
-      end
-      if (sum_write_7[j] && sub_last_7) begin
-        sums[SUM_W*j +: SUM_W] <= sum_avg_next;
-      end
-    end
-  end
-
-  // ENERGY FLAGS
-  // 16 * SA > R * SF, with R * SF formed from two 4-bit digits of R.
-  logic [SUM_W-1:0]   flag_avg_8;
-  logic [SUM_W-1:0]   flag_floor_8;
-  logic [3:0]         flag_sub_8;
-  logic [SUM_W+3:0]   ratio_lo_9;
-  logic [SUM_W+3:0]   ratio_hi_9;
-  logic [SUM_W-1:0]   flag_avg_9;
-  logic [3:0]         flag_sub_9;
-  logic [SUM_W+7:0]   ratio_floor_10;
-  logic [SUM_W-1:0]   flag_avg_10;
-  logic [3:0]         flag_sub_10;
-  logic [10:8]        flag_valid;
-  logic [10:8]        frame_end;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      flag_valid <= '0;
-      frame_end  <= '0;
-      done       <= 1'b0;
-    end else begin
-      flag_valid <= {flag_valid[9:8], valid[7] & sub_last_7};
-      frame_end  <= {frame_end[9:8], valid[7] & (pos[7] == 10'd1023)};
-      done       <= frame_end[10];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (valid[7] && sub_last_7) begin
-      flag_avg_8   <= sum_avg_next;
-      flag_floor_8 <= sum_floor_next;
-      flag_sub_8   <= sub_7;
-    end
-    ratio_lo_9     <= flag_floor_8 * ratio_8[3:0];
-    ratio_hi_9     <= flag_floor_8 * ratio_8[7:4];
-    flag_avg_9     <= flag_avg_8;
-    flag_sub_9     <= flag_sub_8;
-    ratio_floor_10 <= (SUM_W+8)'(ratio_lo_9) + ((SUM_W+8)'(ratio_hi_9) << 4);
-    flag_avg_10    <= flag_avg_9;
-    flag_sub_10    <= flag_sub_9;
-  end
-
-  always_ff @(posedge clk) begin
-    if (flag_valid[10]) begin
-      flags[flag_sub_10] <= (SUM_W+8)'({flag_avg_10, 4'd0}) > ratio_floor_10;
-    end
-  end
-
-  // DONE TAG
   always_ff @(posedge clk) begin
     if (bin_valid && !bin_tag[TAG_DUMMY] && bin_q == 10'd1023) begin
-      done_tag <= bin_tag;
+      done_tag_n <= ~bin_tag;
     end
   end
+
+  assign done_tag = ~done_tag_n;
 
 endmodule

@@ -270,10 +270,10 @@ module backend_tb;
     for (genvar b = 0; b < 4; b++) begin : g_mon_bank
       assign mon_read[4*c+b]  = u_power.g_chain[c].g_bank[b].bank_read;
       assign mon_held[4*c+b]  = u_power.g_chain[c].g_bank[b].bank_held;
-      assign mon_write[4*c+b] = u_power.g_chain[c].g_bank[b].u_bank.req
-                                & u_power.g_chain[c].g_bank[b].u_bank.write;
-      assign mon_addr[4*c+b]  = u_power.g_chain[c].g_bank[b].u_bank.addr;
-      assign mon_wdata[4*c+b] = u_power.g_chain[c].g_bank[b].u_bank.wdata;
+      assign mon_write[4*c+b] = u_power.g_chain[c].g_bank[b].u_bank.u_macro.ce_in
+                                & u_power.g_chain[c].g_bank[b].u_bank.u_macro.we_in;
+      assign mon_addr[4*c+b]  = u_power.g_chain[c].g_bank[b].u_bank.u_macro.addr_in;
+      assign mon_wdata[4*c+b] = u_power.g_chain[c].g_bank[b].u_bank.u_macro.wd_in;
     end
   end
 
@@ -311,7 +311,7 @@ module backend_tb;
         monitor_errors++;
         report($sformatf("bank %0d: held write-back meets a read", n));
       end
-      if (mon_held[n] && u_power.write_7 && 4 * int'(u_power.chain[7]) + int'(u_power.pos[7][1:0]) == n) begin
+      if (mon_held[n] && u_power.write_5 && 4 * int'(u_power.chain[5]) + int'(u_power.pos_5[1:0]) == n) begin
         monitor_errors++;
         report($sformatf("bank %0d: two write-backs in one cycle", n));
       end
@@ -327,7 +327,7 @@ module backend_tb;
     if (u_power.valid[0] && u_power.good[0]) begin
       issued[u_power.chain[0]][u_power.pos[0]]++;
     end
-    if (u_power.hold_valid) begin
+    if (u_power.held_6) begin
       hold_uses++;
     end
     if (rst) begin
