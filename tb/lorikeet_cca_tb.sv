@@ -1404,6 +1404,12 @@ module lorikeet_cca_tb;
     string folder;
     folder = {"tests/cases/", test_name};
     plan_mem[0] = 32'h0;
+    env_mem[0] = 'x;
+    setup_mem[0] = 'x;
+    load_mem[0] = 'x;
+    exp_mem[0] = 'x;
+    ltf_mem[0] = 'x;
+    tone_mem[0] = 'x;
     $readmemh({folder, "/plan.hex"}, plan_mem);
     if (plan_mem[0] !== PLAN_MAGIC) begin
       fail($sformatf("no case files in %s", folder));
@@ -1415,10 +1421,14 @@ module lorikeet_cca_tb;
     $readmemh({folder, "/expect.hex"}, exp_mem);
     $readmemh("tests/cases/common/ltf.hex", ltf_mem);
     $readmemh("tests/cases/common/tone.hex", tone_mem);
+    if ($isunknown({env_mem[0], setup_mem[0], load_mem[0], exp_mem[0], ltf_mem[0], tone_mem[0]})) begin
+      fail($sformatf("a case file in %s or tests/cases/common is missing", folder));
+      finish_run();
+    end
     exp_count = plan_mem[5];
     gap_count = plan_mem[6];
     for (int i = 0; i < exp_count; i++) begin
-      if (exp_mem[i * (BEATS + 1)][63:32] != i) begin
+      if (exp_mem[i * (BEATS + 1)][63:32] !== i) begin
         fail($sformatf("expected report %0d is out of place in expect.hex", i));
         finish_run();
       end

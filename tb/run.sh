@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Usage: tb/run.sh [verilator|sim] [PLUSARGS ...]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
