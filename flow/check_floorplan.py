@@ -160,8 +160,9 @@ def box(component, sizes, dbu):
             component["x"] / dbu + width, component["y"] / dbu + height)
 
 
-def overlaps(first, second):
-    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+def overlaps(first, second, margin=0.0005):
+    return (first[0] < second[2] - margin and second[0] < first[2] - margin
+            and first[1] < second[3] - margin and second[1] < first[3] - margin)
 
 
 def core_box(design):
@@ -235,7 +236,7 @@ def check_macros(report, design, sizes, classes, settings):
         for other, that in boxes.items():
             if other == name:
                 continue
-            if overlaps(this, that):
+            if other > name and overlaps(this, that):
                 report.fail(f"macros {name} and {other} overlap")
             if macros[other]["orient"] not in facing or min(this[3], that[3]) - max(this[1], that[1]) <= 0:
                 continue

@@ -164,13 +164,16 @@ proc off_track {inst} {
   return [expr {abs($y - $snapped) > 0.0005}]
 }
 
+# Positions are kept in database units, so that abutting macros neither overlap nor part.
 proc place_pairs {pairs x channel gap y_mode y orients} {
+  set x [expr {round($x * $::dbu)}]
+  set channel [expr {round($channel * $::dbu)}]
+  set gap [expr {round($gap * $::dbu)}]
   foreach pair $pairs {
     set insts [pair_insts $pair]
     set side 0
     foreach inst $insts {
       set master [$inst getMaster]
-      set width [expr {double([$master getWidth]) / $::dbu}]
       set height [expr {double([$master getHeight]) / $::dbu}]
       set orient [lindex $orients [expr {[llength $insts] == 2 ? $side : 1}]]
       switch $y_mode {
@@ -178,18 +181,18 @@ proc place_pairs {pairs x channel gap y_mode y orients} {
         top    { set y_macro [expr {$y - $height}] }
         centre { set y_macro [on_track [expr {$y - $height / 2}] $orient $master] }
       }
-      place_macro -macro_name [$inst getName] -location [list [format %.3f $x] [format %.3f $y_macro]] \
-        -orientation $orient -exact
+      set location [list [expr {double($x) / $::dbu}] [format %.3f $y_macro]]
+      place_macro -macro_name [$inst getName] -location $location -orientation $orient -exact
       $inst setPlacementStatus FIRM
-      set x [expr {$x + $width}]
+      incr x [$master getWidth]
       if {$side == 0} {
-        set x [expr {$x + $channel}]
+        incr x $channel
       }
       incr side
     }
-    set x [expr {$x + $gap}]
+    incr x $gap
   }
-  return $x
+  return [expr {double($x) / $::dbu}]
 }
 
 proc lane_row {lane} {

@@ -60,3 +60,10 @@ report_tns >> $timing
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack -format end -digits 1 >> $timing
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout >> $timing
+
+# Static drop with the libraries' default activity at the slow corner, fed along the M9 straps
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -source_type STRAPS
+}

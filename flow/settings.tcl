@@ -56,16 +56,16 @@ set clock_pin_span 10.0         ;# clk_core and rst_core_n sit within this span 
 # POWER GRID
 set rail_width 0.018
 set m5_width 0.12
-set m5_pitch 5.4
-set macro_m5_pitch 2.16
+set m5_pitch 2.7
+set macro_m5_pitch 1.08
 set m6_width 0.288
 set m6_pitch 5.4
 set m7_width 0.544
-set m7_pitch 21.6
+set m7_pitch 10.8
 set m8_width 1.6
-set m8_pitch 21.6
+set m8_pitch 10.8
 set m9_width 1.6
-set m9_pitch 21.6
+set m9_pitch 10.8
 set m8_resistance 8.4e-3        ;# the platform gives M8 and M9 no resistance
 set m9_resistance 8.9e-3
 
