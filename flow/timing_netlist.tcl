@@ -39,8 +39,12 @@ report_checks -path_delay max -group_path_count 50 -format end -digits 1 > $out_
 set summary [open $out_dir/summary.txt w]
 foreach delay {max min} {
   foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
-    set clock [get_property $path endpoint_clock]
-    set group [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+    set names {}
+    foreach side {startpoint_clock endpoint_clock} {
+      set clock [get_property $path $side]
+      lappend names [expr {$clock eq "" ? "none" : [get_name $clock]}]
+    }
+    set group [expr {[lindex $names 0] eq [lindex $names 1] ? [lindex $names 1] : [join $names ">"]}]
     set end [get_full_name [get_property $path endpoint]]
     puts $summary "$delay $group [format %.1f [get_property $path slack]] $end"
   }
