@@ -9,14 +9,13 @@
     "rtl/fft.sv",
     "rtl/fft_butterfly.sv",
     "rtl/fft_cmul.sv",
+    "rtl/fft_rotate.sv",
     "rtl/fft_stage_ctrl.sv",
     "rtl/fft_stage_mem.sv",
     "rtl/fft_stage_reg.sv",
     "rtl/fft_trivial.sv",
     "rtl/fft_twiddle_w1024.sv",
-    "rtl/fft_twiddle_w16.sv",
     "rtl/fft_twiddle_w64.sv",
-    "rtl/fft_twiddle_w8.sv",
     "rtl/frame_sched.sv",
     "rtl/input_buffer.sv",
     "rtl/lane.sv",
