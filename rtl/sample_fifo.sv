@@ -162,11 +162,25 @@ module sample_fifo #(
     end
   end
 
-  always_ff @(posedge rclk) begin
-    if (pop) begin
-      r_data <= mem[rbin[2:0]];
+  // The register takes the popped entry and zero otherwise, so it never samples an entry that is being
+  // written and needs no hold. It holds the complement, because the flops have an inverted output only.
+  logic [WIDTH-1:0] read_data;
+  logic [WIDTH-1:0] r_data_n;
+
+  always_comb begin
+    read_data = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (pop && rbin[2:0] == 3'(e)) begin
+        read_data = read_data | mem[e];
+      end
     end
   end
+
+  always_ff @(posedge rclk) begin
+    r_data_n <= ~read_data;
+  end
+
+  assign r_data = ~r_data_n;
 
   // OVERFLOW
   // The follower has no reset, so it tracks the toggle through a core reset and sees no false edge after it.
