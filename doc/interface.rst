@@ -72,7 +72,10 @@ Reports
 A report is 17 beats of 64 bits on a valid/ready port clocked by
 ``clk_core``. A beat transfers at a rising edge with ``rpt_valid`` and
 ``rpt_ready`` both high. Once ``rpt_valid`` is high it stays high, with the
-same beat, until the beat transfers. ``rpt_last`` marks beat 16. Reports
+same beat, until the beat transfers. With ``rpt_ready`` high the beats of a
+report come in consecutive cycles. After a beat that had to wait, the next
+beat of the same report can follow up to 16 cycles later, with ``rpt_valid``
+low in between. ``rpt_last`` marks beat 16. Reports
 are never interleaved. A core reset empties the report FIFO and drops
 ``rpt_valid`` within three core cycles, even in the middle of a report.
 
