@@ -210,7 +210,7 @@ def check_macros(report, design, sizes, classes, settings):
     core = core_box(design)
     halo = float(settings["macro_halo"])
     low = float(settings["min_channel_width"])
-    high = float(settings["max_channel_width"])
+    high = float(settings["max_channel_width"]) + float(settings["min_pair_gap"])
     macros = {name: component for name, component in design["components"].items()
               if classes.get(component["master"], "").startswith("BLOCK")}
     boxes = {name: box(component, sizes, dbu) for name, component in macros.items()}

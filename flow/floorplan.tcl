@@ -213,10 +213,14 @@ foreach delay {512 256 128 64 32} {
 set table_pairs {{even/0 ref/0} {ref/1 ref/2} {ref/3 even/1}}
 
 # Outer rows give their spare width to the channels, up to half again the nominal
-# width, and the rest to equal gaps between the pairs.
+# width, and the rest to equal gaps between the pairs. Gaps too narrow for rows beside
+# the macro halos go to the channels as well.
 set outer_pairs [llength [lane_row 0]]
 set outer_spare [expr {$core_width - [span_width [lane_row 0] 0.0]}]
 set outer_channel [expr {min($outer_spare / $outer_pairs, $max_channel_width)}]
+if {($outer_spare - $outer_pairs * $outer_channel) / ($outer_pairs - 1) < $min_pair_gap} {
+  set outer_channel [expr {$outer_spare / $outer_pairs}]
+}
 set outer_channel [expr {floor($outer_channel / 0.001) * 0.001}]
 if {$outer_channel < $min_channel_width} {
   error "Floorplan: outer channels of $outer_channel um are below $min_channel_width um"

@@ -180,7 +180,7 @@ dict for {index chain} $chains {
 
   puts $report "chain $index $domain [llength $order]"
   foreach inst $order {
-    puts $report "  [$inst getName]"
+    puts $report "  [string map {\\ {}} [$inst getName]]"
   }
   puts "Scan: chain $index on $domain, [llength $order] flops, ends on [[lindex $order end] getName]"
 }

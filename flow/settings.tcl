@@ -40,6 +40,7 @@ set core_margin 1.08            ;# die edge to core edge, 4 rows and 20 sites
 set channel_width 11.0          ;# pin channel between the two macros of a pair
 set min_channel_width 9.0
 set max_channel_width 16.5
+set min_pair_gap 9.0             ;# room for rows between two macro halos
 set min_band_height 40.0        ;# logic band between an outer macro row and the centre row
 set macro_halo 2.0              ;# rows are cut this far from a macro
 set macro_grid_halo 1.0         ;# core straps stop this far from a macro, inside the row cut so edge rails keep their vias
