@@ -29,7 +29,7 @@ THREADS      ?= 4
 PYTHON       := python3
 
 # Release shapes are also checked in these layouts once the flow writes them.
-RELEASE_DEFS :=
+RELEASE_DEFS := $(FLOW_OUT)/3_place.def
 RELEASE_GDS  :=
 
 SHELL        := /bin/bash
@@ -112,7 +112,32 @@ eqcheck: $(EQCHECK_DIR)/passed
 # The layout's stages add themselves as prerequisites of flow.
 flow: synth timing
 
-ci: test-checks
+# CONTINUOUS INTEGRATION
+# The model's tests, the sign-off groups that need only sources, the flow at full size through placement
+# with its checks, the early sign-off on the placed layout, and equivalence. Any failure stops the run.
+SIGNOFF      := signoff
+SIGNOFF_CFG  := signoff/$(DESIGN).toml
+CI_STEPS     := model-tests signoff-function test-checks flow picture check-release signoff-early eqcheck
+
+.PHONY: model-tests signoff-function signoff-early
+
+model-tests:
+	$(PYTHON) -m pytest -q model/tests
+
+signoff-function:
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+signoff-early: place
+	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(FLOW_OUT)/3_place.def --out $(BUILD)/signoff/early
+
+ci:
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; echo "$$passed passed, 1 failed"; exit 1; }; \
+	  passed=$$((passed + 1)); \
+	done; \
+	echo "$$passed passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)/platform $(BUILD)/synth $(BUILD)/eqcheck $(BUILD)/checks $(BUILD)/stamps \
@@ -150,6 +175,9 @@ place: $(FLOW_OUT)/3_place.odb
 picture: $(FLOW_OUT)/$(DESIGN).png
 check-floorplan: $(FLOW_OUT)/check_floorplan.txt
 flow: place check-floorplan
+
+# The placement stage writes the DEF beside its database.
+$(FLOW_OUT)/3_place.def: $(FLOW_OUT)/3_place.odb
 
 $(FLOW_OUT)/1_floorplan.odb: $(STAMPS)/floorplan.sha
 	mkdir -p $(FLOW_LOGS)
