@@ -28,296 +28,362 @@ module correlator
 );
 
   // Stage 0 is the input register and stage n holds a bin n cycles later.
-  // The even bin and the reference words (REF_LAT = 4 after the input port)
-  // arrive with the bin in stage 3, the product D leaves the multipliers in
-  // stage 6 and the sums are updated from stage 7.
-  localparam int LAST = 6;
+  // The even bin returns from its bank in stage 2 and the reference words
+  // (REF_LAT = 4 after the input port) arrive in stage 3. The product D'
+  // and the reference codes meet in stage 4, where the sums take the bin.
+  localparam int LAST  = 4;
+  localparam int ACC_W = 28;
+  localparam int SPEC_W = 4;
 
   // STAGES
+  // The flops of the library have only an inverted output, so a register
+  // costs an inverter unless it stores the complement of what its readers
+  // take straight. Even stages of the pipeline therefore hold inverted
+  // values, which also gives the macro pins a true level from stage 0, and
+  // a name ending in _n marks another register that does the same.
+  localparam logic [LAST:0] INVERTED = 5'b10101;
+
+  logic [LAST:0]       valid_q;
+  logic [LAST:0][9:0]  pos_q;
+  logic [1:0][31:0]    data_q;                     // {im, re} in stages 0 and 1
+  logic [31:0]         data_0;
+  // Every stage is decoded alike, and the fields that a stage leaves unread
+  // have no flops behind them after synthesis.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [LAST:0]       valid;
   logic [LAST:0][9:0]  pos;
-  logic [3:0][15:0]    re;                     // stages 0 to 3
-  logic [3:0][15:0]    im;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0]         re_1;
+  logic [15:0]         im_1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid <= '0;
+      valid_q <= INVERTED;
     end else begin
-      valid <= {valid[LAST-1:0], bin_valid & ~bin_tag[TAG_DUMMY]};
+      valid_q <= {~valid_q[LAST-1:0], ~(bin_valid & ~bin_tag[TAG_DUMMY])};
     end
   end
 
   always_ff @(posedge clk) begin
-    pos <= {pos[LAST-1:0], bin_q};
-    re  <= {re[2:0], bin_re};
-    im  <= {im[2:0], bin_im};
+    pos_q  <= {~pos_q[LAST-1:0], ~bin_q};
+    data_q <= {~data_q[0], ~bin_im, ~bin_re};
   end
 
-  // SPECTRUM SELECTION
-  // REF_SEL is captured with the first bin and put in use with the first odd
-  // bin. By then the previous frame's scores, which still name its spectra,
-  // have all left.
-  logic [255:0] sel_next;
-  logic [255:0] sel_used;
-
-  always_ff @(posedge clk) begin
-    if (bin_valid && bin_start) begin
-      sel_next <= ref_sel;
-    end
-    if (valid[0] && pos[0] == 10'd512) begin
-      sel_used <= sel_next;
-    end
+  for (genvar n = 0; n <= LAST; n++) begin : g_stage
+    assign valid[n] = valid_q[n] ^ INVERTED[n];
+    assign pos[n]   = INVERTED[n] ? ~pos_q[n] : pos_q[n];
   end
+
+  assign data_0       = ~data_q[0];
+  assign {im_1, re_1} = data_q[1];
 
   // EVEN BIN STORE
   // Output positions 2m and 2m+1 share word m, the lower one in bits 31:0.
-  logic        even_write;
-  logic        odd_read;
-  logic [31:0] even_low;
-  logic [63:0] even_rdata;
-
-  assign even_write = valid[0] & ~pos[0][9] & pos[0][0];
-  assign odd_read   = valid[0] & pos[0][9] & ~pos[0][0];
+  // The macro is driven straight from stage 0, and every odd-half bin reads
+  // its own even bin, which returns to the data register in stage 2.
+  logic [31:0] even_low_n;
+  logic [63:0] even_word;
+  logic [15:0] prev_re_2;
+  logic [15:0] prev_im_2;
+  logic [16:0] prev_diff_2;                        // re - im of the even bin
 
   always_ff @(posedge clk) begin
     if (valid[0] && !pos[0][9] && !pos[0][0]) begin
-      even_low <= {im[0], re[0]};
+      even_low_n <= ~data_0;
     end
   end
 
-  sram_sp_256x64 u_even (
-    .clk   (clk),
-    .req   (even_write | odd_read),
-    .write (even_write),
-    .addr  (pos[0][8:1]),
-    .wdata ({im[0], re[0], even_low}),
-    .rdata (even_rdata)
-  );
+  // The floorplan finds the macro by this instance path.
+  if (1) begin : u_even
+    fakeram_256x64 u_macro (
+      .rd_out  (even_word),
+      .addr_in (pos[0][8:1]),
+      .we_in   (~pos[0][9]),
+      .wd_in   ({data_0, ~even_low_n}),
+      .clk     (clk),
+      .ce_in   (valid[0] & (pos[0][9] | pos[0][0]))
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    logic [15:0] re;
+    logic [15:0] im;
+    {im, re}    = pos[1][0] ? even_word[63:32] : even_word[31:0];
+    prev_re_2   <= re;
+    prev_im_2   <= im;
+    prev_diff_2 <= 17'($signed(re)) - 17'($signed(im));
+  end
 
   // PRODUCT D = X_k * conj(X_k-1)
-  // The read for an even position serves the odd position after it too. The
-  // read-data register keeps the word because no other access comes between.
-  logic signed [15:0] prev_re;
-  logic signed [15:0] prev_im;
-  logic signed [32:0] prod_re_6;
-  logic signed [32:0] prod_im_6;
+  // With X_k = a + jb and X_k-1 = c + jd, three products give
+  // Re D = a(c - d) + d(a + b) and Im D = a(c - d) + c(b - a).
+  logic signed [15:0] a_2;
+  logic signed [16:0] sum_2;                       // a + b
+  logic signed [16:0] diff_2;                      // b - a
+  logic signed [32:0] shared_3;
+  logic signed [32:0] re_part_3;
+  logic signed [32:0] im_part_3;
+  logic signed [22:0] d_re_4;
+  logic signed [22:0] d_im_4;
 
-  assign prev_re = pos[3][0] ? even_rdata[47:32] : even_rdata[15:0];
-  assign prev_im = pos[3][0] ? even_rdata[63:48] : even_rdata[31:16];
+  always_ff @(posedge clk) begin
+    a_2    <= re_1;
+    sum_2  <= 17'($signed(re_1)) + 17'($signed(im_1));
+    diff_2 <= 17'($signed(im_1)) - 17'($signed(re_1));
+  end
 
-  corr_dot2 #(.WIDTH(16), .SUBTRACT(1'b0)) u_prod_re (
-    .clk (clk),
-    .a0  (re[3]),
-    .b0  (prev_re),
-    .a1  (im[3]),
-    .b1  (prev_im),
-    .y   (prod_re_6)
-  );
+  always_ff @(posedge clk) begin
+    shared_3  <= 33'(a_2 * $signed(prev_diff_2));
+    re_part_3 <= 33'($signed(prev_im_2) * sum_2);
+    im_part_3 <= 33'($signed(prev_re_2) * diff_2);
+  end
 
-  corr_dot2 #(.WIDTH(16), .SUBTRACT(1'b1)) u_prod_im (
-    .clk (clk),
-    .a0  (im[3]),
-    .b0  (prev_re),
-    .a1  (re[3]),
-    .b1  (prev_im),
-    .y   (prod_im_6)
-  );
+  always_ff @(posedge clk) begin
+    d_re_4 <= 23'((shared_3 + re_part_3) >>> 10);
+    d_im_4 <= 23'((shared_3 + im_part_3) >>> 10);
+  end
+
+  // SPECTRUM SELECTION
+  // REF_SEL is captured with the first bin. The first 16 odd bins take
+  // their spectra from it and leave them in the sum rings beside the sums.
+  // Later bins find them there, so the next frame may capture REF_SEL while
+  // the last bins of this one are still in the pipeline. The place of the
+  // bin in stage 3 is the last of its ring, or the one before it while the
+  // ring steps for the bin in stage 4.
+  logic [255:0]           sel_n;
+  logic [3:0]             sub_3;
+  logic                   first_3;
+  logic [3:0][SPEC_W-1:0] spec_3;
+  logic [3:0][SPEC_W-1:0] spec_4;
+  logic                   turn_4;                  // the rings step in this cycle
+  logic [SPEC_W-1:0]      spec_ring [4][16];
+
+  always_ff @(posedge clk) begin
+    if (bin_valid && bin_start) begin
+      sel_n <= ~ref_sel;
+    end
+  end
+
+  assign sub_3   = {~pos[3][0], pos[3][1], pos[3][2], pos[3][3]};
+  assign first_3 = pos[3][8:4] == 5'd0;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      if (first_3) begin
+        spec_3[r] = ~sel_n[16*sub_3 + 4*r +: 4];
+      end else if (turn_4) begin
+        spec_3[r] = spec_ring[r][14];
+      end else begin
+        spec_3[r] = spec_ring[r][15];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spec_4 <= spec_3;
+  end
 
   // REFERENCE CODES
   // A code is {mask, sign, rot[1:0]}. A term is D' turned by
   // rot(cp) - rot(ck) + 2 * (sign(ck) ^ sign(cp)) quarter turns.
-  logic [3:0]       sub_1;
-  logic [3:0][3:0]  spec_2;
-  logic [3:0][3:0]  spec_3;
-  logic [3:0][3:0]  spec_4;
-  logic [63:0]      ref_k_4;
-  logic [63:0]      ref_km1_4;
-  logic [3:0]       skip_5;
-  logic [3:0][1:0]  turn_5;
-  logic [3:0]       skip_6;
-  logic [3:0][1:0]  turn_6;
-
-  assign sub_1 = {~pos[1][0], pos[1][1], pos[1][2], pos[1][3]};
-
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 4; r++) begin
-      spec_2[r] <= sel_used[16*sub_1 + 4*r +: 4];
-    end
-    spec_3    <= spec_2;
-    spec_4    <= spec_3;
-    ref_k_4   <= ref_k;
-    ref_km1_4 <= ref_km1;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 4; r++) begin
-      logic [3:0] code_k;
-      logic [3:0] code_p;
-      code_k = ref_k_4[4*spec_4[r] +: 4];
-      code_p = ref_km1_4[4*spec_4[r] +: 4];
-      skip_5[r] <= code_k[3] | code_p[3];
-      turn_5[r] <= code_p[1:0] - code_k[1:0] + {code_k[2] ^ code_p[2], 1'b0};
-    end
-    skip_6 <= skip_5;
-    turn_6 <= turn_5;
-  end
-
-  // TERMS
-  localparam int ACC_W = 28;
-
-  logic signed [ACC_W-1:0] dre;
-  logic signed [ACC_W-1:0] dim;
-  logic signed [ACC_W-1:0] term_re_7 [4];
-  logic signed [ACC_W-1:0] term_im_7 [4];
-
-  assign dre = ACC_W'(prod_re_6 >>> 10);
-  assign dim = ACC_W'(prod_im_6 >>> 10);
-
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 4; r++) begin
-      if (skip_6[r]) begin
-        term_re_7[r] <= '0;
-        term_im_7[r] <= '0;
-      end else begin
-        case (turn_6[r])
-          2'd0: begin
-            term_re_7[r] <= dre;
-            term_im_7[r] <= dim;
-          end
-          2'd1: begin
-            term_re_7[r] <= -dim;
-            term_im_7[r] <= dre;
-          end
-          2'd2: begin
-            term_re_7[r] <= -dre;
-            term_im_7[r] <= -dim;
-          end
-          default: begin
-            term_re_7[r] <= dim;
-            term_im_7[r] <= -dre;
-          end
-        endcase
-      end
-    end
-  end
-
-  // SUMS
-  // Odd bins update the 16 x 4 sums of their subchannel. The first odd bin of
-  // each subchannel (positions 512 to 527) starts its sums afresh, which
-  // clears the previous frame's values after they have been read out.
-  logic [3:0]              sub_6;
-  logic [15:0]             sum_write_7;
-  logic [15:0]             sum_add_7;
-  logic                    frame_end_7;
-  logic signed [ACC_W-1:0] sum_re [4][16];
-  logic signed [ACC_W-1:0] sum_im [4][16];
-  logic signed [ACC_W-1:0] base_re [4];
-  logic signed [ACC_W-1:0] base_im [4];
-
-  assign sub_6 = {~pos[6][0], pos[6][1], pos[6][2], pos[6][3]};
-
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 16; j++) begin
-      sum_write_7[j] <= valid[6] && pos[6][9] && sub_6 == 4'(j);
-      sum_add_7[j]   <= valid[6] && pos[6][9] && sub_6 == 4'(j) && pos[6][8:4] != 5'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      frame_end_7 <= 1'b0;
-    end else begin
-      frame_end_7 <= valid[6] && pos[6] == 10'd1023;
-    end
-  end
+  logic [15:0]       skip_all;
+  logic [15:0][1:0]  turn_all;
+  logic [3:0]        skip_4;
+  logic [3:0][1:0]   quarter_4;
 
   always_comb begin
-    for (int r = 0; r < 4; r++) begin
-      base_re[r] = '0;
-      base_im[r] = '0;
-      for (int j = 0; j < 16; j++) begin
-        base_re[r] = base_re[r] | (sum_add_7[j] ? sum_re[r][j] : '0);
-        base_im[r] = base_im[r] | (sum_add_7[j] ? sum_im[r][j] : '0);
-      end
+    for (int m = 0; m < 16; m++) begin
+      logic [3:0] code_k;
+      logic [3:0] code_p;
+      code_k      = ref_k[4*m +: 4];
+      code_p      = ref_km1[4*m +: 4];
+      skip_all[m] = code_k[3] | code_p[3];
+      turn_all[m] = code_p[1:0] - code_k[1:0] + {code_k[2] ^ code_p[2], 1'b0};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < 4; r++) begin
-      for (int j = 0; j < 16; j++) begin
-        if (sum_write_7[j]) begin
-          sum_re[r][j] <= base_re[r] + term_re_7[r];
-          sum_im[r][j] <= base_im[r] + term_im_7[r];
+      skip_4[r]    <= skip_all[spec_3[r]];
+      quarter_4[r] <= turn_all[spec_3[r]];
+    end
+  end
+
+  // SUM RINGS
+  // Subchannel j = {~q[0], q[1], q[2], q[3]} recurs in the order of q[3:0],
+  // so the 16 sums of each r turn through a ring that steps once per odd
+  // bin. The first 16 odd bins start the sums afresh. D' times j^t is
+  // +-(D' or D' with parts swapped), and a negation is a complement with a
+  // carry in.
+  logic                    odd_4;
+  logic                    first_4;
+  logic                    readout_turn;
+  logic signed [ACC_W-1:0] sum_re [4][16];
+  logic signed [ACC_W-1:0] sum_im [4][16];
+
+  assign odd_4   = valid[4] & pos[4][9];
+  assign first_4 = pos[4][8:4] == 5'd0;
+  assign turn_4  = odd_4 | readout_turn;
+
+  for (genvar r = 0; r < 4; r++) begin : g_ring
+    logic                    use_term;
+    logic                    swap;
+    logic                    negate_re;
+    logic                    negate_im;
+    logic signed [ACC_W-1:0] part_re;
+    logic signed [ACC_W-1:0] part_im;
+    logic signed [ACC_W-1:0] base_re;
+    logic signed [ACC_W-1:0] base_im;
+
+    assign use_term  = odd_4 & ~skip_4[r];
+    assign swap      = quarter_4[r][0];
+    assign negate_re = use_term & (quarter_4[r][0] ^ quarter_4[r][1]);
+    assign negate_im = use_term & quarter_4[r][1];
+    assign part_re   = use_term ? ACC_W'(swap ? d_im_4 : d_re_4) : '0;
+    assign part_im   = use_term ? ACC_W'(swap ? d_re_4 : d_im_4) : '0;
+    assign base_re   = (odd_4 && first_4) ? '0 : sum_re[r][15];
+    assign base_im   = (odd_4 && first_4) ? '0 : sum_im[r][15];
+
+    always_ff @(posedge clk) begin
+      if (turn_4) begin
+        sum_re[r][0]    <= base_re + (part_re ^ {ACC_W{negate_re}}) + ACC_W'(negate_re);
+        sum_im[r][0]    <= base_im + (part_im ^ {ACC_W{negate_im}}) + ACC_W'(negate_im);
+        spec_ring[r][0] <= (odd_4 && first_4) ? spec_4[r] : spec_ring[r][15];
+        for (int i = 1; i < 16; i++) begin
+          sum_re[r][i]    <= sum_re[r][i-1];
+          sum_im[r][i]    <= sum_im[r][i-1];
+          spec_ring[r][i] <= spec_ring[r][i-1];
         end
       end
     end
   end
 
   // SCORE READOUT
-  // Score 4j + r is read out after the frame's last bin, one a cycle.
+  // After the frame's last bin, place i of each ring holds subchannel
+  // q[3:0] = 15 - i. Score 4j + r is read in readout cycle 4j + r. The rings
+  // step at the end of every odd cycle but cycle 31, which brings each sum
+  // to place 4, 8 or 14 of its ring (5, 9 or 15 for r = 2 and 3) when it is
+  // read.
   logic                    out_busy;
   logic [5:0]              out_idx;
-  logic                    out_valid_1;
-  logic [5:0]              out_idx_1;
-  logic [3:0]              out_spec_1;
-  logic signed [ACC_W-1:0] out_re_1;
-  logic signed [ACC_W-1:0] out_im_1;
-  logic [4:2]              out_valid;
-  logic [4:2][5:0]         out_idx_pipe;
-  logic [4:2][3:0]         out_spec_pipe;
-  logic [2*ACC_W-20:0]     energy_4;
+  logic [1:0]              out_tap;
+  logic                    read_valid;
+  logic [ACC_W-1:0]        read_re_n;
+  logic [ACC_W-1:0]        read_im_n;
+  logic signed [ACC_W-1:0] read_re;
+  logic signed [ACC_W-1:0] read_im;
+  logic [SPEC_W-1:0]       read_spec;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_busy    <= 1'b0;
-      out_idx     <= '0;
-      out_valid_1 <= 1'b0;
-      out_valid   <= '0;
-      sc_valid    <= 1'b0;
+      out_busy <= 1'b0;
+      out_idx  <= '0;
     end else begin
-      if (frame_end_7) begin
+      if (odd_4 && pos[4] == 10'd1023) begin
         out_busy <= 1'b1;
-        out_idx  <= '0;
-      end else if (out_busy) begin
-        out_busy <= out_idx != 6'd63;
-        out_idx  <= out_idx + 6'd1;
+      end else if (out_idx == 6'd63) begin
+        out_busy <= 1'b0;
       end
-      out_valid_1 <= out_busy;
-      out_valid   <= {out_valid[3:2], out_valid_1};
-      sc_valid    <= out_valid[4];
+      if (out_busy) begin
+        out_idx <= out_idx + 6'd1;
+      end
+    end
+  end
+
+  assign readout_turn = out_busy & out_idx[0] & (out_idx != 6'd31);
+
+  // Place per subchannel of the readout: 14, 8, 14, 8, 4, 14, 4, 14, twice.
+  always_comb begin
+    case (out_idx[4:2])
+      3'd1, 3'd3: out_tap = 2'd1;
+      3'd4, 3'd6: out_tap = 2'd0;
+      default:    out_tap = 2'd2;
+    endcase
+  end
+
+  logic signed [ACC_W-1:0] tap_re [4];
+  logic signed [ACC_W-1:0] tap_im [4];
+  logic [SPEC_W-1:0]       tap_spec [4];
+
+  for (genvar r = 0; r < 4; r++) begin : g_tap
+    localparam int SHIFT = r / 2;
+
+    always_comb begin
+      case (out_tap)
+        2'd0: begin
+          tap_re[r]   = sum_re[r][4 + SHIFT];
+          tap_im[r]   = sum_im[r][4 + SHIFT];
+          tap_spec[r] = spec_ring[r][4 + SHIFT];
+        end
+        2'd1: begin
+          tap_re[r]   = sum_re[r][8 + SHIFT];
+          tap_im[r]   = sum_im[r][8 + SHIFT];
+          tap_spec[r] = spec_ring[r][8 + SHIFT];
+        end
+        default: begin
+          tap_re[r]   = sum_re[r][14 + SHIFT];
+          tap_im[r]   = sum_im[r][14 + SHIFT];
+          tap_spec[r] = spec_ring[r][14 + SHIFT];
+        end
+      endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    out_idx_1     <= out_idx;
-    out_spec_1    <= sel_used[4*out_idx +: 4];
-    out_re_1      <= sum_re[out_idx[1:0]][out_idx[5:2]];
-    out_im_1      <= sum_im[out_idx[1:0]][out_idx[5:2]];
-    out_idx_pipe  <= {out_idx_pipe[3:2], out_idx_1};
-    out_spec_pipe <= {out_spec_pipe[3:2], out_spec_1};
+    read_re_n <= ~tap_re[out_idx[1:0]];
+    read_im_n <= ~tap_im[out_idx[1:0]];
+    read_spec <= tap_spec[out_idx[1:0]];
   end
 
-  corr_dot2 #(.WIDTH(ACC_W), .SUBTRACT(1'b0), .SHIFT(20)) u_energy (
-    .clk (clk),
-    .a0  (out_re_1),
-    .b0  (out_re_1),
-    .a1  (out_im_1),
-    .b1  (out_im_1),
-    .y   (energy_4)
-  );
+  assign read_re = ~read_re_n;
+  assign read_im = ~read_im_n;
 
-  // Scores saturate at 2^32 - 1.
   always_ff @(posedge clk) begin
-    sc_idx  <= out_idx_pipe[4];
-    sc_spec <= out_spec_pipe[4];
-    sc_last <= out_idx_pipe[4] == 6'd63;
-    sc_val  <= (energy_4[2*ACC_W-20:32] != '0) ? '1 : energy_4[31:0];
+    if (rst) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= out_busy;
+    end
   end
+
+  // SCORES
+  // Scores saturate at 2^32 - 1.
+  logic [35:0]       energy;                       // square sum >> 20
+  logic              energy_valid;
+  logic [SPEC_W-1:0] energy_spec;
+  logic [31:0]       sc_val_n;
+  logic [TAG_W-1:0]  sc_tag_n;
+
+  always_ff @(posedge clk) begin
+    energy      <= 36'((56'(read_re * read_re) + 56'(read_im * read_im)) >> 20);
+    energy_spec <= read_spec;
+    sc_spec     <= energy_spec;
+    sc_val_n    <= ~((energy[35:32] != '0) ? '1 : energy[31:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      energy_valid <= 1'b0;
+      sc_valid     <= 1'b0;
+      sc_idx       <= '0;
+    end else begin
+      energy_valid <= read_valid;
+      sc_valid     <= energy_valid;
+      if (sc_valid) begin
+        sc_idx <= sc_idx + 6'd1;
+      end
+    end
+  end
+
+  assign sc_val  = ~sc_val_n;
+  assign sc_last = sc_idx == 6'd63;
 
   always_ff @(posedge clk) begin
     if (bin_valid && !bin_tag[TAG_DUMMY] && bin_q == 10'd1023) begin
-      sc_tag <= bin_tag;
+      sc_tag_n <= ~bin_tag;
     end
   end
+
+  assign sc_tag = ~sc_tag_n;
 
 endmodule
