@@ -17,81 +17,103 @@ module fft_rotate (
   // +-23170, so their sums are formed before a single product, which gives the
   // same result exactly. Powers 4 to 7 are powers 0 to 3 after an exact -j.
 
-  logic signed [16:0] re;
-  logic signed [16:0] im;
-  logic signed [17:0] real_major;
-  logic signed [16:0] real_minor;
-  logic signed [17:0] imag_major;
-  logic signed [16:0] imag_minor;
-  logic               odd;
-  logic               diagonal;
+  logic signed [15:0] re;
+  logic signed [15:0] im;
+  logic signed [16:0] real_major;
+  logic signed [15:0] real_minor;
+  logic signed [16:0] imag_major;
+  logic signed [15:0] imag_minor;
 
-  logic signed [17:0] real_major_q;
-  logic signed [16:0] real_minor_q;
-  logic signed [17:0] imag_major_q;
-  logic signed [16:0] imag_minor_q;
-  logic               odd_q;
-  logic               diagonal_q;
+  logic signed [16:0] real_major_q;
+  logic signed [15:0] real_minor_q;
+  logic signed [16:0] imag_major_q;
+  logic signed [15:0] imag_minor_q;
+  logic [2:0]         power_q;
   logic               valid_q;
   logic               start_q;
 
+  logic               odd;
+  logic               diagonal;
+  logic signed [33:0] real_round;
+  logic signed [33:0] imag_round;
   logic signed [33:0] real_sum;
   logic signed [33:0] imag_sum;
 
   // OPERANDS
+  // Negations are taken as complements, and the ones that they leave out are
+  // added with the rounding constant in the next cycle.
   always_comb begin
-    re = 17'(signed'(in_data[15:0]));
-    im = 17'(signed'(in_data[31:16]));
+    re = signed'(in_data[15:0]);
+    im = signed'(in_data[31:16]);
     if (power[2]) begin
-      re = 17'(signed'(in_data[31:16]));
-      im = -17'(signed'(in_data[15:0]));
+      re = signed'(in_data[31:16]);
+      im = ~signed'(in_data[15:0]);
     end
 
     real_minor = '0;
     imag_minor = '0;
     case (power[1:0])
       2'd0: begin
-        real_major = 18'(re);
-        imag_major = 18'(im);
+        real_major = 17'(re);
+        imag_major = 17'(im);
       end
       2'd1: begin
-        real_major = 18'(re);
+        real_major = 17'(re);
         real_minor = im;
-        imag_major = 18'(im);
-        imag_minor = -re;
+        imag_major = 17'(im);
+        imag_minor = ~re;
       end
       2'd2: begin
-        real_major = 18'(re) + 18'(im);
-        imag_major = 18'(im) - 18'(re);
+        real_major = 17'(re) + 17'(im) + 17'(power[2]);
+        imag_major = 17'(im) + 17'(~re) + 17'sd1;
       end
       default: begin
-        real_major = 18'(im);
+        real_major = 17'(im);
         real_minor = re;
-        imag_major = -18'(re);
+        imag_major = 17'(~re);
         imag_minor = im;
       end
     endcase
   end
-
-  assign odd      = power[0];
-  assign diagonal = power[1:0] == 2'd2;
 
   always_ff @(posedge clk) begin
     real_major_q <= real_major;
     real_minor_q <= real_minor;
     imag_major_q <= imag_major;
     imag_minor_q <= imag_minor;
-    odd_q        <= odd;
-    diagonal_q   <= diagonal;
+    power_q      <= power;
+  end
+
+  // ROUNDING CONSTANTS
+  // 16384, plus the major and minor coefficients once for every complement
+  always_comb begin
+    real_round = 34'sd16384;
+    imag_round = 34'sd16384;
+    case (power_q)
+      3'd1: imag_round = 34'sd16384 + 34'sd12540;
+      3'd3: imag_round = 34'sd16384 + 34'sd30274;
+      3'd4: imag_round = 34'sd16384 + 34'sd32768;
+      3'd5: begin
+        real_round = 34'sd16384 + 34'sd12540;
+        imag_round = 34'sd16384 + 34'sd30274 + 34'sd12540;
+      end
+      3'd6: imag_round = 34'sd16384 + 34'sd23170;
+      3'd7: begin
+        real_round = 34'sd16384 + 34'sd30274;
+        imag_round = 34'sd16384 + 34'sd30274 + 34'sd12540;
+      end
+      default: ;
+    endcase
   end
 
   // PRODUCTS
-  // major * (30274, 23170 or 32768) + minor * 12540 + 16384, with
+  // major * (30274, 23170 or 32768) + minor * 12540, with
   // 30274 = 2^15 - 2^11 + 2^1 - 2^9 + 2^6,
   // 23170 = 2^15 - 2^11 + 2^1 + 2^9 + 2^7 - 2^13 and
   // 12540 = 2^13 + 2^12 + 2^8 - 2^2.
-  function automatic logic signed [33:0] product(input logic signed [17:0] major, input logic signed [16:0] minor,
-                                                 input logic odd, input logic diagonal);
+  function automatic logic signed [33:0] product(input logic signed [16:0] major, input logic signed [15:0] minor,
+                                                 input logic odd, input logic diagonal,
+                                                 input logic signed [33:0] round);
     logic signed [33:0] u;
     logic signed [33:0] v;
     logic signed [33:0] shared;
@@ -106,11 +128,13 @@ module fft_rotate (
     low    = odd ? (u <<< 6) : (diagonal ? (u <<< 7) : '0);
     high   = diagonal ? (u <<< 13) : '0;
     return (u <<< 15) - (shared <<< 11) + (shared <<< 1) + (middle <<< 9) + low - high
-         + (v <<< 13) + (v <<< 12) + (v <<< 8) - (v <<< 2) + 34'sd16384;
+         + (v <<< 13) + (v <<< 12) + (v <<< 8) - (v <<< 2) + round;
   endfunction
 
-  assign real_sum = product(real_major_q, real_minor_q, odd_q, diagonal_q);
-  assign imag_sum = product(imag_major_q, imag_minor_q, odd_q, diagonal_q);
+  assign odd      = power_q[0];
+  assign diagonal = power_q[1:0] == 2'd2;
+  assign real_sum = product(real_major_q, real_minor_q, odd, diagonal, real_round);
+  assign imag_sum = product(imag_major_q, imag_minor_q, odd, diagonal, imag_round);
 
   // SATURATION
   function automatic logic [15:0] saturate(input logic signed [17:0] value);
