@@ -234,7 +234,7 @@ module power_unit
   logic signed [32:0] step_3;
   logic signed [32:0] gap_3;                  // F - A'
   logic signed [32:0] gap_less_3;             // F - A' - 1
-  logic [31:0]        avg_4;
+  logic [31:0]        avg_4_n;
   logic               below_4;
   logic signed [32:0] gap_4;
 
@@ -260,16 +260,16 @@ module power_unit
   logic [31:0] floor_next;
 
   always_ff @(posedge clk) begin
-    avg_4   <= avg_3 + 32'(step_3);
+    avg_4_n <= ~(avg_3 + 32'(step_3));
     below_4 <= ~gap_less_3[32];
     gap_4   <= gap_less_3[32] ? gap_less_3 : gap_3;
   end
 
   assign shifted_4  = 32'(gap_4 >>> (below_4 ? floor_down_4 : floor_up_4));
-  assign floor_next = avg_4 + 32'(gap_4) + ~shifted_4 + 32'd1;
+  assign floor_next = ~avg_4_n + 32'(gap_4) + ~shifted_4 + 32'd1;
 
   always_ff @(posedge clk) begin
-    avg_5   <= avg_4;
+    avg_5   <= ~avg_4_n;
     floor_5 <= floor_next;
   end
 

@@ -6,18 +6,13 @@ module pwr_energy (
   output logic [31:0] power
 );
 
-  // SQUARES
-  logic [30:0] re_sq;
-  logic [30:0] im_sq;
+  // The sum takes one stage and the second stores the complement, so the
+  // copy needs no inverters.
+  logic [31:0] power_n;
 
   always_ff @(posedge clk) begin
-    re_sq <= 31'($signed(re) * $signed(re));
-    im_sq <= 31'($signed(im) * $signed(im));
-  end
-
-  // SUM
-  always_ff @(posedge clk) begin
-    power <= 32'(re_sq) + 32'(im_sq);
+    power_n <= ~(32'($signed(re) * $signed(re)) + 32'($signed(im) * $signed(im)));
+    power   <= ~power_n;
   end
 
 endmodule
