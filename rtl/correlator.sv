@@ -144,33 +144,36 @@ module correlator
   end
 
   // SPECTRUM SELECTION
-  // REF_SEL is captured with the first bin. The first 16 odd bins take
-  // their spectra from it and leave them in the sum rings beside the sums.
+  // REF_SEL is captured with the first bin, in the order in which the
+  // subchannels recur, and the first 16 odd bins shift it along as they take
+  // their spectra. They leave them in the sum rings beside the sums.
   // Later bins find them there, so the next frame may capture REF_SEL while
   // the last bins of this one are still in the pipeline. The place of the
   // bin in stage 3 is the last of its ring, or the one before it while the
   // ring steps for the bin in stage 4.
-  logic [255:0]           sel_n;
-  logic [3:0]             sub_3;
+  logic [15:0][15:0]      sel_n;
   logic                   first_3;
   logic [3:0][SPEC_W-1:0] spec_3;
   logic [3:0][SPEC_W-1:0] spec_4;
   logic                   turn_4;                  // the rings step in this cycle
   logic [SPEC_W-1:0]      spec_ring [4][16];
 
+  assign first_3 = pos[3][8:4] == 5'd0;
+
   always_ff @(posedge clk) begin
     if (bin_valid && bin_start) begin
-      sel_n <= ~ref_sel;
+      for (int p = 0; p < 16; p++) begin
+        sel_n[p] <= ~ref_sel[16*{~p[0], p[1], p[2], p[3]} +: 16];
+      end
+    end else if (valid[3] && pos[3][9] && first_3) begin
+      sel_n <= {16'hffff, sel_n[15:1]};
     end
   end
-
-  assign sub_3   = {~pos[3][0], pos[3][1], pos[3][2], pos[3][3]};
-  assign first_3 = pos[3][8:4] == 5'd0;
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       if (first_3) begin
-        spec_3[r] = ~sel_n[16*sub_3 + 4*r +: 4];
+        spec_3[r] = ~sel_n[0][4*r +: 4];
       end else if (turn_4) begin
         spec_3[r] = spec_ring[r][14];
       end else begin
