@@ -35,24 +35,13 @@ module fft
   logic        ahead_mark  [1:5];
   logic [9:0]  ahead_q     [1:5];
 
-  // INPUT REGISTERS
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ahead_valid[1] <= 1'b0;
-      ahead_start[1] <= 1'b0;
-      x_valid[1]     <= 1'b0;
-      x_start[1]     <= 1'b0;
-    end else begin
-      ahead_valid[1] <= pre_valid;
-      ahead_start[1] <= pre_start;
-      x_valid[1]     <= in_valid;
-      x_start[1]     <= in_start;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    x_data[1] <= {in_im, in_re};
-  end
+  // INPUTS
+  // The scheduler and the input buffer drive these from registers.
+  assign ahead_valid[1] = pre_valid;
+  assign ahead_start[1] = pre_start;
+  assign x_valid[1]     = in_valid;
+  assign x_start[1]     = in_start;
+  assign x_data[1]      = {in_im, in_re};
 
   // LOOK-AHEAD BETWEEN MEMORY STAGES
   // One register to stage 2 behind the W4 twiddle, two to stages 3 and 4

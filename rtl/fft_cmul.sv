@@ -47,15 +47,15 @@ module fft_cmul (
   assign difference = signed'(coef[16:0]);
 
   always_ff @(posedge clk) begin
-    k1 <= both * cos;
+    k1 <= both * cos + 33'sd16384;
     k2 <= re * sum_neg;
     k3 <= im * difference;
   end
 
   // SUMS
-  // Bits 32:15 after the rounding constant
-  assign real_sum = 34'(k1) - 34'(k3) + 34'sd16384;
-  assign imag_sum = 34'(k1) + 34'(k2) + 34'sd16384;
+  // Bits 32:15, with the rounding constant in k1
+  assign real_sum = 34'(k1) - 34'(k3);
+  assign imag_sum = 34'(k1) + 34'(k2);
 
   always_ff @(posedge clk) begin
     real_round <= real_sum[32:15];
