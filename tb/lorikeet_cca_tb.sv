@@ -414,6 +414,11 @@ module lorikeet_cca_tb;
     if (reg_abort) begin
       wait (!reg_abort);
     end
+
+    // An immediate access can follow one that ended on a rising edge of clk_reg. Its
+    // request and fields are driven just after that edge, because driving them in the
+    // edge's own time step races the block's input registers.
+    #(clear_of($realtime, reg_phase, reg_period) - $realtime);
     reg_write    = write;
     reg_addr     = 12'(addr);
     reg_wdata    = wdata;
