@@ -3,9 +3,15 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 seed=${1:-1}
+mode=${2:-verilator}
 out=build/fft
 reference=${FFT_REF:-model/lorikeet/fft.py}
 mkdir -p "$out"
+
+if [[ "$mode" != verilator && "$mode" != sim ]]; then
+  echo "FAIL: unknown mode $mode (verilator or sim)" >&2
+  exit 1
+fi
 
 if [[ ! -f "$reference" ]]; then
   echo "FAIL: reference $reference not found" >&2
@@ -109,12 +115,33 @@ EOF
 cycles=$(python3 -c "import json; print(json.load(open('$out/expected.json'))['cycles'])")
 
 # BUILD AND RUN
-verilator --binary --timing -j 4 \
-  --top-module fft_tb --Mdir "$out/obj" -o fft_tb \
-  rtl/lkt_pkg.sv rtl/models/*.sv rtl/sram_sp_256x64.sv rtl/sram_tp.sv rtl/fft*.sv tests/unit/fft_tb.sv \
-  > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "FAIL: build" >&2; exit 1; }
-"$out/obj/fft_tb" +cycles="$cycles" +stimulus="$out/stimulus.hex" +log="$out/outputs.log" > "$out/sim.log" 2>&1 \
-  || { tail -30 "$out/sim.log"; echo "FAIL: simulation" >&2; exit 1; }
+files=(rtl/lkt_pkg.sv rtl/models/*.sv rtl/sram_sp_256x64.sv rtl/sram_tp.sv rtl/fft*.sv tests/unit/fft_tb.sv)
+plusargs=(+cycles="$cycles" +stimulus="$out/stimulus.hex" +log="$out/outputs.log")
+rm -f "$out/outputs.log"
+case "$mode" in
+  verilator)
+    verilator --binary --timing -j 4 \
+      --top-module fft_tb --Mdir "$out/obj" -o fft_tb "${files[@]}" \
+      > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "FAIL: build" >&2; exit 1; }
+    "$out/obj/fft_tb" "${plusargs[@]}" > "$out/sim.log" 2>&1 \
+      || { tail -30 "$out/sim.log"; echo "FAIL: simulation" >&2; exit 1; }
+    ;;
+  sim)
+    # The four-state simulator is started through the project's tool hook.
+    simulate="${FFT_SIMULATOR:-tools/bench_sim}"
+    if [[ ! -x "$simulate" ]]; then
+      echo "FAIL: no simulator hook at $simulate" >&2
+      exit 1
+    fi
+    printf '%s\n' "${files[@]}" > "$out/files.f"
+    "$simulate" "$out/files.f" fft_tb "$seed" "${plusargs[@]}" > "$out/sim.log" 2>&1 \
+      || { tail -30 "$out/sim.log"; echo "FAIL: simulation" >&2; exit 1; }
+    ;;
+esac
+if [[ ! -f "$out/outputs.log" ]]; then
+  echo "FAIL: the simulation wrote no output log" >&2
+  exit 1
+fi
 
 # CHECK
 python3 - "$out" <<'EOF'
@@ -142,13 +169,19 @@ for line in lines:
     fields = line.split()
     if len(fields) != 6:
         sys.exit(f"FAIL: unparsed output line {line!r}")
+    if any(c in "xXzZ" for c in "".join(fields[:4])):
+        sys.exit(f"FAIL: unknown control bits in output line {line!r}")
     cycle, q, tag, start = int(fields[0]), int(fields[1]), int(fields[2], 16), int(fields[3])
-    re, im = signed(fields[4]), signed(fields[5])
+    # Dummy outputs may carry unknown data, such as the unwritten banks after a reset.
     if tag & DUMMY:
         dummies += 1
         if start:
             errors.append(f"cycle {cycle}: out_start on a dummy output")
         continue
+    if any(c in "xXzZ" for c in fields[4] + fields[5]):
+        errors.append(f"cycle {cycle}: frame {tag & 0xFFFF} q {q} unknown data")
+        continue
+    re, im = signed(fields[4]), signed(fields[5])
     item = frames.get(tag & ~BAD)
     if item is None:
         errors.append(f"cycle {cycle}: tag {tag:05x} belongs to no frame")
@@ -182,6 +215,119 @@ print(f"{len(frames)} frames, {len(lines)} outputs ({dummies} dummy), {len(error
 if latency:
     print(f"last sample to out_q = 0: {min(latency)} to {max(latency)} cycles")
 if errors:
+    sys.exit("FAIL")
+print("PASS")
+EOF
+
+# TWIDDLE UNITS
+# Every position with extreme and random samples, against the reference's
+# twiddles of each stage.
+python3 - "$seed" "$out" <<'EOF'
+import random
+import sys
+
+seed, out = int(sys.argv[1]), sys.argv[2]
+rng = random.Random(seed)
+extremes = (-32768, -32767, -16384, -1, 0, 1, 16383, 32766, 32767)
+lines = []
+for q in range(1024):
+    for n in range(40):
+        if n < 16:
+            re, im = rng.choice(extremes), rng.choice(extremes)
+        else:
+            re, im = rng.randint(-32768, 32767), rng.randint(-32768, 32767)
+        lines.append((q, re, im))
+rng.shuffle(lines)
+with open(f"{out}/twiddle_stimulus.hex", "w") as handle:
+    for q, re, im in lines:
+        handle.write(f"{(q << 32) | ((im & 0xFFFF) << 16) | (re & 0xFFFF):011x}\n")
+EOF
+
+twiddle_cycles=$(wc -l < "$out/twiddle_stimulus.hex")
+twiddle_plusargs=(+cycles="$twiddle_cycles" +stimulus="$out/twiddle_stimulus.hex" +log="$out/twiddle_outputs.log")
+rm -f "$out/twiddle_outputs.log"
+case "$mode" in
+  verilator)
+    verilator --binary --timing -j 4 \
+      --top-module fft_twiddle_tb --Mdir "$out/twiddle_obj" -o fft_twiddle_tb "${files[@]}" \
+      > "$out/twiddle_build.log" 2>&1 || { tail -30 "$out/twiddle_build.log"; echo "FAIL: build" >&2; exit 1; }
+    "$out/twiddle_obj/fft_twiddle_tb" "${twiddle_plusargs[@]}" > "$out/twiddle_sim.log" 2>&1 \
+      || { tail -30 "$out/twiddle_sim.log"; echo "FAIL: simulation" >&2; exit 1; }
+    ;;
+  sim)
+    "$simulate" "$out/files.f" fft_twiddle_tb "$seed" "${twiddle_plusargs[@]}" > "$out/twiddle_sim.log" 2>&1 \
+      || { tail -30 "$out/twiddle_sim.log"; echo "FAIL: simulation" >&2; exit 1; }
+    ;;
+esac
+if [[ ! -f "$out/twiddle_outputs.log" ]]; then
+  echo "FAIL: the twiddle simulation wrote no output log" >&2
+  exit 1
+fi
+
+python3 - "$reference" "$out" <<'EOF'
+import importlib.util
+import sys
+
+import numpy as np
+
+reference, out = sys.argv[1], sys.argv[2]
+spec = importlib.util.spec_from_file_location("reference", reference)
+model = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(model)
+
+
+def signed(value):
+    return value - 65536 if value >= 32768 else value
+
+
+stimulus = []
+for line in open(f"{out}/twiddle_stimulus.hex").read().split():
+    word = int(line, 16)
+    stimulus.append((word >> 32, signed(word & 0xFFFF), signed((word >> 16) & 0xFFFF)))
+logged = {}
+for line in open(f"{out}/twiddle_outputs.log").read().split("\n")[:-1]:
+    fields = line.split()
+    if len(fields) != 7:
+        sys.exit(f"FAIL: unparsed twiddle output line {line!r}")
+    logged[int(fields[0])] = fields[1:]
+
+# The reference applies a stage's twiddles to whole frames, so the samples
+# are laid out as frames, one row for each visit of a position.
+rows = len(stimulus) // 1024
+grid_re = np.zeros((rows, 1024), dtype=np.int64)
+grid_im = np.zeros((rows, 1024), dtype=np.int64)
+place = []
+visits = [0] * 1024
+for q, re, im in stimulus:
+    grid_re[visits[q], q] = re
+    grid_im[visits[q], q] = im
+    place.append((visits[q], q))
+    visits[q] += 1
+if set(visits) != {rows}:
+    sys.exit("FAIL: the stimulus does not visit every position equally")
+
+# Log column and the cycles from a sample to its logged result
+units = {2: (0, 1), 3: (1, 1), 4: (2, 3), 6: (3, 1), 7: (4, 1), 8: (5, 3)}
+errors = []
+checked = 0
+for stage, (column, delay) in units.items():
+    expected_re, expected_im = model.TWIDDLES[stage - 1].apply(grid_re, grid_im)
+    for cycle, (row, q) in enumerate(place):
+        word = logged.get(cycle + delay, [""] * 6)[column]
+        if len(word) != 8 or any(c not in "0123456789abcdef" for c in word):
+            errors.append(f"stage {stage} cycle {cycle}: output {word!r}")
+            continue
+        value = int(word, 16)
+        got = (signed(value & 0xFFFF), signed(value >> 16))
+        want = (int(expected_re[row, q]), int(expected_im[row, q]))
+        checked += 1
+        if got != want:
+            errors.append(f"stage {stage} q {q} in {stimulus[cycle][1:]}: got {got}, expected {want}")
+
+for message in errors[:20]:
+    print(message)
+print(f"twiddle units: {checked} products, {len(errors)} errors")
+if errors or checked != 6 * len(stimulus):
     sys.exit("FAIL")
 print("PASS")
 EOF
