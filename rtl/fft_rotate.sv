@@ -32,8 +32,8 @@ module fft_rotate (
   logic               valid_q;
   logic               start_q;
 
-  logic               odd;
-  logic               diagonal;
+  logic               odd_q;
+  logic               diagonal_q;
   logic signed [33:0] real_round;
   logic signed [33:0] imag_round;
   logic signed [33:0] real_sum;
@@ -131,10 +131,10 @@ module fft_rotate (
          + (v <<< 13) + (v <<< 12) + (v <<< 8) - (v <<< 2) + round;
   endfunction
 
-  assign odd      = power_q[0];
-  assign diagonal = power_q[1:0] == 2'd2;
-  assign real_sum = product(real_major_q, real_minor_q, odd, diagonal, real_round);
-  assign imag_sum = product(imag_major_q, imag_minor_q, odd, diagonal, imag_round);
+  assign odd_q      = power_q[0];
+  assign diagonal_q = power_q[1:0] == 2'd2;
+  assign real_sum   = product(real_major_q, real_minor_q, odd_q, diagonal_q, real_round);
+  assign imag_sum   = product(imag_major_q, imag_minor_q, odd_q, diagonal_q, imag_round);
 
   // SATURATION
   function automatic logic [15:0] saturate(input logic signed [17:0] value);
