@@ -185,10 +185,11 @@ Streaming FFT
 
 Each lane has a single-path delay-feedback FFT of 1024 points in radix 2^4,
 with 16-bit I and Q everywhere. The pipeline registers between stages run every
-cycle and carry a valid bit, a frame-start marker and the frame's tag. Each
-stage's delay line and count advance only when a valid sample reaches that
-stage, and every stage count and twiddle index restarts at the frame-start
-marker.
+cycle and carry a valid bit and a frame-start marker. The tag of each frame in
+flight is kept once, beside the pipeline, and goes out with the frame's
+outputs. Each stage's delay line and count advance only when a valid sample
+reaches that stage, and every stage count and twiddle index restarts at the
+frame-start marker.
 
 =====  ===========  ===============================
 stage  delay        storage
@@ -365,14 +366,16 @@ step                                                        cycles
 sample FIFO and buffer write                                8
 rest of the frame read after its last sample is written     168
 gap to the other parity's frame, which pushes the bins out  128
-FFT delay lines (1023 samples) and pipeline registers       1063
+FFT delay lines (1023 samples) and pipeline registers       1043
 power unit and correlator after the last bin, 64 scores     80
 decision and report FIFO                                    12
-total                                                       1459
+total                                                       1439
 ==========================================================  ======
 
-The reference model's scheduler (``model/lorikeet/scheduler.py``) gives 1455
-cycles for continuous input. The last frame set before the stream stops waits
+The FFT's pipeline adds 20 cycles to the 1023 advances of its delay lines.
+The reference model's scheduler (``model/lorikeet/scheduler.py``) assumes 40,
+which keeps its figures on the safe side, and gives 1455 cycles for
+continuous input. The last frame set before the stream stops waits
 for the flush in place of the 128-cycle gap, 1839 cycles. After gaps of 114,
 230 and 340 samples every frame set stays within 1839 cycles, because a frame
 set that waits for a cut loses the 128-cycle gap after it.
