@@ -3,7 +3,6 @@
   "files": [
     "rtl/lkt_pkg.sv",
     "rtl/cdc_sync.sv",
-    "rtl/corr_dot2.sv",
     "rtl/correlator.sv",
     "rtl/decision.sv",
     "rtl/fft.sv",

@@ -30,8 +30,8 @@ module correlator
   // Stage 0 is the input register and stage n holds a bin n cycles later.
   // The even bin returns from its bank in stage 2 and the reference words
   // (REF_LAT = 4 after the input port) arrive in stage 3. The product D'
-  // and the reference codes meet in stage 4, where the sums take the bin.
-  localparam int LAST  = 4;
+  // and the reference codes meet in stage 5, where the sums take the bin.
+  localparam int LAST  = 5;
   localparam int ACC_W = 28;
   localparam int SPEC_W = 4;
 
@@ -39,22 +39,21 @@ module correlator
   // The flops of the library have only an inverted output, so a register
   // costs an inverter unless it stores the complement of what its readers
   // take straight. Even stages of the pipeline therefore hold inverted
-  // values, which also gives the macro pins a true level from stage 0, and
-  // a name ending in _n marks another register that does the same.
-  localparam logic [LAST:0] INVERTED = 5'b10101;
+  // values, and a name ending in _n marks another register that does the
+  // same.
+  localparam logic [LAST:0] INVERTED = 6'b010101;
 
   logic [LAST:0]       valid_q;
   logic [LAST:0][9:0]  pos_q;
-  logic [1:0][31:0]    data_q;                     // {im, re} in stages 0 and 1
-  logic [31:0]         data_0;
+  logic [2:0][31:0]    data_q;                     // {im, re} in stages 0 to 2
   // Every stage is decoded alike, and the fields that a stage leaves unread
   // have no flops behind them after synthesis.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LAST:0]       valid;
   logic [LAST:0][9:0]  pos;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [15:0]         re_1;
-  logic [15:0]         im_1;
+  logic [15:0]         re_2;
+  logic [15:0]         im_2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -66,7 +65,7 @@ module correlator
 
   always_ff @(posedge clk) begin
     pos_q  <= {~pos_q[LAST-1:0], ~bin_q};
-    data_q <= {~data_q[0], ~bin_im, ~bin_re};
+    data_q <= {~data_q[1:0], ~bin_im, ~bin_re};
   end
 
   for (genvar n = 0; n <= LAST; n++) begin : g_stage
@@ -74,88 +73,90 @@ module correlator
     assign pos[n]   = INVERTED[n] ? ~pos_q[n] : pos_q[n];
   end
 
-  assign data_0       = ~data_q[0];
-  assign {im_1, re_1} = data_q[1];
+  assign {im_2, re_2} = ~data_q[2];
 
   // EVEN BIN STORE
   // Output positions 2m and 2m+1 share word m, the lower one in bits 31:0.
-  // The macro is driven straight from stage 0, and every odd-half bin reads
-  // its own even bin, which returns to the data register in stage 2.
+  // The bank takes its request with the bin at the ports, and every odd-half
+  // bin reads its own even bin, which returns in stage 2.
+  logic        real_in;
   logic [31:0] even_low_n;
   logic [63:0] even_word;
-  logic [15:0] prev_re_2;
-  logic [15:0] prev_im_2;
-  logic [16:0] prev_diff_2;                        // re - im of the even bin
+  logic [15:0] prev_re_3;
+  logic [15:0] prev_im_3;
+  logic [16:0] prev_diff_3;                        // re - im of the even bin
+
+  assign real_in = bin_valid & ~bin_tag[TAG_DUMMY];
 
   always_ff @(posedge clk) begin
-    if (valid[0] && !pos[0][9] && !pos[0][0]) begin
-      even_low_n <= ~data_0;
+    if (real_in && !bin_q[9] && !bin_q[0]) begin
+      even_low_n <= ~{bin_im, bin_re};
     end
   end
 
   // The floorplan finds the macro by this instance path.
-  if (1) begin : u_even
-    fakeram_256x64 u_macro (
-      .rd_out  (even_word),
-      .addr_in (pos[0][8:1]),
-      .we_in   (~pos[0][9]),
-      .wd_in   ({data_0, ~even_low_n}),
-      .clk     (clk),
-      .ce_in   (valid[0] & (pos[0][9] | pos[0][0]))
-    );
-  end
+  sram_sp_256x64 u_even (
+    .clk   (clk),
+    .req   (real_in & (bin_q[9] | bin_q[0])),
+    .write (~bin_q[9]),
+    .addr  (bin_q[8:1]),
+    .wdata ({bin_im, bin_re, ~even_low_n}),
+    .rdata (even_word)
+  );
 
   always_ff @(posedge clk) begin
     logic [15:0] re;
     logic [15:0] im;
-    {im, re}    = pos[1][0] ? even_word[63:32] : even_word[31:0];
-    prev_re_2   <= re;
-    prev_im_2   <= im;
-    prev_diff_2 <= 17'($signed(re)) - 17'($signed(im));
+    {im, re}    = pos[2][0] ? even_word[63:32] : even_word[31:0];
+    prev_re_3   <= re;
+    prev_im_3   <= im;
+    prev_diff_3 <= 17'($signed(re)) - 17'($signed(im));
   end
 
   // PRODUCT D = X_k * conj(X_k-1)
   // With X_k = a + jb and X_k-1 = c + jd, three products give
   // Re D = a(c - d) + d(a + b) and Im D = a(c - d) + c(b - a).
-  logic signed [15:0] a_2;
-  logic signed [16:0] sum_2;                       // a + b
-  logic signed [16:0] diff_2;                      // b - a
-  logic signed [32:0] shared_3;
-  logic signed [32:0] re_part_3;
-  logic signed [32:0] im_part_3;
-  logic signed [22:0] d_re_4;
-  logic signed [22:0] d_im_4;
+  logic signed [15:0] a_3;
+  logic signed [16:0] sum_3;                       // a + b
+  logic signed [16:0] diff_3;                      // b - a
+  logic signed [32:0] shared_4;
+  logic signed [32:0] re_part_4;
+  logic signed [32:0] im_part_4;
+  logic signed [22:0] d_re_5;
+  logic signed [22:0] d_im_5;
 
   always_ff @(posedge clk) begin
-    a_2    <= re_1;
-    sum_2  <= 17'($signed(re_1)) + 17'($signed(im_1));
-    diff_2 <= 17'($signed(im_1)) - 17'($signed(re_1));
+    a_3    <= re_2;
+    sum_3  <= 17'($signed(re_2)) + 17'($signed(im_2));
+    diff_3 <= 17'($signed(im_2)) - 17'($signed(re_2));
   end
 
   always_ff @(posedge clk) begin
-    shared_3  <= 33'(a_2 * $signed(prev_diff_2));
-    re_part_3 <= 33'($signed(prev_im_2) * sum_2);
-    im_part_3 <= 33'($signed(prev_re_2) * diff_2);
+    shared_4  <= 33'(a_3 * $signed(prev_diff_3));
+    re_part_4 <= 33'($signed(prev_im_3) * sum_3);
+    im_part_4 <= 33'($signed(prev_re_3) * diff_3);
   end
 
   always_ff @(posedge clk) begin
-    d_re_4 <= 23'((shared_3 + re_part_3) >>> 10);
-    d_im_4 <= 23'((shared_3 + im_part_3) >>> 10);
+    d_re_5 <= 23'((shared_4 + re_part_4) >>> 10);
+    d_im_5 <= 23'((shared_4 + im_part_4) >>> 10);
   end
 
   // SPECTRUM SELECTION
   // REF_SEL is captured with the first bin, in the order in which the
-  // subchannels recur, and the first 16 odd bins shift it along as they take
-  // their spectra. They leave them in the sum rings beside the sums.
-  // Later bins find them there, so the next frame may capture REF_SEL while
-  // the last bins of this one are still in the pipeline. The place of the
-  // bin in stage 3 is the last of its ring, or the one before it while the
-  // ring steps for the bin in stage 4.
+  // subchannels recur, and the first 16 odd bins shift it along as they put
+  // their spectra into the sum rings beside the sums. Later bins find them
+  // there, so the next frame may capture REF_SEL while the last bins of this
+  // one are still in the pipeline. The bin in stage 3 looks one place back,
+  // in REF_SEL or in its ring, for each step taken for the bins in stages 4
+  // and 5 before its own.
   logic [15:0][15:0]      sel_n;
   logic                   first_3;
+  logic                   odd_4;
+  logic                   odd_5;
+  logic                   first_5;
+  logic                   turn_5;                  // the rings step in this cycle
   logic [3:0][SPEC_W-1:0] spec_3;
-  logic [3:0][SPEC_W-1:0] spec_4;
-  logic                   turn_4;                  // the rings step in this cycle
   logic [SPEC_W-1:0]      spec_ring [4][16];
 
   assign first_3 = pos[3][8:4] == 5'd0;
@@ -165,25 +166,22 @@ module correlator
       for (int p = 0; p < 16; p++) begin
         sel_n[p] <= ~ref_sel[16*{~p[0], p[1], p[2], p[3]} +: 16];
       end
-    end else if (valid[3] && pos[3][9] && first_3) begin
+    end else if (odd_5 && first_5) begin
       sel_n <= {16'hffff, sel_n[15:1]};
     end
   end
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      if (first_3) begin
-        spec_3[r] = ~sel_n[0][4*r +: 4];
-      end else if (turn_4) begin
-        spec_3[r] = spec_ring[r][14];
-      end else begin
-        spec_3[r] = spec_ring[r][15];
-      end
+      case ({first_3, turn_5, odd_4})
+        3'b100:         spec_3[r] = ~sel_n[0][4*r +: 4];
+        3'b101, 3'b110: spec_3[r] = ~sel_n[1][4*r +: 4];
+        3'b111:         spec_3[r] = ~sel_n[2][4*r +: 4];
+        3'b000:         spec_3[r] = spec_ring[r][15];
+        3'b011:         spec_3[r] = spec_ring[r][13];
+        default:        spec_3[r] = spec_ring[r][14];
+      endcase
     end
-  end
-
-  always_ff @(posedge clk) begin
-    spec_4 <= spec_3;
   end
 
   // REFERENCE CODES
@@ -193,6 +191,8 @@ module correlator
   logic [15:0][1:0]  turn_all;
   logic [3:0]        skip_4;
   logic [3:0][1:0]   quarter_4;
+  logic [3:0]        skip_5;
+  logic [3:0][1:0]   quarter_5;
 
   always_comb begin
     for (int m = 0; m < 16; m++) begin
@@ -210,6 +210,8 @@ module correlator
       skip_4[r]    <= skip_all[spec_3[r]];
       quarter_4[r] <= turn_all[spec_3[r]];
     end
+    skip_5    <= skip_4;
+    quarter_5 <= quarter_4;
   end
 
   // SUM RINGS
@@ -218,15 +220,14 @@ module correlator
   // bin. The first 16 odd bins start the sums afresh. D' times j^t is
   // +-(D' or D' with parts swapped), and a negation is a complement with a
   // carry in.
-  logic                    odd_4;
-  logic                    first_4;
   logic                    readout_turn;
   logic signed [ACC_W-1:0] sum_re [4][16];
   logic signed [ACC_W-1:0] sum_im [4][16];
 
   assign odd_4   = valid[4] & pos[4][9];
-  assign first_4 = pos[4][8:4] == 5'd0;
-  assign turn_4  = odd_4 | readout_turn;
+  assign odd_5   = valid[5] & pos[5][9];
+  assign first_5 = pos[5][8:4] == 5'd0;
+  assign turn_5  = odd_5 | readout_turn;
 
   for (genvar r = 0; r < 4; r++) begin : g_ring
     logic                    use_term;
@@ -238,20 +239,20 @@ module correlator
     logic signed [ACC_W-1:0] base_re;
     logic signed [ACC_W-1:0] base_im;
 
-    assign use_term  = odd_4 & ~skip_4[r];
-    assign swap      = quarter_4[r][0];
-    assign negate_re = use_term & (quarter_4[r][0] ^ quarter_4[r][1]);
-    assign negate_im = use_term & quarter_4[r][1];
-    assign part_re   = use_term ? ACC_W'(swap ? d_im_4 : d_re_4) : '0;
-    assign part_im   = use_term ? ACC_W'(swap ? d_re_4 : d_im_4) : '0;
-    assign base_re   = (odd_4 && first_4) ? '0 : sum_re[r][15];
-    assign base_im   = (odd_4 && first_4) ? '0 : sum_im[r][15];
+    assign use_term  = odd_5 & ~skip_5[r];
+    assign swap      = quarter_5[r][0];
+    assign negate_re = use_term & (quarter_5[r][0] ^ quarter_5[r][1]);
+    assign negate_im = use_term & quarter_5[r][1];
+    assign part_re   = use_term ? ACC_W'(swap ? d_im_5 : d_re_5) : '0;
+    assign part_im   = use_term ? ACC_W'(swap ? d_re_5 : d_im_5) : '0;
+    assign base_re   = (odd_5 && first_5) ? '0 : sum_re[r][15];
+    assign base_im   = (odd_5 && first_5) ? '0 : sum_im[r][15];
 
     always_ff @(posedge clk) begin
-      if (turn_4) begin
+      if (turn_5) begin
         sum_re[r][0]    <= base_re + (part_re ^ {ACC_W{negate_re}}) + ACC_W'(negate_re);
         sum_im[r][0]    <= base_im + (part_im ^ {ACC_W{negate_im}}) + ACC_W'(negate_im);
-        spec_ring[r][0] <= (odd_4 && first_4) ? spec_4[r] : spec_ring[r][15];
+        spec_ring[r][0] <= (odd_5 && first_5) ? ~sel_n[0][4*r +: 4] : spec_ring[r][15];
         for (int i = 1; i < 16; i++) begin
           sum_re[r][i]    <= sum_re[r][i-1];
           sum_im[r][i]    <= sum_im[r][i-1];
@@ -282,7 +283,7 @@ module correlator
       out_busy <= 1'b0;
       out_idx  <= '0;
     end else begin
-      if (odd_4 && pos[4] == 10'd1023) begin
+      if (odd_5 && pos[5] == 10'd1023) begin
         out_busy <= 1'b1;
       end else if (out_idx == 6'd63) begin
         out_busy <= 1'b0;

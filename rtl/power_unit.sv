@@ -28,8 +28,9 @@ module power_unit
 );
 
   // Stage 0 is the input register and stage n holds a bin n cycles later.
-  // The state is read from stage 0 and returns in stage 2, the write-back
-  // leaves from stage 5 and the subchannel sums take the bin in stage 6.
+  // The state is read with the bin at the ports and returns in stage 2, the
+  // write-back leaves from stage 5 and the subchannel sums take the bin in
+  // stage 6.
   localparam int LAST   = 6;
   localparam int CTRL_W = 14;
   localparam int DIFF_W = SUM_W + 9;          // 16 * SA - R * SF - 1
@@ -142,14 +143,16 @@ module power_unit
   );
 
   // STATE BANKS
-  // The macros are driven straight from the pipeline registers, so a read
-  // from stage 0 returns in the data register in stage 2. A bank sees at most
-  // one read in four cycles, because the bins of a frame take the banks in
-  // turn. A write-back that meets a read of its bank is written one cycle
-  // later from stage 6, when its bank is free. The write-back in stage 5 is
-  // then always for the next bank, so the two never meet, and each bank
-  // position chooses between the two by itself.
-  logic              read_0;
+  // A bank registers its request, so a read issued with the bin at the ports
+  // returns in its data register in stage 2. A bank sees at most one read in
+  // four cycles, because the bins of a frame take the banks in turn. A
+  // write-back that meets a read of its bank position in either chain is
+  // issued one cycle later from stage 6, when the position is free. The
+  // write-back in stage 5 is then always for the next position, so the two
+  // never meet. Both banks of a position thus take the same address and
+  // data, and the synthesis shares their input registers.
+  logic              read_in;
+  logic              chain_in;
   logic              write_5;
   logic              blocked_5;
   logic              held_6;
@@ -157,7 +160,7 @@ module power_unit
   logic [31:0]       floor_5;
   logic [31:0]       avg_6;
   logic [31:0]       floor_6;
-  logic [63:0]       macro_rdata [2][4];
+  logic [63:0]       bank_rdata [2][4];
   logic [63:0]       state_2;
 
   // Bins of a frame arrive in order, so the positions of stages 5 and 6
@@ -173,9 +176,10 @@ module power_unit
     end
   end
 
-  assign read_0    = valid[0] & good[0] & ~seed[0];
+  assign chain_in  = bin_tag[TAG_PARITY];
+  assign read_in   = bin_valid & ~bin_tag[TAG_DUMMY] & ~bin_tag[TAG_BAD] & ~seed_frame;
   assign write_5   = valid[5] & good[5];
-  assign blocked_5 = write_5 & read_0 & (chain[0] == chain[5]) & (pos[0][1:0] == pos_5[1:0]);
+  assign blocked_5 = write_5 & read_in & (bin_q[1:0] == pos_5[1:0]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -186,12 +190,14 @@ module power_unit
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_port
+    logic        read;
     logic        held;
-    logic [7:0]  waddr;
+    logic [7:0]  addr;
     logic [63:0] wdata;
 
+    assign read  = read_in && bin_q[1:0] == b;
     assign held  = held_6 && pos_6[1:0] == b;
-    assign waddr = held ? pos_6[9:2] : pos_5[9:2];
+    assign addr  = read ? bin_q[9:2] : (held ? pos_6[9:2] : pos_5[9:2]);
     assign wdata = held ? {floor_6, avg_6} : {floor_5, avg_5};
   end
 
@@ -201,27 +207,23 @@ module power_unit
       logic bank_held;
       logic bank_direct;
 
-      assign bank_read   = read_0 && chain[0] == c && pos[0][1:0] == b;
-      assign bank_held   = held_6 && chain[6] == c && pos_6[1:0] == b;
-      assign bank_direct = write_5 && chain[5] == c && pos_5[1:0] == b && !bank_read;
+      assign bank_read   = g_port[b].read && chain_in == c;
+      assign bank_held   = g_port[b].held && chain[6] == c;
+      assign bank_direct = write_5 && chain[5] == c && pos_5[1:0] == b && !g_port[b].read;
 
       // The floorplan finds each macro by this instance path.
-      if (1) begin : u_bank
-        fakeram_256x64 u_macro (
-          .rd_out  (macro_rdata[c][b]),
-          .addr_in (bank_read ? pos[0][9:2] : g_port[b].waddr),
-          .we_in   (~bank_read),
-          .wd_in   (g_port[b].wdata),
-          .clk     (clk),
-          .ce_in   (bank_read | bank_held | bank_direct)
-        );
-      end
+      sram_sp_256x64 u_bank (
+        .clk   (clk),
+        .req   (bank_read | bank_held | bank_direct),
+        .write (~g_port[b].read),
+        .addr  (g_port[b].addr),
+        .wdata (g_port[b].wdata),
+        .rdata (bank_rdata[c][b])
+      );
     end
   end
 
-  always_ff @(posedge clk) begin
-    state_2 <= macro_rdata[chain[1]][pos[1][1:0]];
-  end
+  assign state_2 = bank_rdata[chain[2]][pos[2][1:0]];
 
   // AVERAGE
   // An initial frame reads nothing. It takes A = 0 and F = P with no shift,

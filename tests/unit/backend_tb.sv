@@ -270,10 +270,10 @@ module backend_tb;
     for (genvar b = 0; b < 4; b++) begin : g_mon_bank
       assign mon_read[4*c+b]  = u_power.g_chain[c].g_bank[b].bank_read;
       assign mon_held[4*c+b]  = u_power.g_chain[c].g_bank[b].bank_held;
-      assign mon_write[4*c+b] = u_power.g_chain[c].g_bank[b].u_bank.u_macro.ce_in
-                                & u_power.g_chain[c].g_bank[b].u_bank.u_macro.we_in;
-      assign mon_addr[4*c+b]  = u_power.g_chain[c].g_bank[b].u_bank.u_macro.addr_in;
-      assign mon_wdata[4*c+b] = u_power.g_chain[c].g_bank[b].u_bank.u_macro.wd_in;
+      assign mon_write[4*c+b] = u_power.g_chain[c].g_bank[b].u_bank.req
+                                & u_power.g_chain[c].g_bank[b].u_bank.write;
+      assign mon_addr[4*c+b]  = u_power.g_chain[c].g_bank[b].u_bank.addr;
+      assign mon_wdata[4*c+b] = u_power.g_chain[c].g_bank[b].u_bank.wdata;
     end
   end
 

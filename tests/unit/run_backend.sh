@@ -10,7 +10,8 @@ fi
 mkdir -p "$out"
 
 # LINT AND BUILD
-rtl=(rtl/lkt_pkg.sv rtl/models/fakeram_256x64.sv rtl/pwr_energy.sv rtl/power_unit.sv rtl/correlator.sv)
+rtl=(rtl/lkt_pkg.sv rtl/models/fakeram_256x64.sv rtl/sram_sp_256x64.sv rtl/pwr_energy.sv rtl/power_unit.sv
+     rtl/correlator.sv)
 for top in power_unit correlator; do
   verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module "$top" "${rtl[@]}" > "$out/lint_$top.log" 2>&1 \
     || { cat "$out/lint_$top.log"; exit 1; }
