@@ -51,15 +51,15 @@ set_output_delay {*}$outside -max 4500 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # TEST PORTS
-# The scan ports carry nothing while scan_en is low. They are timed at the clock of their chain with no budget taken
-# from the chain ends, and the shift mode holds them to their own budget.
+# The scan ports carry nothing while scan_en is low. Each is timed at the clock of its chain with half of
+# that clock's period outside, and the shift mode holds them to their own budget.
 # Chains 0 to 7 are clk_core's, chain 8 clk_smp's and chain 9 clk_reg's.
-foreach {clock chains} {clk_core {0 1 2 3 4 5 6 7} clk_smp {8} clk_reg {9}} {
+foreach {clock budget chains} {clk_core 347 {0 1 2 3 4 5 6 7} clk_smp 1562 {8} clk_reg 5000 {9}} {
   set outside [at_mean_arrival $clock]
   foreach chain $chains {
-    set_input_delay {*}$outside -max 0 [get_ports scan_in[$chain]]
+    set_input_delay {*}$outside -max $budget [get_ports scan_in[$chain]]
     set_input_delay {*}$outside -min 0 [get_ports scan_in[$chain]]
-    set_output_delay {*}$outside -max 0 [get_ports scan_out[$chain]]
+    set_output_delay {*}$outside -max $budget [get_ports scan_out[$chain]]
     set_output_delay {*}$outside -min 0 [get_ports scan_out[$chain]]
   }
 }

@@ -58,7 +58,8 @@ modes = ["shift"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
-# Scan ports are timed at half the 10 ns shift period; in func they carry no data.
+# Scan ports take half the period of their clock: 5 ns in shift, and in func (where they carry no
+# data) half of clk_core's period, which the slower chains' budgets exceed.
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
@@ -68,5 +69,5 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.347]
+output_ns = [0.0, 0.347]
