@@ -4,6 +4,8 @@ LANES        ?= 2
 RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CLOCKS       := clk_core clk_smp clk_reg
 RESETS       := rst_core_n rst_smp_n rst_reg_n
+SCAN_ENABLE  := scan_en
+SCAN_OUTPUTS := scan_out
 
 # PLACES
 # Every result lands below build/, which is a cache and never committed.
@@ -17,6 +19,8 @@ NETLIST      := $(SYNTH_DIR)/$(DESIGN).v
 TIMING_DIR   := $(abspath $(BUILD)/synth/timing)
 EQCHECK_DIR  := $(abspath $(BUILD)/eqcheck)
 FLOW_OUT     := $(abspath $(BUILD)/flow)
+LAYOUT_NETLIST := $(FLOW_OUT)/3_place.v
+EQLAYOUT_DIR := $(abspath $(BUILD)/eqcheck_layout)
 CHECKS_DIR   := $(abspath $(BUILD)/checks)
 
 # INPUTS OF THE STEPS
@@ -37,7 +41,8 @@ SHELL        := /bin/bash
 
 export DESIGN LANES PLATFORM_DIR SYNTH_DIR NETLIST VT_LIST THREADS FLOW_OUT
 
-.PHONY: all platform synth timing memory-map check-release eqcheck flow test-checks ci clean FORCE
+.PHONY: all platform synth timing memory-map check-release eqcheck eqcheck-layout eqcheck-layout-bad flow \
+        test-checks ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: platform synth timing memory-map check-release test-checks eqcheck flow
@@ -105,8 +110,11 @@ $(CHECKS_DIR)/passed: $(PLATFORM_DIR).manifest $(NETLIST) $(STAMPS)/checks.sha $
 	touch $@
 
 # EQUIVALENCE
-# The rule is in tools/tools.mk.
+# The rules are in tools/tools.mk. The placed netlist is compared with scan held off and the scan outputs
+# taken off both designs. eqcheck-layout-bad shows that check failing on a copy with one gate changed.
 eqcheck: $(EQCHECK_DIR)/passed
+eqcheck-layout: $(EQLAYOUT_DIR)/passed
+eqcheck-layout-bad: $(EQLAYOUT_DIR)/bad.txt
 
 # LAYOUT
 # The layout's stages add themselves as prerequisites of flow.
@@ -194,6 +202,13 @@ $(FLOW_OUT)/3_place.odb: $(STAMPS)/place.sha
 	  > $(FLOW_LOGS)/3_place.log 2>&1 || { tail -20 $(FLOW_LOGS)/3_place.log; exit 1; }
 	grep -E "^Scan:" $(FLOW_LOGS)/3_place.log
 	head -2 $(FLOW_OUT)/3_place_timing.rpt
+
+# PLACED NETLIST
+STAMP_netlist := flow/settings.tcl flow/write_netlist.tcl
+
+$(LAYOUT_NETLIST): $(FLOW_OUT)/3_place.odb $(STAMPS)/netlist.sha
+	LAYOUT_DB=$(FLOW_OUT)/3_place.odb LAYOUT_NETLIST=$@ $(PNR_RUN) flow/write_netlist.tcl \
+	  > $(FLOW_LOGS)/3_place_netlist.log 2>&1 || { tail -20 $(FLOW_LOGS)/3_place_netlist.log; exit 1; }
 
 $(FLOW_OUT)/$(DESIGN).png: $(FLOW_OUT)/3_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_OUT)/3_place.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
