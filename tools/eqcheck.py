@@ -1,17 +1,78 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import gzip
 import os
+import re
 import shutil
 import subprocess
 import sys
 
 
+def liberty_cells(paths):
+    cells = set()
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w$]+)", line)
+                if match:
+                    cells.add(match.group(1))
+    return cells
+
+
+# Exit 5, as eqcheck does when it cannot run, so that no setup fault reads as a difference.
+def fail(message):
+    print(f"eqcheck: {message}", file=sys.stderr)
+    sys.exit(5)
+
+
+# The copy has the removed outputs as inner wires, and lacks the cells that no library holds and that have
+# no pins; it returns how many of those were left out, by cell.
+def copy_netlist(source, target, top, removed_ports, known_cells):
+    with open(source) as handle:
+        text = handle.read()
+
+    # PORTS
+    header = re.search(r"\bmodule\s+" + re.escape(top) + r"\s*\((.*?)\)\s*;", text, re.S)
+    if not header:
+        fail(f"{source} has no module {top}")
+    ports = [name.strip() for name in header.group(1).split(",")]
+    for name in removed_ports:
+        if name not in ports:
+            fail(f"{source} has no port {name} to take off")
+    kept = [name for name in ports if name not in removed_ports]
+    text = text[:header.start(1)] + ",\n    ".join(kept) + text[header.end(1):]
+    for name in removed_ports:
+        declaration = re.compile(r"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?" + re.escape(name) + r"\s*;)", re.M)
+        text, count = declaration.subn(r"\1wire\2", text)
+        if count != 1:
+            fail(f"{source} declares output {name} {count} times")
+
+    # PHYSICAL CELLS
+    # Taps, fillers and decaps have no library and no pins in the netlist; any other cell that no library
+    # holds is left for eqcheck to refuse.
+    dropped = {}
+
+    def drop(match):
+        cell = match.group(2)
+        if cell in known_cells or cell in ("module", "input", "output", "inout", "wire", "assign"):
+            return match.group(0)
+        dropped[cell] = dropped.get(cell, 0) + 1
+        return ""
+
+    text = re.sub(r"^(\s*)([A-Za-z_]\w*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\(\s*\)\s*;\n", drop, text, flags=re.M)
+
+    with open(target, "w") as handle:
+        handle.write(text)
+    return dropped
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Prove the synthesized netlist equal to the RTL with eqcheck.")
+    parser = argparse.ArgumentParser(description="Prove a netlist equal to the RTL with eqcheck.")
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--stages", required=True, help="folder of gatesyn's synthesize -stages")
+    parser.add_argument("--stages", help="folder of gatesyn's synthesize -stages, a hint to the search")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--vt", nargs="+", required=True)
     parser.add_argument("--lanes", required=True)
@@ -20,6 +81,9 @@ def main():
     parser.add_argument("--reset-cycles", default="8")
     parser.add_argument("--threads", default="4")
     parser.add_argument("--wall", default="3600", help="budget_wall_s")
+    parser.add_argument("--constant", nargs="*", default=[], metavar="PORT=VALUE", help="inputs held in both designs")
+    parser.add_argument("--remove-port", nargs="*", default=[], metavar="PORT",
+                        help="outputs taken off the reference and the copy of the netlist")
     parser.add_argument("--out", required=True)
     parser.add_argument("sources", nargs="+")
     args = parser.parse_args()
@@ -31,7 +95,14 @@ def main():
         shutil.rmtree(out)
     for folder in ("ref", "net"):
         os.makedirs(os.path.join(out, folder))
-    shutil.copytree(args.stages, os.path.join(out, "stages"))
+    if args.stages:
+        shutil.copytree(args.stages, os.path.join(out, "stages"))
+    constants = {}
+    for item in args.constant:
+        name, _, value = item.partition("=")
+        if value not in ("0", "1"):
+            fail(f"constant {item} is not PORT=0 or PORT=1")
+        constants[name] = value
 
     nldm = os.path.join(args.platform, "lib", "NLDM")
     cells = []
@@ -47,19 +118,26 @@ def main():
         "gatesyn", "ref", "--top", args.top, "-G", f"LANES={args.lanes}", "-o", os.path.join(out, "ref", "ref.v"),
         "--findings", os.path.join(out, "ref", "findings.txt"), "--threads", args.threads,
     ]
+    for name in args.remove_port:
+        reference += ["--remove-port", name]
     for path in libraries:
         reference += ["--lib", path]
     reference += [os.path.abspath(path) for path in args.sources]
     with open(os.path.join(out, "ref.log"), "w") as log:
         if subprocess.run(reference, stdout=log, stderr=subprocess.STDOUT).returncode:
-            sys.exit(f"eqcheck: the reference was not written, see {out}/ref.log")
+            fail(f"the reference was not written, see {out}/ref.log")
     with open(os.path.join(out, "ref", "findings.txt")) as handle:
         kinds = {line.split()[0] for line in handle if line.strip()}
     loose = kinds & {"x", "undriven", "full_case", "parallel_case"}
 
     # NETLIST
     netlist = os.path.join(out, "net", os.path.basename(args.netlist))
-    shutil.copyfile(args.netlist, netlist)
+    dropped = copy_netlist(args.netlist, netlist, args.top, args.remove_port, liberty_cells(libraries))
+    if dropped:
+        listing = ", ".join(f"{count} {cell}" for cell, count in sorted(dropped.items()))
+        print(f"eqcheck: left out {sum(dropped.values())} cells with no library and no pins: {listing}")
+    if args.remove_port:
+        print(f"eqcheck: outputs taken off both designs: {' '.join(args.remove_port)}")
 
     # JOB
     job = os.path.join(out, "job.yaml")
@@ -76,9 +154,12 @@ def main():
         handle.write(f"clock: [{', '.join(args.clocks)}]\n")
         handle.write(f"reset: {{{', '.join(f'{name}: 0' for name in args.resets)}}}\n")
         handle.write(f"reset_cycles: {args.reset_cycles}\n")
+        if constants:
+            handle.write(f"constants: {{{', '.join(f'{name}: {value}' for name, value in constants.items())}}}\n")
         # Several clocks: glitches and crossings are left to the crossing check of sign-off.
         handle.write("control_rule: off\n")
-        handle.write("hints: ['stages']\n")
+        if args.stages:
+            handle.write("hints: ['stages']\n")
         handle.write(f"budget_wall_s: {args.wall}\n")
         handle.write(f"threads: {args.threads}\n")
         handle.write("report_json: 'report.json'\n")
@@ -86,7 +167,8 @@ def main():
 
     result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=out)
     if result.returncode != 0:
-        sys.exit(f"eqcheck: exit {result.returncode} (0 is a proof; 1 a difference, 2 no answer), see {out}")
+        print(f"eqcheck: exit {result.returncode} (0 is a proof, 1 a difference, 2 no answer), see {out}", file=sys.stderr)
+        sys.exit(result.returncode)
     print(f"eqcheck: {args.netlist} is equal to the RTL")
 
 

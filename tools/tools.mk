@@ -33,3 +33,26 @@ $(EQCHECK_DIR)/passed: $(NETLIST) $(STAMPS)/eqcheck.sha
 	  --platform $(PLATFORM_DIR) --vt $(VT_LIST) --lanes $(LANES) --clocks $(CLOCKS) --resets $(RESETS) \
 	  --threads $(THREADS) --wall 5400 --out $(EQCHECK_DIR) $(RTL_FILES)
 	touch $@
+
+# EQUIVALENCE OF THE PLACED NETLIST
+# Scan is held off and the scan outputs are taken off both designs. Taps are left out of the copy.
+EQCHECK_LAYOUT = $(PYTHON) tools/eqcheck.py --top $(DESIGN) --stages $(SYNTH_DIR)/stages \
+  --platform $(PLATFORM_DIR) --vt $(VT_LIST) --lanes $(LANES) --clocks $(CLOCKS) --resets $(RESETS) \
+  --constant $(SCAN_ENABLE)=0 --remove-port $(SCAN_OUTPUTS) --threads $(THREADS) --wall 3600
+
+$(EQLAYOUT_DIR)/passed: $(LAYOUT_NETLIST) $(STAMPS)/eqcheck.sha
+	mkdir -p $(EQLAYOUT_DIR)
+	rm -f $@
+	$(EQCHECK_LAYOUT) --netlist $(LAYOUT_NETLIST) --out $(EQLAYOUT_DIR)/placed $(RTL_FILES)
+	touch $@
+
+# The bad case flips the driver of rpt_valid, which is low from reset, and must end in a difference that
+# eqcheck reports, never in an error or a time-out.
+$(EQLAYOUT_DIR)/bad.txt: $(LAYOUT_NETLIST) $(STAMPS)/eqcheck.sha tests/cases/layout_netlist_bad.py
+	mkdir -p $(EQLAYOUT_DIR)
+	$(PYTHON) tests/cases/layout_netlist_bad.py $(LAYOUT_NETLIST) $(EQLAYOUT_DIR)/bad.v rpt_valid
+	$(EQCHECK_LAYOUT) --netlist $(EQLAYOUT_DIR)/bad.v --out $(EQLAYOUT_DIR)/bad $(RTL_FILES) \
+	  > $(EQLAYOUT_DIR)/bad.log 2>&1; status=$$?; grep -E "Verdict|^eqcheck:" $(EQLAYOUT_DIR)/bad.log; \
+	  test $$status -eq 1 && grep -q '"verdict":"NOT-EQUIVALENT"' $(EQLAYOUT_DIR)/bad/report.json
+	grep -o '"why":"[^"]*"' $(EQLAYOUT_DIR)/bad/report.json > $@
+	cat $@
