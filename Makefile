@@ -125,7 +125,7 @@ flow: synth timing
 # with its checks, the early sign-off on the placed layout, and equivalence. Any failure stops the run.
 SIGNOFF      := signoff
 SIGNOFF_CFG  := signoff/$(DESIGN).toml
-CI_STEPS     := model-tests signoff-function test-checks flow picture check-release signoff-early eqcheck
+CI_STEPS     := model-tests signoff-function test-checks flow picture check-release signoff-early eqcheck eqcheck-layout
 
 .PHONY: model-tests signoff-function signoff-early
 

@@ -58,8 +58,8 @@ The test command, which CI runs:
 It runs the model's tests, `signoff run --only lock,design,bench,mutants`,
 the checks of the flow's own scripts on bad inputs, the flow at full size
 through placement with the floorplan and scan check, the release-shape check,
-`signoff run --early` on the placed DEF, and equivalence of the synthesized
-netlist with the RTL. Other targets: `make synth`, `make place`,
+`signoff run --early` on the placed DEF, and equivalence with the RTL of both
+the synthesized netlist and the placed netlist (scan held off). Other targets: `make synth`, `make place`,
 `make picture`, `make eqcheck`, and `tb/run.sh` for the bench alone.
 
 The project needs the installed `signoff` command, whose verdict is the
