@@ -946,6 +946,18 @@ module lorikeet_cca_tb;
     reg_write_checked(addr, reset_value);
   endtask
 
+  // A read with reg_wdata unlike the register's contents must leave them unchanged.
+  task automatic read_keeps(input int addr, input logic [31:0] value);
+    logic [31:0] data;
+    bit          acked;
+    reg_access(0, addr, ~value, data, acked);
+    if (!acked || data !== value) begin
+      fail($sformatf("read of 0x%03h with reg_wdata 0x%08h returned 0x%08h, expected 0x%08h",
+                     addr, ~value, data, value));
+    end
+    reg_expect(addr, value, "after a read with reg_wdata set");
+  endtask
+
   task automatic ro_pattern(input int addr, input logic [31:0] value);
     reg_write_checked(addr, 32'hFFFF_FFFF);
     reg_expect(addr, value, "write to a read-only register");
@@ -993,6 +1005,8 @@ module lorikeet_cca_tb;
     int thresh_trigger;
     int race_writes;
     int staging_writes;
+    int staged_bin;
+    int read_bin;
     samples        = plan_mem[2];
     ratio_trigger  = 1023 + 256 * plan_mem[PARAM_BASE + 0] + 170;
     thresh_trigger = 1023 + 256 * plan_mem[PARAM_BASE + 2] + 170;
@@ -1024,6 +1038,17 @@ module lorikeet_cca_tb;
     reg_write_checked(A_CTRL, 32'h0);
     reg_expect(A_CTRL, 32'h0, "CTRL.enable");
 
+    // reads with reg_wdata set
+    read_keeps(A_CTRL, 32'h0);
+    read_keeps(A_AVG_CTRL, AVG_CTRL_RESET);
+    read_keeps(A_ENERGY_RATIO, RATIO_RESET);
+    read_keeps(A_PRE_THRESH, THRESH_RESET);
+    for (int j = 0; j < 16; j++) begin
+      reg_write_checked(A_REF_SEL + j, REF_SEL_RESET ^ (32'h1111 * j));
+      read_keeps(A_REF_SEL + j, REF_SEL_RESET ^ (32'h1111 * j));
+      reg_write_checked(A_REF_SEL + j, REF_SEL_RESET);
+    end
+
     // A table write right after CTRL.ref_clear waits for the clear and survives it.
     reg_write_checked(A_CTRL, 32'h2);
     for (int i = 0; i < race_writes; i++) begin
@@ -1052,6 +1077,15 @@ module lorikeet_cca_tb;
     for (int i = race_writes; i < race_writes + staging_writes; i++) begin
       table_check((plan_mem[LIST_BASE + 2 * i] - A_TABLE) >> 1, "staging");
     end
+
+    // table reads with reg_wdata set, between a lower and an upper half
+    staged_bin = load_mem[0][9:0];
+    read_bin   = load_mem[2][9:0];
+    table_write(A_TABLE + 2 * staged_bin, table_model[staged_bin][31:0]);
+    read_keeps(A_TABLE + 2 * read_bin, table_model[read_bin][31:0]);
+    read_keeps(A_TABLE + 2 * read_bin + 1, table_model[read_bin][63:32]);
+    table_write(A_TABLE + 2 * staged_bin + 1, table_model[staged_bin][63:32]);
+    table_check(staged_bin, "staging across table reads");
 
     apply_setup();
     start_framing();
@@ -1278,6 +1312,33 @@ module lorikeet_cca_tb;
     check_counters(reports_of_epoch(3), 0, 0, 0, "at the end");
   endtask
 
+  // Takes effect at a rising edge of clk_core, and moves the edge grid that clear_of uses.
+  task automatic set_core_period(input real period);
+    @(posedge clk_core);
+    core_phase  = $realtime + core_period / 2.0 + period / 2.0;
+    core_period = period;
+  endtask
+
+  // A core clock at half the sample rate fills the sample FIFO, which then drops samples
+  // and sets STATUS.fifo_overflow until the next core reset. CTRL.enable is 0, so the
+  // core discards what it reads and no report is made.
+  task automatic fifo_overflow();
+    real nominal;
+    nominal = core_period;
+    reg_expect(A_STATUS, 32'h0, "before the sample FIFO fills");
+    set_core_period(2.0 * smp_period);
+    smp_mode = SMP_JUNK;
+    repeat (100) @(posedge clk_smp);
+    smp_mode = SMP_IDLE;
+    set_core_period(nominal);
+    reg_expect(A_STATUS, 32'h1, "after the sample FIFO overflowed");
+    repeat (20) @(posedge clk_smp);
+    reg_expect(A_STATUS, 32'h1, "sticky overflow once the FIFO is empty");
+    pulse_core_reset(16.0);
+    repeat (8) @(posedge clk_smp);
+    reg_expect(A_STATUS, 32'h0, "overflow after a core reset");
+  endtask
+
   // TEST: RESETS SWEPT OVER THE PHASES OF A FIFO TRANSFER
   task automatic test_sweep_fifo();
     int  phases;
@@ -1295,6 +1356,7 @@ module lorikeet_cca_tb;
     step = 0.37 * smp_period / 3.125;
 
     power_on(100.0, 100.0, 100.0);
+    fifo_overflow();
     clear_table();
     apply_setup();
     start_framing();
@@ -1396,6 +1458,36 @@ module lorikeet_cca_tb;
       reg_write_checked(A_PRE_THRESH, value);
     end
     check_reset_values_after_core();
+    scan_mode_resets();
+  endtask
+
+  // With scan_mode high and scan_en low every synchroniser is bypassed, so each domain is
+  // in reset exactly while its pin is low. scan_mode changes while all three pins are low.
+  task automatic scan_mode_resets();
+    logic [31:0] value;
+    fork
+      pulse_all_resets(100.0, 100.0, 100.0);
+      begin
+        #(50.0);
+        scan_mode = 1'b1;
+      end
+    join
+    repeat (4) @(posedge clk_reg);
+    check_reset_values("after resets in scan mode");
+    value = rand_main();
+    reg_write_checked(A_PRE_THRESH, value);
+    reg_write_checked(A_REF_SEL + 9, 32'h0000_1E2D);
+    reg_expect(A_PRE_THRESH, value, "in scan mode");
+    reg_expect(A_REF_SEL + 9, 32'h0000_1E2D, "in scan mode");
+
+    // each pin alone
+    pulse_reg_reset(40.0);
+    reg_expect(A_PRE_THRESH, value, "after rst_reg_n in scan mode");
+    pulse_smp_reset(16.0, 0);
+    reg_expect(A_PRE_THRESH, value, "after rst_smp_n in scan mode");
+    pulse_core_reset(16.0);
+    reg_expect(A_PRE_THRESH, THRESH_RESET, "after rst_core_n in scan mode");
+    reg_expect(A_REF_SEL + 9, REF_SEL_RESET, "after rst_core_n in scan mode");
   endtask
 
   task automatic check_reset_values_after_core();
