@@ -97,7 +97,9 @@ are covered by a named bench run or layout run. Bench runs are named as in
        output pauses.
      - minor
      - The write-back waits in a register until its bank has no read.
-     - ``test=gaps``
+     - The power unit's unit bench (``tests/unit/run_backend.sh``), which
+       counts held write-backs. The top-level runs do not reach the case:
+       two mutants of the wait survive them.
    * - R11
      - The stage budget of 560 ps was about 40 ps too generous, since a scan
        flop's clock-to-output is 80 to 95 ps at SS.
