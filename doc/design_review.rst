@@ -98,8 +98,9 @@ are covered by a named bench run or layout run. Bench runs are named as in
      - minor
      - The write-back waits in a register until its bank has no read.
      - The power unit's unit bench (``tests/unit/run_backend.sh``), which
-       counts held write-backs. The top-level runs do not reach the case:
-       two mutants of the wait survive them.
+       counts held write-backs and fails when either mutant of the wait is
+       planted in every bank. The top-level runs do not reach the case: the
+       two mutants survive them.
    * - R11
      - The stage budget of 560 ps was about 40 ps too generous, since a scan
        flop's clock-to-output is 80 to 95 ps at SS.

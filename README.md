@@ -48,8 +48,8 @@ size over the plan, the clock tree, routing, GDS, the full sign-off run,
 coverage, the scan-shift and four-state reset simulations, insertion delay,
 static IR drop, design review finding R14 (a cut followed by the end of
 the stream gives 2348 cycles in the model), and two mutants of the power
-unit's write-back wait that survive the top-level bench (its unit bench
-exercises the wait; whether it catches these two was not run). The size is the main risk: at 132,559 cells the block is
+unit's write-back wait that survive the top-level bench (planted in every bank, both
+fail the unit bench `tests/unit/run_backend.sh` on seeds 1 and 2). The size is the main risk: at 132,559 cells the block is
 above the roughly 110,000 synthesized cells that the sign-off machine takes
 in one level, and `runs/s1_first_synthesis.rst` records the choice of
 `LANES`.
