@@ -43,9 +43,9 @@ self-checking testbench with eight runs that pass on the RTL, the memory
 release set-up and array-to-shape mapping, constraints for both modes,
 synthesis, floorplan, power grid, scan insertion and placement.
 
-Open (each listed in `signoff/pending` or `tb/pending` with its figure):
-size over the plan, the clock tree, routing, GDS, the full sign-off run,
-coverage, the scan-shift and four-state reset simulations, insertion delay,
+Open: the clock tree, routing, GDS, the full sign-off run and coverage
+(not yet run), and these, listed in `signoff/pending` with their figures:
+size over the plan, the scan-shift and four-state reset simulations, insertion delay,
 static IR drop, design review finding R14 (a cut followed by the end of
 the stream gives 2348 cycles in the model), and two mutants of the power
 unit's write-back wait that survive the top-level bench (planted in every bank, both
