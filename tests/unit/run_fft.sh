@@ -116,32 +116,41 @@ cycles=$(python3 -c "import json; print(json.load(open('$out/expected.json'))['c
 
 # BUILD AND RUN
 files=(rtl/lkt_pkg.sv rtl/models/*.sv rtl/sram_sp_256x64.sv rtl/sram_tp.sv rtl/fft*.sv tests/unit/fft_tb.sv)
-plusargs=(+cycles="$cycles" +stimulus="$out/stimulus.hex" +log="$out/outputs.log")
-rm -f "$out/outputs.log"
-case "$mode" in
-  verilator)
-    verilator --binary --timing -j 4 \
-      --top-module fft_tb --Mdir "$out/obj" -o fft_tb "${files[@]}" \
-      > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "FAIL: build" >&2; exit 1; }
-    "$out/obj/fft_tb" "${plusargs[@]}" > "$out/sim.log" 2>&1 \
-      || { tail -30 "$out/sim.log"; echo "FAIL: simulation" >&2; exit 1; }
-    ;;
-  sim)
-    # The four-state simulator is started through the project's tool hook.
-    simulate="${FFT_SIMULATOR:-tools/bench_sim}"
-    if [[ ! -x "$simulate" ]]; then
-      echo "FAIL: no simulator hook at $simulate" >&2
-      exit 1
-    fi
-    printf '%s\n' "${files[@]}" > "$out/files.f"
-    "$simulate" "$out/files.f" fft_tb "$seed" "${plusargs[@]}" > "$out/sim.log" 2>&1 \
-      || { tail -30 "$out/sim.log"; echo "FAIL: simulation" >&2; exit 1; }
-    ;;
-esac
-if [[ ! -f "$out/outputs.log" ]]; then
-  echo "FAIL: the simulation wrote no output log" >&2
-  exit 1
-fi
+printf '%s\n' "${files[@]}" > "$out/files.f"
+
+# Usage: run_bench TOP NAME PLUSARGS...; NAME prefixes the bench's build folder and logs, and the bench writes
+# $out/NAME_outputs.log (outputs.log for an empty NAME).
+run_bench() {
+  local top=$1 name=$2
+  shift 2
+  local prefix=${name:+${name}_}
+  rm -f "$out/${prefix}outputs.log"
+  case "$mode" in
+    verilator)
+      verilator --binary --timing -j 4 \
+        --top-module "$top" --Mdir "$out/${prefix}obj" -o "$top" "${files[@]}" \
+        > "$out/${prefix}build.log" 2>&1 || { tail -30 "$out/${prefix}build.log"; echo "FAIL: build" >&2; exit 1; }
+      "$out/${prefix}obj/$top" "$@" > "$out/${prefix}sim.log" 2>&1 \
+        || { tail -30 "$out/${prefix}sim.log"; echo "FAIL: simulation" >&2; exit 1; }
+      ;;
+    sim)
+      # The four-state simulator is started through the project's tool hook.
+      local simulate="${FFT_SIMULATOR:-tools/bench_sim}"
+      if [[ ! -x "$simulate" ]]; then
+        echo "FAIL: no simulator hook at $simulate" >&2
+        exit 1
+      fi
+      "$simulate" "$out/files.f" "$top" "$seed" "$@" > "$out/${prefix}sim.log" 2>&1 \
+        || { tail -30 "$out/${prefix}sim.log"; echo "FAIL: simulation" >&2; exit 1; }
+      ;;
+  esac
+  if [[ ! -f "$out/${prefix}outputs.log" ]]; then
+    echo "FAIL: the ${name:-fft} simulation wrote no output log" >&2
+    exit 1
+  fi
+}
+
+run_bench fft_tb "" +cycles="$cycles" +stimulus="$out/stimulus.hex" +log="$out/outputs.log"
 
 # CHECK
 python3 - "$out" <<'EOF'
@@ -244,25 +253,8 @@ with open(f"{out}/twiddle_stimulus.hex", "w") as handle:
 EOF
 
 twiddle_cycles=$(wc -l < "$out/twiddle_stimulus.hex")
-twiddle_plusargs=(+cycles="$twiddle_cycles" +stimulus="$out/twiddle_stimulus.hex" +log="$out/twiddle_outputs.log")
-rm -f "$out/twiddle_outputs.log"
-case "$mode" in
-  verilator)
-    verilator --binary --timing -j 4 \
-      --top-module fft_twiddle_tb --Mdir "$out/twiddle_obj" -o fft_twiddle_tb "${files[@]}" \
-      > "$out/twiddle_build.log" 2>&1 || { tail -30 "$out/twiddle_build.log"; echo "FAIL: build" >&2; exit 1; }
-    "$out/twiddle_obj/fft_twiddle_tb" "${twiddle_plusargs[@]}" > "$out/twiddle_sim.log" 2>&1 \
-      || { tail -30 "$out/twiddle_sim.log"; echo "FAIL: simulation" >&2; exit 1; }
-    ;;
-  sim)
-    "$simulate" "$out/files.f" fft_twiddle_tb "$seed" "${twiddle_plusargs[@]}" > "$out/twiddle_sim.log" 2>&1 \
-      || { tail -30 "$out/twiddle_sim.log"; echo "FAIL: simulation" >&2; exit 1; }
-    ;;
-esac
-if [[ ! -f "$out/twiddle_outputs.log" ]]; then
-  echo "FAIL: the twiddle simulation wrote no output log" >&2
-  exit 1
-fi
+run_bench fft_twiddle_tb twiddle +cycles="$twiddle_cycles" +stimulus="$out/twiddle_stimulus.hex" \
+  +log="$out/twiddle_outputs.log"
 
 python3 - "$reference" "$out" <<'EOF'
 import importlib.util
