@@ -1,0 +1,143 @@
+#!/usr/bin/env python3
+import glob
+import gzip
+import itertools
+import re
+import sys
+
+# The flop behind an output loses its synchronous reset. The gates between the reset synchroniser and its
+# D pin are copied with the reset held at its released level, and the copy drives D. Every other flop keeps
+# the original gates.
+source, target, port, reset_port, liberty_folder = sys.argv[1:6]
+PASSING = ("BUF", "INV", "HB")
+
+with open(source) as handle:
+    text = handle.read()
+
+# NETLIST
+instances = {}
+drivers = {}
+for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(([^;]*)\);", text, re.M):
+    master, name, body = match.groups()
+    if master in ("module", "input", "output", "wire"):
+        continue
+    pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+    instances[name] = (master, pins, match)
+    for pin in ("Y", "QN", "H", "L"):
+        if pin in pins:
+            drivers[pins[pin]] = (name, pin)
+
+
+def root(net):
+    """The net behind buffers and inverters, and whether an odd number of inverters lies between."""
+    inverted = False
+    while net in drivers and instances[drivers[net][0]][0].startswith(PASSING):
+        master, pins, _ = instances[drivers[net][0]]
+        inverted ^= master.startswith("INV")
+        net = pins["A"]
+    return net, inverted
+
+
+def function_of(master):
+    for path in sorted(glob.glob(f"{liberty_folder}/*_SS_*.lib*")):
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            library = handle.read()
+        cell = re.search(r"cell\s*\(\s*" + re.escape(master) + r"\s*\).*?pin\s*\(\s*Y\s*\).*?function\s*:\s*\"([^\"]+)\"",
+                         library, re.S)
+        if cell:
+            return cell.group(1).replace("!", " not ").replace("*", " and ").replace("+", " or ")
+    sys.exit(f"{liberty_folder}: no function for {master}")
+
+
+# RESET SOURCE
+# The gate that turns the synchroniser and the pin into the domain's reset. Released, the synchroniser flops
+# hold 1 and the pin is 1; in reset both are 0. scan_mode is 0.
+sources = [name for name, (master, pins, _) in instances.items()
+           if not master.startswith(PASSING + ("SDFH", "TIE")) and "Y" in pins
+           and any(root(net)[0] == reset_port for pin, net in pins.items() if pin != "Y")]
+if len(sources) != 1:
+    sys.exit(f"{source}: {len(sources)} gates take {reset_port}, not one")
+reset_gate = sources[0]
+master, pins, _ = instances[reset_gate]
+
+
+def level(released):
+    scope = {}
+    for pin, net in pins.items():
+        if pin == "Y":
+            continue
+        base, inverted = root(net)
+        if base == reset_port:
+            value = released
+        elif base == "scan_mode":
+            value = False
+        elif base in drivers and instances[drivers[base][0]][0].startswith("SDFH"):
+            value = not released
+        else:
+            sys.exit(f"{source}: {reset_gate} input {pin} comes from {base}")
+        scope[pin] = value ^ inverted
+    return eval(function_of(master), {}, scope)
+
+
+released_level = level(True)
+if released_level == level(False):
+    sys.exit(f"{source}: {reset_gate} ({master}) gives the same level in and out of reset")
+reset_net = pins["Y"]
+
+# FLOP BEHIND THE OUTPUT
+flop, _ = drivers.get(root(port)[0], (None, None))
+if flop is None or not instances[flop][0].startswith("SDFH"):
+    sys.exit(f"{source}: no flop drives {port}")
+
+# COPY OF THE D CONE
+added = []
+copies = {}
+
+
+def constant(value):
+    name = "reset_cut_one" if value else "reset_cut_zero"
+    if name not in copies:
+        copies[name] = name
+        cell = "TIEHIx1_ASAP7_75t_L {0}_tie (.H({0}));" if value else "TIELOx1_ASAP7_75t_L {0}_tie (.L({0}));"
+        added.append((name, cell.format(name)))
+    return name
+
+
+def released(net):
+    base, inverted = root(net)
+    if base == reset_net:
+        return constant(released_level ^ inverted)
+    if net in copies:
+        return copies[net]
+    driver = drivers.get(net)
+    if driver is None or driver[1] != "Y" or instances[driver[0]][0].startswith(("SDFH", "TIE")):
+        return net
+    master, pins, _ = instances[driver[0]]
+    inputs = {pin: released(value) for pin, value in pins.items() if pin != "Y"}
+    if all(inputs[pin] == pins[pin] for pin in inputs):
+        copies[net] = net
+        return net
+    output = f"reset_cut_{len(added)}"
+    connections = ", ".join(f".{pin}({value})" for pin, value in sorted(inputs.items()))
+    added.append((output, f"{master} {output}_cell ({connections}, .Y({output}));"))
+    copies[net] = output
+    return output
+
+
+sys.setrecursionlimit(100000)
+flop_master, flop_pins, statement = instances[flop]
+new_input = released(flop_pins["D"])
+if new_input == flop_pins["D"]:
+    sys.exit(f"{source}: the D cone of {flop} does not see the reset")
+
+body = re.sub(r"\.D\([^()]*\)", f".D({new_input})", statement.group(0), count=1)
+text = text[:statement.start()] + body + text[statement.end():]
+declarations = "".join(f" wire {name};\n" for name, _ in added)
+text = re.sub(r"^(\s*wire\s)", lambda match: declarations + match.group(1), text, count=1, flags=re.M)
+cells = "".join(f" {cell}\n" for _, cell in added)
+text = re.sub(r"^endmodule", lambda match: cells + "endmodule", text, count=1, flags=re.M)
+with open(target, "w") as handle:
+    handle.write(text)
+print(f"{target}: {flop.lstrip(chr(92))} behind {port} takes its D pin from {len(added)} added cells with the "
+      f"{reset_port} reset held released")
