@@ -9,12 +9,15 @@ import release
 
 VT_SUFFIX = {"_ASAP7_75t_L": "LVT", "_ASAP7_75t_SL": "SLVT", "_ASAP7_75t_R": "RVT", "_ASAP7_75t_SRAM": "SRAM"}
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Count cells, flops, threshold flavours and macros of a netlist.")
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--top", required=True)
+    parser = argparse.ArgumentParser(description="Count cells, flops, threshold flavours and macros of a netlist or DEF.")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--netlist")
+    source.add_argument("--def", dest="def_file", help="placed or routed layout")
+    parser.add_argument("--top", help="top module of the netlist")
     parser.add_argument("--platform", required=True, help="release copy of the kit")
     parser.add_argument("--slvt-max", type=float, default=0.32, help="largest SLVT share of standard cells")
     parser.add_argument("--flops", default=r"DFFHQNx[123]_", help="flop masters that may appear")
@@ -22,20 +25,29 @@ def main():
     args = parser.parse_args()
 
     lef = release.lef_macros(args.platform)
-    modules = release.netlist_modules([args.netlist])
-    if args.top not in modules:
-        sys.exit(f"cells: {args.netlist} has no module {args.top}")
-
-    # FLATTEN
     masters = collections.Counter()
-    stack = [(args.top, 1)]
-    while stack:
-        module, copies = stack.pop()
-        for master, _ in modules[module]:
-            if master in modules:
-                stack.append((master, copies))
-            else:
-                masters[master] += copies
+    if args.def_file:
+        try:
+            masters.update(master for master, _ in release.def_components(args.def_file))
+        except (OSError, ValueError) as error:
+            sys.exit(f"cells: {error}")
+    else:
+        if not args.top:
+            sys.exit("cells: a netlist needs --top")
+        modules = release.netlist_modules([args.netlist])
+        if args.top not in modules:
+            sys.exit(f"cells: {args.netlist} has no module {args.top}")
+
+        # FLATTEN
+        stack = [(args.top, 1)]
+        while stack:
+            module, copies = stack.pop()
+            for master, _ in modules[module]:
+                if master in modules:
+                    stack.append((master, copies))
+                else:
+                    masters[master] += copies
+    source = args.def_file or args.netlist
 
     # CLASSIFY
     faults = []
@@ -46,12 +58,18 @@ def main():
     area = collections.Counter()
     macros = collections.Counter()
     flops = collections.Counter()
+    physical = 0
     for master, number in masters.items():
         data = lef.get(master, {"class": "", "width": 0.0, "height": 0.0})
         size = data["width"] * data["height"] * number
         if data["class"] == "BLOCK":
             macros[master] += number
             area["macros"] += size
+            continue
+
+        # Taps, fillers and decaps carry no logic and stay out of the threshold shares.
+        if PHYSICAL.match(master):
+            physical += number
             continue
         vt = next((flavour for suffix, flavour in VT_SUFFIX.items() if master.endswith(suffix)), "other")
         counts[vt] += number
@@ -72,8 +90,9 @@ def main():
 
     # REPORT
     lines = [
-        f"netlist            {args.netlist}",
+        f"{'layout' if args.def_file else 'netlist':<19}{source}",
         f"standard cells     {cells}",
+        f"taps and fillers   {physical}",
         f"flops              {sum(flops.values())}",
         f"LVT                {counts['LVT']} ({100 * counts['LVT'] / max(cells, 1):.1f}%)",
         f"SLVT               {counts['SLVT']} ({100 * slvt_share:.1f}%, at most {100 * args.slvt_max:.0f}%)",
@@ -87,8 +106,9 @@ def main():
     print("\n".join(lines))
     with open(args.json, "w") as handle:
         json.dump({
-            "netlist": args.netlist,
+            "netlist": source,
             "cells": cells,
+            "physical_cells": physical,
             "flops": sum(flops.values()),
             "vt": dict(counts),
             "slvt_share": round(slvt_share, 4),
@@ -101,8 +121,11 @@ def main():
         }, handle, indent=2)
     for fault in faults:
         print(f"cells: {fault}")
+    share = f"SLVT {100 * slvt_share:.1f}% of {cells} cells, at most {100 * args.slvt_max:.0f}% ({source})"
     if faults:
+        print(f"cells: fail, {len(faults)} faults, {share}")
         sys.exit(1)
+    print(f"cells: pass, {share}")
 
 
 if __name__ == "__main__":
