@@ -71,3 +71,15 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.347]
 output_ns = [0.0, 0.347]
+
+# COVERAGE
+# Cases in tests/cases/coverage_* come from tests/gen_coverage_cases.py.
+[[extra_bench]]
+top = "coverage_tb"
+files = ["tb/coverage_tb.sv"]
+plusargs = ["+test=saturate", "+test=clear"]
+
+[[coverage.exclude]]
+module = "fft_twiddle_w1024"
+text = ["default: {cos_first, sin_first} <= 'x"]
+reason = "radius is exponent[7:0], or 256 minus it when bit 7 is set, so it stays within 0 to 128 and no input reaches the default arm"
