@@ -10,6 +10,10 @@ PNR_RUN   := $(PNR_EXE) -no_init -exit -threads $(THREADS)
 # The same with the thread count written after it, for the layout's stages.
 PNR_RUN_THREADS := $(PNR_EXE) -no_init -exit -threads
 
+# Options of the router's own that the layout scripts take from here.
+FLOW_HOOKS := $(abspath tools/hooks)
+export FLOW_HOOKS
+
 # SYNTHESIS
 $(NETLIST): $(PLATFORM_DIR).manifest $(STAMPS)/rtl.sha $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR)/stages
