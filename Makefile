@@ -170,16 +170,20 @@ STAMP_pdn       := flow/settings.tcl flow/pdn.tcl $(FLOW_OUT)/1_floorplan.def
 STAMP_place     := flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(FLOW_SDC) \
                    $(FLOW_OUT)/2_pdn.def
 STAMP_fpcheck   := flow/check_floorplan.py flow/settings.tcl tests/cases/floorplan
+STAMP_cts       := flow/settings.tcl flow/cts.tcl $(FLOW_HOOKS)/cts_args.tcl $(FUNC_SDC) $(FLOW_SDC) \
+                   $(FLOW_OUT)/3_place.def
 
 $(STAMPS)/floorplan.sha: $(NETLIST) $(PLATFORM_DIR).manifest
 $(STAMPS)/pdn.sha: $(FLOW_OUT)/1_floorplan.odb
 $(STAMPS)/place.sha: $(FLOW_OUT)/2_pdn.odb
+$(STAMPS)/cts.sha: $(FLOW_OUT)/3_place.odb
 
-.PHONY: floorplan pdn place picture check-floorplan
+.PHONY: floorplan pdn place cts picture check-floorplan
 
 floorplan: $(FLOW_OUT)/1_floorplan.odb
 pdn: $(FLOW_OUT)/2_pdn.odb
 place: $(FLOW_OUT)/3_place.odb
+cts: $(FLOW_OUT)/4_cts.odb
 picture: $(FLOW_OUT)/$(DESIGN).png
 check-floorplan: $(FLOW_OUT)/check_floorplan.txt
 flow: place check-floorplan
@@ -203,6 +207,14 @@ $(FLOW_OUT)/3_place.odb: $(STAMPS)/place.sha
 	grep -E "^Scan:" $(FLOW_LOGS)/3_place.log
 	head -2 $(FLOW_OUT)/3_place_timing.rpt
 
+$(FLOW_OUT)/4_cts.def: $(FLOW_OUT)/4_cts.odb
+
+$(FLOW_OUT)/4_cts.odb: $(STAMPS)/cts.sha
+	SDC_FILE=$(FLOW_SDC) $(FLOW_TIME) $(FLOW_LOGS)/4_cts.time $(PNR_RUN_THREADS) $(PLACE_THREADS) flow/cts.tcl \
+	  > $(FLOW_LOGS)/4_cts.log 2>&1 || { tail -20 $(FLOW_LOGS)/4_cts.log; exit 1; }
+	grep -E "^Clock:" $(FLOW_LOGS)/4_cts.log
+	head -3 $(FLOW_OUT)/4_cts_timing.rpt
+
 # PLACED NETLIST
 STAMP_netlist := flow/settings.tcl flow/write_netlist.tcl
 
@@ -224,3 +236,4 @@ $(FLOW_OUT)/check_floorplan.txt: $(FLOW_OUT)/3_place.odb $(STAMPS)/fpcheck.sha
 	  > $(FLOW_OUT)/check_floorplan_bad.txt; status=$$?; tail -1 $(FLOW_OUT)/check_floorplan_bad.txt; \
 	  test $$status -eq 1
 	mv $@.tmp $@
+include flow/checks.mk

@@ -16,6 +16,11 @@ foreach vt $vt_list {
 }
 # The constraints' port driver is an RVT buffer, read for timing and barred from use.
 lappend slow_libs [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_2*.lib*]
+set fast_libs {}
+foreach lib $slow_libs {
+  set pattern [string map {_SS_ _FF_} [regsub {_nldm_.*$} [file tail $lib] {_nldm_*}]]
+  lappend fast_libs [lindex [lsort [glob $platform_dir/lib/NLDM/$pattern]] 0]
+}
 set macro_lefs {}
 set macro_libs {}
 foreach master $macro_masters {
@@ -29,6 +34,21 @@ proc read_libraries {} {
   }
   foreach lib [concat $::slow_libs $::macro_libs] {
     read_liberty $lib
+  }
+}
+
+# Slow and fast corners in one session, for the stages that repair hold. The macros have one view, which
+# serves both.
+proc read_corner_libraries {} {
+  foreach lef [concat [list $::tech_lef] $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach lib [concat $::slow_libs $::macro_libs] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::fast_libs $::macro_libs] {
+    read_liberty -corner fast $lib
   }
 }
 
@@ -84,3 +104,22 @@ set place_density 0.62
 set min_routing_layer M2
 set max_routing_layer M7
 set dont_use_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# CLOCK TREE
+set clock_root_master BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_wire_layer M5             ;# estimate clock wires as M5, far below the platform's default
+set clock_layers M6-M7              ;# trunk and upper levels; leaf nets use the signal layers
+set clock_max_slew 50               ;# ps at the slow corner, under the 60 ps limit at register pins
+set sink_cluster_size 24
+set sink_cluster_diameter 40
+set macro_group_master BUFx16f_ASAP7_75t_SL
+set macro_channel_master BUFx12f_ASAP7_75t_SL
+set register_delay_master BUFx12f_ASAP7_75t_L
+set macro_channel_reach 20.0        ;# um; the clock pins of a facing pair are a channel apart
+set macro_repeat_length 100.0      ;# um from the root to a row half before it gets a repeater
+set macro_row_split 30.0            ;# um from the centre line to tell the three macro rows apart
+set macro_lead 75                   ;# ps at the slow corner; about 45 ps at the fast one
+set insertion_limit 380
+set hold_margin 5
+set setup_margin 5
