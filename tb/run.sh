@@ -39,7 +39,7 @@ case "$mode" in
   verilator)
     echo "building the bench with Verilator (${#files[@]} files)"
     if ! verilator --binary --timing -Wno-fatal --top-module lorikeet_cca_tb -Mdir "$out/verilator" \
-        -j 4 -f "$out/files.f" > "$out/logs/build.log" 2>&1; then
+        -j "${TB_JOBS:-4}" -f "$out/files.f" > "$out/logs/build.log" 2>&1; then
       grep -m 20 '%Error' "$out/logs/build.log"
       echo "tb/run.sh: the Verilator build failed, see $out/logs/build.log" >&2
       exit 1
