@@ -18,6 +18,8 @@ module lorikeet_cca_tb;
   localparam int    REQUIRED     = 1 << 8;
   localparam int    DROPPABLE    = 1 << 9;
   localparam int    LATENCY      = 1 << 10;
+  localparam int    BOUND        = 1 << 11;  // latency against LATENCY_MAX alone
+  localparam int    FLUSH_IDLE   = 512;      // idle core cycles before a dummy frame
   localparam real   ACCESS_MAX   = 300.0;    // ns, 60 ns and up to 240 ns of bank wait
   localparam real   ACK_DROP_MAX = 200.0;    // ns from reg_req low to reg_ack low
 
@@ -264,6 +266,8 @@ module lorikeet_cca_tb;
   int          gap_index;
   int          gap_left;
   int          gap_count;
+  int          pause_at;
+  int          pause_length;
   bit          restart_pending;
   real         restart_time;
   int          restart_edges;
@@ -304,6 +308,10 @@ module lorikeet_cca_tb;
         if (gap_left == 0 && gap_index < gap_count && smp_n == plan_mem[LIST_BASE + 2 * gap_index]) begin
           gap_left = plan_mem[LIST_BASE + 2 * gap_index + 1];
           gap_index++;
+        end
+        if (gap_left == 0 && smp_n == pause_at) begin
+          gap_left = pause_length;
+          pause_at = -1;
         end
         if (gap_left > 0) begin
           gap_left--;
@@ -553,6 +561,7 @@ module lorikeet_cca_tb;
   int          worst_latency;
   int          latency_checked;
   int          worst_deviation;
+  int          report_cycles [0:MAX_REPORTS-1];
   bit          verbose;
   bit          hold_valid;
   logic [64:0] hold_beat;
@@ -642,19 +651,32 @@ module lorikeet_cca_tb;
     int  predicted;
     int  deviation;
     real took;
-    if ((meta_of(index) & LATENCY) == 0 || header[59]) begin
-      return;
-    end
     epoch = meta_of(index) & 8'hFF;
     last = last_sample_of(header[47:32], header[58]);
+    if ((last >> 8) >= 256) begin
+      if ((meta_of(index) & (LATENCY | BOUND)) != 0) begin
+        fail($sformatf("no sample time kept for the last sample of report %0d", index));
+      end
+      return;
+    end
     took = $realtime - sample_time[epoch % MAX_EPOCHS][last >> 8];
     cycles = int'(took / core_period + 0.5);
+    report_cycles[index] = cycles;
+    if ((meta_of(index) & (LATENCY | BOUND)) == 0 || header[59]) begin
+      return;
+    end
     latency_checked++;
     if (cycles > worst_latency) begin
       worst_latency = cycles;
     end
     if (cycles > LATENCY_MAX) begin
       fail($sformatf("report %0d came %0d core cycles after its last sample", index, cycles));
+    end
+    if ((meta_of(index) & LATENCY) == 0) begin
+      if (verbose) begin
+        $display("report %0d: %0d core cycles", index, cycles);
+      end
+      return;
     end
 
     // The model's scheduler gives each frame set's latency at the nominal clock ratio.
@@ -1496,6 +1518,90 @@ module lorikeet_cca_tb;
     reg_expect(A_FRAMES_DONE, 32'h0, "after the sweep");
   endtask
 
+  // DIRECTED CASES
+  task automatic wait_for_report(input int index, input real limit);
+    real start;
+    start = $realtime;
+    while (exp_ptr <= index && $realtime - start < limit) begin
+      @(posedge clk_core);
+    end
+    if (exp_ptr <= index) begin
+      fail($sformatf("report %0d never arrived", index));
+    end
+  endtask
+
+  task automatic find_report(input int epoch, input int frame, input int parity, output int index);
+    for (index = 0; index < exp_count; index++) begin
+      logic [63:0] header;
+      header = expected_beat(index, 0);
+      if ((meta_of(index) & 8'hFF) == epoch && header[47:32] == frame && header[58] == parity) begin
+        return;
+      end
+    end
+    fail($sformatf("no expected report of set (%0d, %0d) in framing %0d", frame, parity, epoch));
+    finish_run();
+  endtask
+
+  // TEST: A FRAME SET THAT WAITS FOR A CUT AND IS THE LAST BEFORE THE STREAM STOPS
+  task automatic test_case_flush_cut();
+    int  pause_sample;
+    int  stop;
+    int  reach;
+    int  critical;
+    int  shortest;
+    int  longest;
+    real lead;
+    pause_sample = plan_mem[PARAM_BASE + 1];
+    stop         = plan_mem[PARAM_BASE + 2];
+    reach        = plan_mem[PARAM_BASE + 3];
+    if (plan_mem[PARAM_BASE + 0] != FLUSH_IDLE) begin
+      fail($sformatf("the case files assume a flush after %0d idle cycles, the bench %0d",
+                     plan_mem[PARAM_BASE + 0], FLUSH_IDLE));
+    end
+
+    // Frame set (0, 1) is ready 256 sample periods after (0, 0) and so lead ns after the
+    // 1024 reads of (0, 0) end. The dummy frame starts FLUSH_IDLE cycles after them. The
+    // pauses step across that point by one sample period, which is 4.5 core cycles.
+    lead = 256.0 * smp_period - 1024.0 * core_period;
+    critical = int'($ceil(((FLUSH_IDLE + 1) * core_period - lead) / smp_period));
+    shortest = 0;
+    longest = 0;
+
+    power_on(100.0, 100.0, 100.0);
+    clear_table();
+    load_table();
+    apply_setup();
+    for (int epoch = 0; epoch <= 2 * reach; epoch++) begin
+      int index;
+      if (epoch > 0) begin
+        reg_write_checked(A_CTRL, 32'h0);
+        apply_setup();
+      end
+      pause_at = pause_sample;
+      pause_length = critical - reach + epoch;
+      start_framing();
+      wait_sample(stop - 1);
+      smp_mode = SMP_IDLE;
+      find_report(epoch, 0, 1, index);
+      wait_for_report(index, 10000.0);
+      $display("case_flush_cut: pause of %0d sample periods before sample %0d, set (0, 1) reported after %0d cycles",
+               pause_length, pause_sample, report_cycles[index]);
+      if (epoch == 0 || report_cycles[index] < shortest) begin
+        shortest = report_cycles[index];
+      end
+      if (report_cycles[index] > longest) begin
+        longest = report_cycles[index];
+      end
+    end
+    wait_reports(10000.0);
+
+    // A set that waits for the cut loses most of the dummy frame's first half.
+    if (longest - shortest < 256) begin
+      fail($sformatf("latencies of %0d to %0d cycles: no pause made the set wait for a cut", shortest, longest));
+    end
+    check_counters(received, 0, 0, 0, "after the flush and cut");
+  endtask
+
   // SET-UP AND DISPATCH
   task automatic read_case();
     string folder;
@@ -1558,6 +1664,8 @@ module lorikeet_cca_tb;
     gap_index = 0;
     gap_left = 0;
     gap_count = 0;
+    pause_at = -1;
+    pause_length = 0;
     restart_pending = 0;
     restart_time = 0.0;
     restart_edges = 0;
@@ -1583,6 +1691,9 @@ module lorikeet_cca_tb;
     worst_latency = 0;
     latency_checked = 0;
     worst_deviation = 0;
+    for (int i = 0; i < MAX_REPORTS; i++) begin
+      report_cycles[i] = 0;
+    end
     verbose = $test$plusargs("verbose");
     hold_valid = 0;
     hold_beat = '0;
@@ -1636,15 +1747,16 @@ module lorikeet_cca_tb;
     join_none
 
     case (test_name)
-      "workload":        test_workload();
-      "gaps":            test_gaps();
-      "backpressure":    test_backpressure();
-      "registers":       test_registers();
-      "resets":          test_resets();
-      "min_resets":      test_min_resets();
-      "sweep_fifo":      test_sweep_fifo();
-      "sweep_handshake": test_sweep_handshake();
-      default:           fail($sformatf("unknown test %s", test_name));
+      "workload":           test_workload();
+      "gaps":               test_gaps();
+      "backpressure":       test_backpressure();
+      "registers":          test_registers();
+      "resets":             test_resets();
+      "min_resets":         test_min_resets();
+      "sweep_fifo":         test_sweep_fifo();
+      "sweep_handshake":    test_sweep_handshake();
+      "case_flush_cut":     test_case_flush_cut();
+      default:              fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end

@@ -6,6 +6,7 @@ model; run it again after a change to the model or to the bench's plans.
 """
 
 import copy
+import math
 import sys
 from pathlib import Path
 
@@ -39,6 +40,7 @@ LIST_BASE = 24
 REQUIRED = 1 << 8
 DROPPABLE = 1 << 9
 LATENCY = 1 << 10
+BOUND = 1 << 11
 
 # Reference content
 LTF_SUBCHANNELS = (5, 11)
@@ -487,6 +489,50 @@ def sweep_handshake(content):
     return case, "no frames"
 
 
+# DIRECTED CASES
+
+def critical_pause(flush_idle, ratio=4.5):
+    """Sample periods of pause before sample 1087 after which frame set (0, 1) becomes ready in
+    the first cycle of the dummy frame that flushes frame set (0, 0): the dummy starts flush_idle
+    cycles after the set's 1024 reads, and the odd set's ready point lags them by 256 * ratio - 1024."""
+    return math.ceil((flush_idle + 1 - (256 * ratio - POINTS)) / ratio)
+
+
+def case_flush_cut(content):
+    case = Case("case_flush_cut", 0x1009, content)
+    case.env = envelope(case.rng, quiet_hops=0)
+    stop = POINTS + 256
+    pause_at = 256 + 831
+    reach = 3
+    case.configure(scored_setup(case, case.samples(0, stop)))
+
+    # One framing per pause, with CTRL.enable falling and rising between them.
+    critical = critical_pause(scheduler.FLUSH_IDLE)
+    pauses = list(range(critical - reach, critical + reach + 1))
+    for epoch in range(len(pauses)):
+        if epoch > 0:
+            case.block.write_reg(CTRL, 0)
+            case.start()
+        case.expect(epoch, case.block.process(case.samples(epoch, stop)), REQUIRED | BOUND)
+
+    # The model's scheduler must see the cut inside the window, within five cycles of the
+    # dummy frame's start at one pause.
+    seen = []
+    for pause in pauses:
+        writes = scheduler.write_cycles_for(stop, gaps={pause_at: pause})
+        schedule = scheduler.simulate(writes)
+        dummies = schedule.dummies()
+        into = writes[pause_at] + 1 - (dummies[0].start - scheduler.READ_LATENCY)
+        latencies = {fs: scheduler.latency(event, writes) for fs, event in schedule.frames().items()}
+        seen.append((pause, into if dummies[0].cut else None, latencies[(0, 1)]))
+    if not any(into is not None and 0 < into <= 5 for _, into, _ in seen):
+        raise SystemExit(f"{case.name}: no pause in the window meets the cut early: {seen}")
+    case.samples_main = stop
+    case.params[0:4] = [scheduler.FLUSH_IDLE, pause_at, stop, reach]
+    summary = ", ".join(f"{pause}: {latency}" for pause, _, latency in seen)
+    return case, f"model latency of set (0, 1) by pause {summary}"
+
+
 def write_common(content):
     folder = CASES / "common"
     folder.mkdir(parents=True, exist_ok=True)
@@ -495,11 +541,20 @@ def write_common(content):
         write_hex(folder / f"{name}.hex", words, 8)
 
 
+BUILDS = (workload, gaps, backpressure, registers, resets, min_resets, sweep_fifo, sweep_handshake,
+          case_flush_cut)
+
+
 def main():
+    names = sys.argv[1:]
+    unknown = set(names) - {build.__name__ for build in BUILDS}
+    if unknown:
+        raise SystemExit(f"unknown cases: {', '.join(sorted(unknown))}")
     content = Content()
     write_common(content)
-    for build in (workload, gaps, backpressure, registers, resets, min_resets, sweep_fifo,
-                  sweep_handshake):
+    for build in BUILDS:
+        if names and build.__name__ not in names:
+            continue
         case, summary = build(content)
         case.write()
         print(f"{case.name:16s} {len(case.reports):3d} reports  {summary}")
