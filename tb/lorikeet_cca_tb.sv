@@ -1602,6 +1602,38 @@ module lorikeet_cca_tb;
     check_counters(received, 0, 0, 0, "after the flush and cut");
   endtask
 
+  // TEST: A BAD FIRST FRAME SET AFTER A RESET
+  task automatic test_case_bad_first();
+    int pause_sample;
+    int samples;
+    pause_sample = plan_mem[PARAM_BASE + 0];
+    samples      = plan_mem[PARAM_BASE + 1];
+
+    // framing 0: the gap of the plan starves frame set (0, 0)
+    power_on(100.0, 100.0, 100.0);
+    clear_table();
+    apply_setup();
+    start_framing();
+    wait_sample(samples - 1);
+    smp_mode = SMP_IDLE;
+    wait_for_report(reports_of_epoch(0) - 1, 10000.0);
+    check_counters(reports_of_epoch(0), 0, 1, 0, "after a starved first frame set");
+
+    // framing 1 after a core reset, ended by a minimum rst_smp_n while (0, 0) is read
+    pulse_core_reset(100.0);
+    repeat (8) @(posedge clk_smp);
+    apply_setup();
+    start_framing();
+    wait_sample(pause_sample);
+    #(rand_unit() * smp_period);
+    pulse_smp_reset(16.0, 1);
+    wait (smp_epoch == 2);
+    wait_sample(samples - 1);
+    smp_mode = SMP_IDLE;
+    wait_reports(10000.0);
+    check_counters(reports_of_epoch(1) + reports_of_epoch(2), 0, 1, 0, "after rst_smp_n in the first frame set");
+  endtask
+
   // SET-UP AND DISPATCH
   task automatic read_case();
     string folder;
@@ -1756,6 +1788,7 @@ module lorikeet_cca_tb;
       "sweep_fifo":         test_sweep_fifo();
       "sweep_handshake":    test_sweep_handshake();
       "case_flush_cut":     test_case_flush_cut();
+      "case_bad_first":     test_case_bad_first();
       default:              fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -16,7 +16,7 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
 from lorikeet.block import (  # noqa: E402
-    CTRL, ENERGY_RATIO, PRE_THRESH, REF_SEL, TABLE, Block, frame_sets, report_fields)
+    AVG_CTRL, CTRL, ENERGY_RATIO, PRE_THRESH, REF_SEL, TABLE, Block, frame_sets, report_fields)
 from lorikeet.correlator import code_matrix  # noqa: E402
 from lorikeet.power import subchannel_of_bin  # noqa: E402
 from lorikeet import scheduler  # noqa: E402
@@ -533,6 +533,31 @@ def case_flush_cut(content):
     return case, f"model latency of set (0, 1) by pause {summary}"
 
 
+def case_bad_first(content):
+    case = Case("case_bad_first", 0x100A, content)
+    count = 5 * HOP
+    pause_at = 900
+    pause = 222                                    # about 1000 core cycles
+    case.items += [pause_at, pause]
+    case.gap_count = 1
+    case.configure([(AVG_CTRL, 0x0004_0201), (ENERGY_RATIO, 0x1C)])
+
+    # framing 0: the pause starves the first frame set, which the scheduler reads on
+    writes = scheduler.write_cycles_for(count, gaps={pause_at: pause})
+    bad = {fs for fs, event in scheduler.simulate(writes).frames().items() if event.underrun}
+    if bad != {(0, 0)}:
+        raise SystemExit(f"{case.name}: the pause starves {sorted(bad)}, not the first frame set alone")
+    case.expect(0, case.block.process(case.samples(0, count), bad_sets=bad), REQUIRED)
+
+    # framing 1 after a core reset, ended by rst_smp_n during the first frame set; framing 2
+    case.restart_after_core_reset()
+    case.expect(1, smp_reset_epoch(case, 1, pause_at), REQUIRED)
+    case.expect(2, case.block.process(case.samples(2, count)), REQUIRED)
+    case.samples_main = count
+    case.params[0:2] = [pause_at, count]
+    return case, require_flags(case, scores=False)
+
+
 def write_common(content):
     folder = CASES / "common"
     folder.mkdir(parents=True, exist_ok=True)
@@ -542,7 +567,7 @@ def write_common(content):
 
 
 BUILDS = (workload, gaps, backpressure, registers, resets, min_resets, sweep_fifo, sweep_handshake,
-          case_flush_cut)
+          case_flush_cut, case_bad_first)
 
 
 def main():
