@@ -20,6 +20,8 @@ module lorikeet_cca_tb;
   localparam int    LATENCY      = 1 << 10;
   localparam int    BOUND        = 1 << 11;  // latency against LATENCY_MAX alone
   localparam int    FLUSH_IDLE   = 512;      // idle core cycles before a dummy frame
+  localparam int    LAST_BIN_TO_SCORES = 80;
+  localparam int    SCORES_TO_REPORT   = 12;
   localparam real   ACCESS_MAX   = 300.0;    // ns, 60 ns and up to 240 ns of bank wait
   localparam real   ACK_DROP_MAX = 200.0;    // ns from reg_req low to reg_ack low
 
@@ -114,6 +116,7 @@ module lorikeet_cca_tb;
   real core_phase;
   real smp_phase;
   real reg_phase;
+  real reg_stretch;    // ns added once to the next low phase of clk_reg
 
   // RANDOM NUMBERS
   // Each process draws from its own generator, so the order in which a simulator runs
@@ -251,6 +254,11 @@ module lorikeet_cca_tb;
       #(next_edge - $realtime);
       clk_reg = ~clk_reg;
       next_edge = next_edge + reg_period / 2.0;
+      if (!clk_reg && reg_stretch > 0.0) begin
+        next_edge = next_edge + reg_stretch;
+        reg_phase = reg_phase + reg_stretch;
+        reg_stretch = 0.0;
+      end
     end
   endtask
 
@@ -561,6 +569,7 @@ module lorikeet_cca_tb;
   int          worst_latency;
   int          latency_checked;
   int          worst_deviation;
+  int          latest_cycles;
   int          report_cycles [0:MAX_REPORTS-1];
   bit          verbose;
   bit          hold_valid;
@@ -662,6 +671,9 @@ module lorikeet_cca_tb;
     took = $realtime - sample_time[epoch % MAX_EPOCHS][last >> 8];
     cycles = int'(took / core_period + 0.5);
     report_cycles[index] = cycles;
+    if (!header[59]) begin
+      latest_cycles = cycles;
+    end
     if ((meta_of(index) & (LATENCY | BOUND)) == 0 || header[59]) begin
       return;
     end
@@ -1542,6 +1554,30 @@ module lorikeet_cca_tb;
     finish_run();
   endtask
 
+  // A write is taken at the first clk_reg edge after reg_req rises and reaches the core's
+  // registers about four core cycles later, through the bridge's synchroniser. One low phase
+  // of clk_reg is stretched so that its next rising edge falls exactly then. The port is idle
+  // meanwhile, and the register clock is asynchronous to the others anyway.
+  task automatic reg_write_at(input real target, input int addr, input logic [31:0] data);
+    real         wanted;
+    real         base;
+    logic [31:0] rdata;
+    bit          acked;
+    wanted = target - 4.0 * core_period;
+    base = reg_phase + reg_period * ($floor((wanted - reg_phase) / reg_period) - 1.0);
+    if (base < $realtime) begin
+      fail($sformatf("write of 0x%03h meant for %0.1f ns issued late", addr, target));
+    end else begin
+      #(base + 0.1 - $realtime);
+      reg_stretch = wanted - (base + reg_period);
+      #(wanted - 2.0 - $realtime);
+    end
+    reg_access(1, addr, data, rdata, acked, 1, 1);
+    if (!acked) begin
+      fail($sformatf("write of 0x%03h not acknowledged", addr));
+    end
+  endtask
+
   // TEST: A FRAME SET THAT WAITS FOR A CUT AND IS THE LAST BEFORE THE STREAM STOPS
   task automatic test_case_flush_cut();
     int  pause_sample;
@@ -1634,6 +1670,54 @@ module lorikeet_cca_tb;
     check_counters(reports_of_epoch(1) + reports_of_epoch(2), 0, 1, 0, "after rst_smp_n in the first frame set");
   endtask
 
+  // TEST: SHADOWED WRITES AROUND THE FIRST BIN OF A FRAME SET
+  // Each write of the plan names a frame set A and a window in the life of A and the set B
+  // after it. The windows are placed from the latency of the newest report: A's last bin
+  // comes LAST_BIN_TO_SCORES + SCORES_TO_REPORT cycles before its report, B's first bin one
+  // cycle after A's last bin, and B's first bin 256 sample periods after A's.
+  task automatic test_case_shadow();
+    int samples;
+    int writes;
+    samples = plan_mem[2];
+    writes  = plan_mem[PARAM_BASE + 0];
+
+    power_on(100.0, 100.0, 100.0);
+    clear_table();
+    load_table();
+    apply_setup();
+    start_framing();
+    for (int i = 0; i < writes; i++) begin
+      logic [31:0] item;
+      int          last;
+      real         ends;
+      real         b_first;
+      real         target;
+      item = plan_mem[LIST_BASE + 2 * i];
+      last = 256 * item[15:0] + 1023;
+      wait_sample(last);
+      if (latest_cycles == 0) begin
+        fail("no report latency known before the first shadowed write");
+      end
+      ends = sample_time[smp_epoch % MAX_EPOCHS][last >> 8];
+      b_first = ends + (latest_cycles - LAST_BIN_TO_SCORES - SCORES_TO_REPORT + 1) * core_period;
+      case (item[31:28])
+        1:       target = b_first - 128.0 * smp_period;
+        2:       target = b_first + (LAST_BIN_TO_SCORES - 1) / 2.0 * core_period;
+        default: target = ends + (latest_cycles - SCORES_TO_REPORT / 2) * core_period;
+      endcase
+      if (verbose) begin
+        $display("write %0d: 0x%03h = 0x%08h in window %0d of set %0d, %0.0f cycles from B's first bin",
+                 i, item[27:16], plan_mem[LIST_BASE + 2 * i + 1], item[31:28], item[15:0],
+                 (target - b_first) / core_period);
+      end
+      reg_write_at(target, item[27:16], plan_mem[LIST_BASE + 2 * i + 1]);
+    end
+    wait_sample(samples - 1);
+    smp_mode = SMP_IDLE;
+    wait_reports(10000.0);
+    check_counters(received, 0, 0, 0, "after the shadowed writes");
+  endtask
+
   // SET-UP AND DISPATCH
   task automatic read_case();
     string folder;
@@ -1723,6 +1807,7 @@ module lorikeet_cca_tb;
     worst_latency = 0;
     latency_checked = 0;
     worst_deviation = 0;
+    latest_cycles = 0;
     for (int i = 0; i < MAX_REPORTS; i++) begin
       report_cycles[i] = 0;
     end
@@ -1758,6 +1843,7 @@ module lorikeet_cca_tb;
     core_phase = 0.05 + rand_unit() * (core_period - 0.1);
     smp_phase  = 0.05 + rand_unit() * (smp_period - 0.1);
     reg_phase  = 0.05 + rand_unit() * (reg_period - 0.1);
+    reg_stretch = 0.0;
     $display("test %s seed %0d: periods %0.5f %0.5f %0.5f ns, phases %0.3f %0.3f %0.3f ns",
              test_name, seed, core_period, smp_period, reg_period, core_phase, smp_phase, reg_phase);
 
@@ -1789,6 +1875,7 @@ module lorikeet_cca_tb;
       "sweep_handshake":    test_sweep_handshake();
       "case_flush_cut":     test_case_flush_cut();
       "case_bad_first":     test_case_bad_first();
+      "case_shadow":        test_case_shadow();
       default:              fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -15,6 +15,7 @@ import numpy as np
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
+from lorikeet import block as block_module  # noqa: E402
 from lorikeet.block import (  # noqa: E402
     AVG_CTRL, CTRL, ENERGY_RATIO, PRE_THRESH, REF_SEL, TABLE, Block, frame_sets, report_fields)
 from lorikeet.correlator import code_matrix  # noqa: E402
@@ -558,6 +559,153 @@ def case_bad_first(content):
     return case, require_flags(case, scores=False)
 
 
+# Shadowed writes. A write in window 1 (between the first bins of frame sets A and B) is first
+# used by B; one in window 2 (between B's first bin and A's last score) or window 3 (just after
+# A's last score) by the set after B. The wrong uses that each write must reveal are counted
+# in frame sets after A.
+SWITCH = {1: 1, 2: 2, 3: 2}
+WRONG = {1: (0, 2), 2: (0, 1, 3), 3: (0, 1, 3)}
+SHADOW_PLAN = [(kind, window) for kind in ("ratio", "thresh", "avg", "ref_sel") for window in (1, 2, 3)]
+RATIO_CHOICES = (0x10, 0x30, 0x18, 0x28, 0x14, 0x38, 0x1C, 0x24, 0x0C, 0x40)
+AVG_CHOICES = (0x0005_0203, 0x0003_0101, 0x0007_0304, 0x0004_0201, 0x0006_0103, 0x0002_0305)
+
+
+class ShadowStream:
+    """Reports of one framing whose registers change at frame set boundaries."""
+
+    def __init__(self, start, samples, sets):
+        self.samples = samples
+        self.sets = sets
+        self.codes = code_matrix(start.table)
+        self.events = []
+        self.states = [copy.deepcopy(start)]       # block before frame set i and its writes
+
+    @staticmethod
+    def writes(events, moved=None):
+        table = {}
+        for index, (first, window, addr, value) in enumerate(events):
+            switch = moved[1] if moved is not None and moved[0] == index else first + SWITCH[window]
+            table.setdefault(switch, []).append((addr, value))
+        return table
+
+    def run(self, block, writes, first, last):
+        reports = []
+        for index in range(first, last):
+            for addr, value in writes.get(index, []):
+                block.write_reg(addr, value)
+            k, parity = self.sets[index]
+            reports.append(block.frame_set(self.samples, k, parity, False, block.shadow(), self.codes))
+        return reports
+
+    def state(self, index):
+        writes = self.writes(self.events)
+        while len(self.states) <= index:
+            block = copy.deepcopy(self.states[-1])
+            self.run(block, writes, len(self.states) - 1, len(self.states))
+            self.states.append(block)
+        return copy.deepcopy(self.states[index])
+
+    def reports(self, events, first, last, moved=None):
+        return self.run(self.state(first), self.writes(events, moved), first, last)
+
+    def revealed(self, events, index, last):
+        """True when every wrong use of event index changes a report before set last."""
+        first = events[index][0]
+        right = self.reports(events, first, last)
+        return all(self.reports(events, first, last, (index, first + wrong)) != right
+                   for wrong in WRONG[events[index][1]])
+
+    def commit(self, event):
+        self.events.append(event)
+        del self.states[event[0] + 1:]
+
+
+def shadow_choices(kind, stream, first):
+    """(address, value) pairs to try for a write of kind during frame set first."""
+    block = stream.state(first)
+    if kind == "ratio":
+        return [(ENERGY_RATIO, r) for r in RATIO_CHOICES if r != block.registers[ENERGY_RATIO]]
+    if kind == "avg":
+        return [(AVG_CTRL, v) for v in AVG_CHOICES if v != block.registers[AVG_CTRL]]
+    if kind == "thresh":
+        reports = stream.reports(stream.events, first, first + 4)
+        sums = sorted({beat & MASK32 for report in reports for beat in report[1:]} - {0})
+        middle = len(sums) // 2
+        order = sorted(sums, key=lambda v: abs(sums.index(v) - middle))
+        return [(PRE_THRESH, v) for v in order[:16] if v != block.registers[PRE_THRESH]]
+    choices = []
+    for j in LTF_SUBCHANNELS:
+        word, match = MATCH[j]
+        current = block.ref_sel[j]
+        nibbles = [current >> (4 * r) & 0xF for r in range(4)]
+        if match in nibbles:
+            r = nibbles.index(match)
+            for other in range(16):
+                if other not in nibbles:
+                    choices.append((REF_SEL + j, current & ~(0xF << (4 * r)) | other << (4 * r)))
+                    break
+        else:
+            choices.append((REF_SEL + j, word))
+    return choices
+
+
+def case_shadow(content):
+    case = Case("case_shadow", 0x100B, content)
+    horizon = 40
+    count = 256 * horizon + POINTS
+    samples = case.samples(0, count)
+    case.configure(scored_setup(case, samples))
+    sets = list(frame_sets(count))
+
+    # Every score of one frame and REF_SEL is worked out once, since each write is tried
+    # many times.
+    plain_scores = block_module.frame_scores
+    memo = {}
+
+    def scores(out_re, out_im, codes, ref_sel):
+        key = (np.asarray(out_re).tobytes(), np.asarray(out_im).tobytes(), id(codes), tuple(ref_sel))
+        if key not in memo:
+            memo[key] = plain_scores(out_re, out_im, codes, ref_sel)
+        return memo[key]
+
+    block_module.frame_scores = scores
+    try:
+        start = copy.deepcopy(case.block)
+        stream = ShadowStream(start, samples, sets)
+        first = 2
+        for kind, window in SHADOW_PLAN:
+            chosen = None
+            while chosen is None:
+                if first + 5 > horizon:
+                    raise SystemExit(f"{case.name}: no visible {kind} write in window {window}")
+                for addr, value in shadow_choices(kind, stream, first):
+                    event = (first, window, addr, value)
+                    if stream.revealed(stream.events + [event], len(stream.events), first + 5):
+                        chosen = event
+                        break
+                else:
+                    first += 1
+            stream.commit(chosen)
+            first += 1
+
+        # Later writes may hide an earlier one, so each is checked again against the whole plan.
+        last = stream.events[-1][0] + 4
+        for index in range(len(stream.events)):
+            if not stream.revealed(stream.events, index, last + 1):
+                raise SystemExit(f"{case.name}: write {index} is hidden by a later one")
+        reports = stream.reports(stream.events, 0, last + 1)
+    finally:
+        block_module.frame_scores = plain_scores
+
+    count = 256 * last + POINTS
+    case.samples_main = count
+    for first, window, addr, value in stream.events:
+        case.items += [window << 28 | addr << 16 | first, value]
+    case.params[0] = len(stream.events)
+    case.expect(0, reports, REQUIRED)
+    return case, require_flags(case)
+
+
 def write_common(content):
     folder = CASES / "common"
     folder.mkdir(parents=True, exist_ok=True)
@@ -567,7 +715,7 @@ def write_common(content):
 
 
 BUILDS = (workload, gaps, backpressure, registers, resets, min_resets, sweep_fifo, sweep_handshake,
-          case_flush_cut, case_bad_first)
+          case_flush_cut, case_bad_first, case_shadow)
 
 
 def main():
