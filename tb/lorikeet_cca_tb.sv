@@ -1718,6 +1718,184 @@ module lorikeet_cca_tb;
     check_counters(received, 0, 0, 0, "after the shadowed writes");
   endtask
 
+  // TEST: CORE RESET BETWEEN THE TWO HALVES OF A REFERENCE WORD
+  logic [63:0] word_mem [0:255];
+  real         ack_rise;
+  real         lower_span;     // request to acknowledge of the lower half
+  real         upper_span;     // and of the upper half
+  real         halves_span;    // lower half's acknowledge to the upper half's
+  int          staging_used;
+  int          staging_calibration;
+  int          staging_classes [0:3];
+
+  always @(posedge reg_ack) begin
+    ack_rise = $realtime;
+  end
+
+  // Where the core reset fell in the upper half's access. The commit time is estimated from
+  // the calibration, so the two middle classes can be off by a few cycles.
+  localparam int BEFORE_REQUEST = 0;
+  localparam int WAITING        = 1;
+  localparam int COMMITTED      = 2;
+  localparam int ACKNOWLEDGED   = 3;
+
+  localparam int AFTER_UPPER    = 0;    // core reset once the upper half is acknowledged
+  localparam int AFTER_LOWER    = 1;    // offset ns after the lower half's acknowledge
+
+  // One framing in which the upper half of a word in bank 0 waits while bins 512 to 767 of
+  // set (0, 0) leave the FFT. Those bins come 603 to 348 cycles before that set's report,
+  // whose latency the calibration framing measured, and the upper half is committed in the
+  // next cycle.
+  task automatic staging_try(input int mode, input real offset);
+    int          k;
+    int          epoch;
+    logic [63:0] word;
+    logic [63:0] model_word;
+    logic [31:0] low;
+    logic [31:0] high;
+    bit          acked;
+    real         ends;
+    real         commit;
+    real         lower_ack;
+    real         upper_request;
+    real         upper_ack;
+    real         reset_fall;
+    int          class_seen;
+    if (4 * staging_used + 3 > 255 || staging_used >= plan_mem[PARAM_BASE + 0]) begin
+      fail("the case files hold too few words for the staging sweep");
+      finish_run();
+    end
+    k    = word_mem[4 * staging_used][9:0];
+    word = word_mem[4 * staging_used + 1];
+
+    start_framing();
+    epoch = smp_epoch;
+    wait_sample(1023);
+    ends = sample_time[epoch % MAX_EPOCHS][3];
+    commit = ends + (staging_calibration - 347) * core_period;
+    acked = 0;
+    upper_request = 0.0;
+    upper_ack = 0.0;
+    lower_ack = 0.0;
+    reset_fall = 0.0;
+    fork
+      begin
+        real lower_request;
+        reg_write_at(ends + (staging_calibration - 603 - 40) * core_period, A_TABLE + 2 * k, word[31:0]);
+        lower_request = acc_req_time;
+        lower_ack = ack_rise;
+        lower_span = lower_ack - lower_request;
+        reg_access(1, A_TABLE + 2 * k + 1, word[63:32], low, acked, 0, 1);
+        upper_request = acc_req_time;
+        upper_ack = acked ? ack_rise : 0.0;
+      end
+      begin
+        wait (reg_req === 1'b1);
+        case (mode)
+          AFTER_LOWER: begin
+            wait (reg_ack === 1'b1);
+            #(offset);
+          end
+          default: begin
+            wait (reg_ack === 1'b1);
+            wait (reg_ack === 1'b0);
+            wait (reg_ack === 1'b1);
+          end
+        endcase
+        smp_mode = SMP_JUNK;
+        reset_fall = clear_of($realtime, core_phase, core_period);
+        pulse_core_reset(16.0);
+      end
+    join
+    cut_framing(epoch);
+    upper_span = upper_ack - upper_request;
+    halves_span = upper_ack - lower_ack;
+
+    if (!acked) begin
+      fail($sformatf("upper half of bin %0d not acknowledged with rst_core_n %0.1f ns after the lower half's",
+                     k, reset_fall - lower_ack));
+    end
+    if (reset_fall < upper_request) begin
+      class_seen = BEFORE_REQUEST;
+    end else if (reset_fall < commit) begin
+      class_seen = WAITING;
+    end else if (reset_fall < upper_ack) begin
+      class_seen = COMMITTED;
+    end else begin
+      class_seen = ACKNOWLEDGED;
+    end
+    staging_classes[class_seen]++;
+
+    reg_access(0, A_TABLE + 2 * k, 32'h0, low, acked, 1, 1);
+    reg_access(0, A_TABLE + 2 * k + 1, 32'h0, high, acked, 1, 1);
+    model_word = word_mem[4 * staging_used + ((class_seen == ACKNOWLEDGED) ? 3 : 2)];
+    if (verbose) begin
+      $display("bin %0d: rst_core_n %0.1f ns after the lower half's acknowledge, %0.0f cycles from the commit, class %0d, reads 0x%08h_%08h",
+               k, reset_fall - lower_ack, (reset_fall - commit) / core_period, class_seen, high, low);
+    end
+    if ({high, low} !== model_word) begin
+      fail($sformatf("bin %0d reads 0x%08h_%08h, the model 0x%016h, with rst_core_n %0.1f ns after the lower half's acknowledge",
+                     k, high, low, model_word, reset_fall - lower_ack));
+    end
+    if ({high, low} !== word) begin
+      fail($sformatf("bin %0d reads 0x%08h_%08h, written 0x%016h, with rst_core_n %0.1f ns after the lower half's acknowledge",
+                     k, high, low, word, reset_fall - lower_ack));
+    end
+    staging_used++;
+  endtask
+
+  task automatic test_case_staging_reset();
+    int  samples;
+    int  index;
+    real step;
+    int  steps;
+    samples = plan_mem[PARAM_BASE + 1];
+    word_mem[0] = 'x;
+    $readmemh({"tests/cases/", test_name, "/words.hex"}, word_mem);
+    if ($isunknown(word_mem[0])) begin
+      fail("words.hex of the case is missing");
+      finish_run();
+    end
+    staging_used = 0;
+    for (int i = 0; i < 4; i++) begin
+      staging_classes[i] = 0;
+    end
+
+    // calibration: the latency of set (0, 0)
+    power_on(100.0, 100.0, 100.0);
+    clear_table();
+    start_framing();
+    wait_sample(samples - 1);
+    smp_mode = SMP_IDLE;
+    find_report(0, 0, 0, index);
+    wait_for_report(index, 10000.0);
+    staging_calibration = report_cycles[index];
+    pulse_core_reset(16.0);
+    cut_framing(0);
+
+    // The upper half must wait for its bank when no reset meets it.
+    staging_try(AFTER_UPPER, 0.0);
+    if (upper_span < lower_span + 100.0 * core_period) begin
+      fail($sformatf("the upper half took %0.1f ns and the lower half %0.1f ns, so the upper half did not wait for its bank",
+                     upper_span, lower_span));
+    end
+
+    // A minimum core reset in every clk_reg cycle from the lower half's acknowledge to the
+    // upper half's, each at another phase of the core clock.
+    step = reg_period + core_period / 3.0;
+    steps = int'($ceil((halves_span + reg_period) / step));
+    for (int i = 0; i < steps; i++) begin
+      staging_try(AFTER_LOWER, i * step);
+    end
+    $display("case_staging_reset: %0d tries, core reset before the upper request %0d, while it waited %0d, after its expected commit %0d, after its acknowledge %0d",
+             staging_used, staging_classes[BEFORE_REQUEST], staging_classes[WAITING], staging_classes[COMMITTED],
+             staging_classes[ACKNOWLEDGED]);
+    if (staging_classes[BEFORE_REQUEST] == 0 || staging_classes[WAITING] == 0 || staging_classes[COMMITTED] == 0) begin
+      fail("the sweep missed a phase of the upper half's access");
+    end
+    check_counters(0, 0, 0, 0, "after the staging sweep");
+  endtask
+
   // SET-UP AND DISPATCH
   task automatic read_case();
     string folder;
@@ -1796,6 +1974,7 @@ module lorikeet_cca_tb;
     acc_req_time = 0.0;
     acc_ack_time = 0.0;
     ack_q = 0;
+    ack_rise = 0.0;
     ready_mode = READY_HIGH;
     ready_percent = 100;
     beat = 0;
@@ -1876,6 +2055,7 @@ module lorikeet_cca_tb;
       "case_flush_cut":     test_case_flush_cut();
       "case_bad_first":     test_case_bad_first();
       "case_shadow":        test_case_shadow();
+      "case_staging_reset": test_case_staging_reset();
       default:              fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -160,6 +160,7 @@ class Case:
         self.loads = {}
         self.reports = []
         self.samples_main = 0
+        self.words = []
         self.block = Block(lanes=2)
 
     def samples(self, epoch, count):
@@ -222,6 +223,8 @@ class Case:
             expect.append(index << 32 | meta)
             expect.extend(report)
         write_hex(folder / "expect.hex", expect or [0], 16)
+        if self.words:
+            write_hex(folder / "words.hex", self.words, 16)
 
 
 def write_hex(path, values, digits):
@@ -706,6 +709,40 @@ def case_shadow(content):
     return case, require_flags(case)
 
 
+STAGING_TRIES = 48
+
+
+def case_staging_reset(content):
+    case = Case("case_staging_reset", 0x100C, content)
+    count = POINTS + 256
+    case.configure([])
+    reports = case.block.process(case.samples(0, count))
+    case.expect(0, reports[:1], REQUIRED)
+    case.expect(0, reports[1:], 0)
+
+    # Bin, written word, and the model's word read back after a core reset between the two
+    # halves and after one that follows the upper half. Bins lie in bank 0.
+    rng = np.random.default_rng(case.seed)
+    for index in range(STAGING_TRIES):
+        k = 4 * ((37 * index + 5) % 256)
+        word = int(rng.integers(0, 1 << 32)) << 32 | int(rng.integers(0, 1 << 32))
+        between = copy.deepcopy(case.block)
+        between.write_reg(TABLE + 2 * k, word & MASK32)
+        between.reset()
+        between.write_reg(TABLE + 2 * k + 1, word >> 32)
+        after = copy.deepcopy(case.block)
+        after.write_reg(TABLE + 2 * k, word & MASK32)
+        after.write_reg(TABLE + 2 * k + 1, word >> 32)
+        after.reset()
+        case.words += [k, word] + [block.read_reg(TABLE + 2 * k + 1) << 32 | block.read_reg(TABLE + 2 * k)
+                                   for block in (between, after)]
+    case.samples_main = count
+    case.params[0:2] = [STAGING_TRIES, count]
+    kept = all(case.words[i + 2] == case.words[i + 1] for i in range(0, len(case.words), 4))
+    return case, "model keeps the staging register at a core reset" if kept else \
+        "model clears the staging register at a core reset"
+
+
 def write_common(content):
     folder = CASES / "common"
     folder.mkdir(parents=True, exist_ok=True)
@@ -715,7 +752,7 @@ def write_common(content):
 
 
 BUILDS = (workload, gaps, backpressure, registers, resets, min_resets, sweep_fifo, sweep_handshake,
-          case_flush_cut, case_bad_first, case_shadow)
+          case_flush_cut, case_bad_first, case_shadow, case_staging_reset)
 
 
 def main():
