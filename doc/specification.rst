@@ -167,8 +167,9 @@ accepted samples and decides, for each core cycle, what enters the FFTs:
   ``512k+1792`` (parity 1) arrives would be overwritten. It is skipped and
   counted in ``FRAMES_LOST``.
 * **Flush.** When a real frame has entered the FFT and not yet drained, and no
-  sample has entered the FFT for 512 consecutive cycles, the scheduler feeds a
-  dummy frame of zeros. Its bins are tagged dummy and discarded.
+  sample has entered the FFT for 320 consecutive cycles, the scheduler feeds a
+  dummy frame of zeros. Its bins are tagged dummy and discarded. The latency
+  section derives the count.
 * **Cut.** When a frame set becomes ready during a dummy frame, the dummy
   frame is cut after exactly 512 samples and the real frame starts in the next
   cycle. Otherwise the dummy frame runs to 1024 samples. A dummy frame
@@ -375,16 +376,40 @@ total                                                       1439
 The FFT's pipeline adds 20 cycles to the 1023 advances of its delay lines.
 The reference model's scheduler (``model/lorikeet/scheduler.py``) assumes 40,
 which keeps its figures on the safe side, and gives 1455 cycles for
-continuous input. The last frame set before the stream stops waits
-for the flush in place of the 128-cycle gap, 1839 cycles. After gaps of 114,
-230 and 340 samples every frame set stays within 1839 cycles, because a frame
-set that waits for a cut loses the 128-cycle gap after it.
+continuous input.
 
-One case misses the 2200-cycle bound: a frame set that becomes ready during a
-dummy frame, waits for the cut, and is the last before the stream stops. It
-then waits for a second flush, up to 2348 cycles (a gap of 86 samples before
-it). The bound holds for the sustained workload and for every other case that
-the model has run. The case stays open in the design review.
+A frame set with no other frame set behind it waits for the flush in place of
+the 128-cycle gap. The slower cases, as the model's scheduler gives them at
+the nominal clock ratio:
+
+======================================================================  ======
+case                                                                    cycles
+======================================================================  ======
+continuous input                                                        1455
+last frame set before the stream stops                                  1647
+after a gap of 71 samples, the next frame set waits for a cut           1711
+after a gap of 187 samples, it waits for the end of a dummy frame       1701
+after a gap of 43 samples, it is ready just after a dummy frame starts  1837
+the same frame set is the last before the stream stops                  2157
+======================================================================  ======
+
+A frame set that waits for a cut or for the end of a dummy frame loses the
+128-cycle gap after it, which keeps it near the other cases. The last row is
+the slowest case. Such a frame set waits 511 cycles for the cut, its read
+ends about 673 cycles after its last sample, and if the stream then stops its
+bins wait for a second flush. Its latency is about 1837 cycles plus the
+flush's idle count, so the count must stay below 363 to meet 2200 cycles.
+The count must also stay above the gap between frame sets, which is 128
+cycles at the nominal ratio and reaches 320 only with a sample clock about
+17% slow. Between that and the rate margin of 18%, every frame set follows a
+cut dummy frame and stays within 1691 cycles, with none lost or bad. We take
+320. The RTL, with its 20-cycle FFT pipeline, comes in about 20 cycles below
+each figure.
+
+The model was also run with a single gap of up to 760 samples placed from
+300 samples before a frame set's ready point to its last sample, and with the
+stream ending at one of 16 points up to two hops later. No frame set took more
+than 2157 cycles.
 
 Memories
 --------

@@ -7,7 +7,7 @@ POINTS = 1024
 READY_SAMPLE = 832
 OVERWRITE_SAMPLE = 1536
 READ_LATENCY = 4
-FLUSH_IDLE = 512
+FLUSH_IDLE = 320
 CUT_LENGTH = 512
 
 PORT_TO_WRITE = 8
@@ -90,7 +90,7 @@ def simulate(write_cycles, fft_latency=FFT_LATENCY):
       the read goes on.
     * A frame set is ready once sample first + 831 is written, and it is lost
       when sample first + 1536 is written before it has started.
-    * A dummy frame starts after 512 consecutive decision cycles without an FFT
+    * A dummy frame starts after 320 consecutive decision cycles without an FFT
       input, provided the newest frame that entered is real. It is cut after
       512 samples when a frame set is ready at that point, and otherwise it
       runs to 1024 samples.

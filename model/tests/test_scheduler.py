@@ -1,6 +1,6 @@
 import pytest
 
-from lorikeet.scheduler import FFT_LATENCY, latency, simulate, write_cycles_for
+from lorikeet.scheduler import FFT_LATENCY, FLUSH_IDLE, latency, simulate, write_cycles_for
 
 GAP_AFTER = 512 * 4 + 1024
 
@@ -31,10 +31,18 @@ def test_continuous_input():
     # the last frame set waits for the flush
     dummies = schedule.dummies()
     assert [(d.length, d.cut) for d in dummies] == [(1024, False)]
-    assert abs(latency(frames[sets[-1]], writes) - 1840) <= 16
+    assert abs(latency(frames[sets[-1]], writes) - 1647) <= 16
 
 
-@pytest.mark.parametrize("gap", [114, 230, 340])
+def test_frame_gap_never_flushes():
+    # the 128-cycle gap of continuous input and the longer gap of a sample clock 16% slow
+    for ratio in (3.94, 4.5, 5.2):
+        writes, schedule, frames = run(512 * 12, ratio=ratio)
+        assert len(schedule.dummies()) == 1
+        assert not any(e.underrun or e.lost for e in frames.values())
+
+
+@pytest.mark.parametrize("gap", [71, 187, 297])
 def test_gap_after_a_frame(gap):
     writes, schedule, frames = run(512 * 12, {GAP_AFTER: gap})
     before, after = frames[(4, 0)], frames[(4, 1)]
@@ -42,14 +50,14 @@ def test_gap_after_a_frame(gap):
     assert not any(e.underrun or e.lost for e in frames.values())
 
     # the frame before the gap is flushed out
-    assert dummy.start == before.start + 1023 + 513
-    assert abs(latency(before, writes) - 1840) <= 16
+    assert dummy.start == before.start + 1023 + FLUSH_IDLE + 1
+    assert abs(latency(before, writes) - 1647) <= 16
 
     ready = writes[after.first + 831] + 1 + 4
-    if gap == 114:
+    if gap == 71:
         assert (dummy.length, dummy.cut) == (512, True)
         assert after.start == dummy.start + 512
-    elif gap == 230:
+    elif gap == 187:
         assert (dummy.length, dummy.cut) == (1024, False)
         assert dummy.start + 512 < ready < dummy.start + 1024
         assert after.start == dummy.start + 1024
@@ -62,7 +70,7 @@ def test_gap_after_a_frame(gap):
 
 
 def test_ready_during_dummy_waits_for_the_cut():
-    for gap in range(86, 200, 3):
+    for gap in range(43, 157, 3):
         writes, schedule, frames = run(512 * 12, {GAP_AFTER: gap})
         after = frames[(4, 1)]
         ready = writes[after.first + 831] + 1 + 4
@@ -105,8 +113,15 @@ def test_underrun_boundary():
     assert outcomes == {False, True}
 
 
-@pytest.mark.xfail(strict=True, reason="R14: a cut followed by the end of the stream waits for a second flush")
 def test_cut_then_stream_stops():
-    writes, schedule, frames = run(512 * 4 + 256 + 1024, {GAP_AFTER: 86})
-    assert [(d.length, d.cut) for d in schedule.dummies()] == [(512, True), (1024, False)]
-    assert latency(frames[(4, 1)], writes) <= 2200
+    # a frame set ready just after a dummy frame starts waits for the cut and then for the flush
+    worst = 0
+    for gap in range(30, 130):
+        writes, schedule, frames = run(512 * 4 + 256 + 1024, {GAP_AFTER: gap})
+        after = frames[(4, 1)]
+        ready = writes[after.first + 831] + 1 + 4
+        dummies = schedule.dummies()
+        if dummies[0].start < ready <= dummies[0].start + 16:
+            assert [(d.length, d.cut) for d in dummies] == [(512, True), (1024, False)]
+            worst = max(worst, latency(after, writes))
+    assert 2100 < worst <= 2200
