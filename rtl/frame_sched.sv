@@ -151,13 +151,17 @@ module frame_sched
 
   // ISSUE DECISION
   // A word is issued every other cycle. A dummy frame gives way to a ready set after its 256th word.
+  // The flush starts after 320 cycles without a sample, well above the 128-cycle gap between frame sets
+  // but short enough that a set which waited for a cut and is then the last one still meets 2200 cycles.
+  localparam logic [8:0] FLUSH_QUIET = 9'd319;
+
   logic       slot;           // a word is issued in this cycle
   logic       slot_d;
   logic       busy;
   logic       dummy;          // the frame in progress is a dummy
   logic [8:0] words;          // words issued in the frame in progress
   logic       undrained;      // a real frame has not been pushed through the FFT yet
-  logic [8:0] quiet;          // cycles without a sample slot, saturating
+  logic [8:0] quiet;          // cycles without a sample slot, saturating at FLUSH_QUIET
   logic       real_ready;
   logic       start_dummy;
   logic       next_word;
@@ -169,7 +173,7 @@ module frame_sched
   assign last_word   = (words == 9'd511);
   assign may_start   = ~slot & (~busy | (dummy & words == 9'd256));
   assign start_real  = may_start & real_ready;
-  assign start_dummy = ~slot & ~busy & ~real_ready & undrained & (quiet == 9'd511);
+  assign start_dummy = ~slot & ~busy & ~real_ready & undrained & (quiet == FLUSH_QUIET);
   assign next_word   = ~slot & busy & ~start_real;
 
   always_ff @(posedge clk) begin
@@ -200,7 +204,7 @@ module frame_sched
   always_ff @(posedge clk) begin
     if (rst | slot | slot_d) begin
       quiet <= '0;
-    end else if (quiet != 9'd511) begin
+    end else if (quiet != FLUSH_QUIET) begin
       quiet <= quiet + 9'd1;
     end
   end

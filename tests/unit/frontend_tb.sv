@@ -6,6 +6,7 @@ module frontend_tb;
   localparam int LANES = 2;
   localparam int WIDTH = 64 * LANES;
   localparam int RING  = 1536;
+  localparam int FLUSH_IDLE = 320;       // idle cycles before a dummy frame
 
   // restart causes
   localparam int CAUSE_POWER  = 0;
@@ -421,8 +422,9 @@ module frontend_tb;
       if (!undrained) begin
         fail("dummy frame with nothing to drain");
       end
-      if (f_t0 != prev_end + 514) begin
-        fail($sformatf("dummy frame started %0d cycles after the last read, expected 514", f_t0 - prev_end));
+      if (f_t0 != prev_end + FLUSH_IDLE + 2) begin
+        fail($sformatf("dummy frame started %0d cycles after the last read, expected %0d", f_t0 - prev_end,
+                       FLUSH_IDLE + 2));
       end
       if (written_at.exists(key(epoch, 256 * next_set + 831))
           && written_at[key(epoch, 256 * next_set + 831)] < f_t0 && !near_restart) begin
@@ -537,8 +539,8 @@ module frontend_tb;
       fail($sformatf("frame stalled after %0d samples", fi));
       end_frame(KIND_ABORT);
     end
-    if (!in_frame && undrained && cyc > prev_end + 518) begin
-      fail("no dummy frame after 512 idle cycles");
+    if (!in_frame && undrained && cyc > prev_end + FLUSH_IDLE + 6) begin
+      fail($sformatf("no dummy frame after %0d idle cycles", FLUSH_IDLE));
       undrained = 1'b0;
     end
   endfunction
@@ -739,9 +741,9 @@ module frontend_tb;
       end
 
       "gaps": begin
-        gap_after[256 * 3 + 1023]  = 114;
-        gap_after[256 * 7 + 1023]  = 230;
-        gap_after[256 * 11 + 1023] = 340;
+        gap_after[256 * 3 + 1023]  = 71;
+        gap_after[256 * 7 + 1023]  = 187;
+        gap_after[256 * 11 + 1023] = 297;
         finish_stream(256 * 16 + 1023);
         expect_count("cut dummy frames", n_cut, 1, 1);
         expect_count("full dummy frames", n_full, 3, 3);
