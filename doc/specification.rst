@@ -274,9 +274,14 @@ For a bin ``X = (I, Q)`` of a good frame, with the shifts ``a``, ``d`` and
 * ``A' = A + ((P - A) >>> a)``, with ``P - A`` signed in 33 bits,
 * ``F' = F - ((F - A') >> d)`` if ``A' < F``, else ``F' = F + ((A' - F) >> u)``.
 
-The first frame of a chain after a core reset, or after ``CTRL.enable`` rises,
-takes ``A' = P`` and ``F' = P`` without reading the state. A bad frame leaves
-the state unchanged.
+The first good frame of a chain after a core reset, or after ``CTRL.enable``
+rises, takes ``A' = P`` and ``F' = P`` without reading the state. A bad frame
+neither reads nor writes the state and does not count as that first frame,
+so after a reset that is followed only by bad frames the next good frame
+still seeds the state. The bad mark is final once the frame's last word has
+been read, by an underrun or by a sample-side reset, and the frame's first
+bin leaves the FFT 20 cycles after its last sample enters. Every bin of a
+frame therefore carries the frame's final bad mark.
 
 Bin ``k`` belongs to subchannel ``j = ((k + 512) mod 1024) >> 6``, so
 subchannel 0 is the lowest 20 MHz of the channel. Over a frame the unit sums

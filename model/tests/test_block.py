@@ -285,3 +285,17 @@ def test_single_lane():
         assert all(beat["chain_flags"] & 0xC == 0 for beat in fields["subchannels"])
     with pytest.raises(ValueError):
         block.process(noise(rng, 2048, chains=4))
+
+
+def test_bad_frame_after_a_core_reset_is_not_the_first():
+    rng = np.random.default_rng(11)
+    block = enabled_block()
+    block.process(noise(rng, 2048))
+    block.reset()
+    block.write_reg(CTRL, 1)
+    samples = noise(rng, 512 * 4)
+    block.process(samples, bad_sets=[(0, 0), (0, 1)])
+    reference = enabled_block()
+    reference.process(samples[512:])
+    assert block.power[0].state_word(40) == reference.power[0].state_word(40)
+    assert block.power[3].state_word(40) == reference.power[3].state_word(40)
