@@ -177,11 +177,11 @@ reference write while frames use the bin            a frame in its odd half may 
 upper-half write with no lower-half write since     the staging register's old contents are written
 the last commit
 ``ref_clear`` and a table access                    the access waits until the clear is done
-shadowed write and a frame boundary                 frames whose first bin leaves the FFT after the
-                                                    write is performed use the new value; frames
-                                                    already started keep the old one;
-                                                    ``PRE_THRESH`` is taken with a frame set's
-                                                    first score
+shadowed write and a frame boundary                 a frame set whose first bin leaves the FFT
+                                                    after the write is performed uses the new value
+                                                    for its bins, scores, flags and decision; a
+                                                    frame set whose first bin has left keeps the
+                                                    old one
 counter read and increment in one cycle             the read returns the old value; the increment
                                                     is kept
 report FIFO full                                    the whole report is dropped and

@@ -354,11 +354,18 @@ Shadowed parameters
 -------------------
 
 ``AVG_CTRL``, ``ENERGY_RATIO``, ``PRE_THRESH`` and ``REF_SEL`` are written
-into shadow copies. The power unit and the correlator take the shadow values
-when a frame's first bin leaves the FFT, and the correlator passes the
-spectrum number of each score on to the decision unit. The decision unit takes
-``PRE_THRESH`` with the frame set's first score. A frame uses one set of
-values throughout.
+into shadow copies. A frame set takes all four when its first bin leaves the
+FFT, and uses them for every bin, score and flag and for its decision. A write
+that is performed in the cycle of that first bin or later applies from the
+next frame set.
+
+The next frame set's first bin can leave the FFT before the current one's
+scores, so each unit keeps the current frame set's copy until it has used it.
+The power unit hands its copy down its pipeline with the start marker. The
+correlator keeps the chosen spectrum of each score beside its sum and passes
+it on to the decision unit. The decision unit takes ``PRE_THRESH`` with the
+first bin and moves it to the score pipeline with the frame set's last bin,
+which comes before the next frame set's first bin.
 
 Latency
 -------
@@ -514,7 +521,9 @@ Reference table (``ref_table``)
 Decision unit (``decision``) and report FIFO (``report_fifo``)
   The decision unit takes lane 0's ``done`` and score stream as the events of a
   frame set, and every lane's flags, sums and scores. It takes ``PRE_THRESH``
-  with the frame set's first score. When it has both the power results and
+  with ``first_bin`` (lane 0's first bin of a frame that is not dummy) and
+  uses it for the scores that follow ``last_bin`` (the same frame's bin
+  ``q`` = 1023). When it has both the power results and
   the last score of a frame set it writes the 17 beats of the report in
   consecutive cycles if ``rq_room`` shows room for a whole report, and
   otherwise drops the report. It pulses ``cnt_done`` once for each frame set,

@@ -29,6 +29,7 @@ RESET_VALUES = {AVG_CTRL: 0x0006_0102, ENERGY_RATIO: 0x20, PRE_THRESH: 0x0001_00
 FIELD_MASKS = {AVG_CTRL: 0x000F_0F0F, ENERGY_RATIO: 0xFF, PRE_THRESH: WORD_MASK}
 REF_SEL_RESET = 0x3210
 REF_SEL_MASK = 0xFFFF
+SHADOWED = {AVG_CTRL, ENERGY_RATIO, PRE_THRESH, *range(REF_SEL, REF_SEL + SUBCHANNELS)}
 
 
 def to_signed16(value):
@@ -178,11 +179,15 @@ class Block:
 
     # FRAMES
 
-    def process(self, samples, bad_sets=(), lost_sets=()):
+    def process(self, samples, bad_sets=(), lost_sets=(), writes=None):
         """Reports of every frame set inside samples, which start at sample 0 of a framing.
 
-        Register values in force at the call are used by every frame of it.
-        While CTRL.enable is 0 the samples are discarded and no report is made.
+        writes maps a frame set (k, parity) to writes (address, data) of
+        shadowed registers that are performed after the previous frame set's
+        first bin and up to this one's. A frame set uses the values in force
+        at its first bin for its power update, its scores and its decision,
+        whatever is written later. While CTRL.enable is 0 the samples are
+        discarded and no report is made.
         """
         if not self.enable:
             return []
@@ -191,10 +196,15 @@ class Block:
             raise ValueError(f"each sample set holds {self.chains} (I, Q) pairs")
         bad_sets = set(bad_sets)
         lost_sets = set(lost_sets)
-        shadow = self.shadow()
+        writes = writes or {}
         codes = code_matrix(self.table)
         reports = []
         for k, parity in frame_sets(len(data)):
+            for addr, value in writes.get((k, parity), ()):
+                if addr not in SHADOWED:
+                    raise ValueError(f"register 0x{addr:03x} is not shadowed")
+                self.write_reg(addr, value)
+            shadow = self.shadow()
             if (k, parity) in lost_sets:
                 self.count(FRAMES_LOST)
                 continue

@@ -299,3 +299,28 @@ def test_bad_frame_after_a_core_reset_is_not_the_first():
     reference.process(samples[512:])
     assert block.power[0].state_word(40) == reference.power[0].state_word(40)
     assert block.power[3].state_word(40) == reference.power[3].state_word(40)
+
+
+# SHADOWED SETTINGS
+
+def test_settings_written_after_a_first_bin_wait_for_the_next_frame_set():
+    rng = np.random.default_rng(12)
+    samples = noise(rng, 512 * 4, scale=20000)
+    sets = [(0, 0), (0, 1), (1, 0), (1, 1), (2, 0)]
+    block = enabled_block()
+    load_table(block, [int(rng.integers(0, 2**63)) & 0x7777_7777_7777_7777 for _ in range(1024)])
+    block.write_reg(PRE_THRESH, 0)
+    for j in range(16):
+        block.write_reg(REF_SEL + j, 0x4444)
+
+    # written after the first bin of set (1, 0), before its first score
+    late = [(PRE_THRESH, 0xFFFF_FFFF)] + [(REF_SEL + j, 0x5555) for j in range(16)]
+    reports = [report_fields(r) for r in block.process(samples, writes={(1, 1): late})]
+    for (k, parity), fields in zip(sets, reports, strict=True):
+        switched = (k, parity) >= (1, 1)
+        assert (fields["preamble"] == 0) == switched
+        assert all(beat["spectrum"] == (5 if switched else 4) for beat in fields["subchannels"])
+
+    # only shadowed registers
+    with pytest.raises(ValueError):
+        enabled_block().process(samples, writes={(1, 1): [(TABLE, 0)]})
