@@ -19,7 +19,7 @@ module lorikeet_cca_tb;
   localparam int    DROPPABLE    = 1 << 9;
   localparam int    LATENCY      = 1 << 10;
   localparam int    BOUND        = 1 << 11;  // latency against LATENCY_MAX alone
-  localparam int    FLUSH_IDLE   = 512;      // idle core cycles before a dummy frame
+  localparam int    FLUSH_IDLE   = 320;      // idle core cycles before a dummy frame
   localparam int    LAST_BIN_TO_SCORES = 80;
   localparam int    SCORES_TO_REPORT   = 12;
   localparam real   ACCESS_MAX   = 300.0;    // ns, 60 ns and up to 240 ns of bank wait
