@@ -7,6 +7,10 @@ module decision
   input  logic                      clk,
   input  logic                      rst,
 
+  // FRAME BOUNDARIES AT THE FFT OUTPUT
+  input  logic                      first_bin,    // first bin of a frame that is not dummy
+  input  logic                      last_bin,     // last bin of a frame that is not dummy
+
   // POWER RESULTS
   input  logic                      pw_done,
   input  logic [TAG_W-1:0]          pw_tag,
@@ -120,7 +124,8 @@ module decision
   logic [PART_SCORE_W-1:0] sum_value;
   logic [3:0]              sum_spec;
   logic [TAG_W-1:0]        set_tag;      // tag of the frame set in the score pipeline
-  logic [31:0]             thresh;       // PRE_THRESH of that frame set
+  logic [31:0]             bin_thresh;   // PRE_THRESH of the frame set at the FFT output
+  logic [31:0]             thresh;       // PRE_THRESH of the frame set in the score pipeline
   logic [PART_SCORE_W-1:0] lane_sum;
 
   assign in_first = sc_valid & ~sc_tag[TAG_DUMMY] & (sc_idx == 6'd0);
@@ -148,7 +153,18 @@ module decision
   always_ff @(posedge clk) begin
     if (in_first) begin
       set_tag <= sc_tag;
-      thresh  <= pre_thresh;
+    end
+  end
+
+  // PRE_THRESH is taken with the frame set's first bin, as the other shadowed values are, and handed to the
+  // score pipeline with its last bin. The next set's first bin can come before this set's first score, while
+  // this set's pass ends long before the next set's last bin.
+  always_ff @(posedge clk) begin
+    if (first_bin) begin
+      bin_thresh <= pre_thresh;
+    end
+    if (last_bin) begin
+      thresh <= bin_thresh;
     end
   end
 

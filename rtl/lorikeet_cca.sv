@@ -264,14 +264,22 @@ module lorikeet_cca
   );
 
   // DECISION AND REPORT FIFO
+  // Lanes run in lock step, so lane 0's bins mark where a frame set begins and ends.
+  logic        set_first_bin;
+  logic        set_last_bin;
   logic        rq_wr;
   logic [63:0] rq_data;
   logic        rq_last;
   logic        rq_room;
 
+  assign set_first_bin = bin_valid[0] & bin_start[0];
+  assign set_last_bin  = bin_valid[0] & ~bin_tag[0][TAG_DUMMY] & (bin_q[0] == 10'd1023);
+
   decision #(.LANES(LANES)) u_decide (
     .clk         (clk_core),
     .rst         (rst_core),
+    .first_bin   (set_first_bin),
+    .last_bin    (set_last_bin),
     .pw_done     (pw_done[0]),
     .pw_tag      (pw_tag[0]),
     .pw_flags    (pw_flags),

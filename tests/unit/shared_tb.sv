@@ -108,6 +108,8 @@ module shared_tb;
 
   logic          bin_valid = 1'b0;
   logic [9:0]    bin_q     = '0;
+  logic          first_bin = 1'b0;
+  logic          last_bin  = 1'b0;
   logic [63:0]   ref_k;
   logic [63:0]   ref_km1;
 
@@ -202,6 +204,8 @@ module shared_tb;
   decision #(.LANES(LANES)) u_decide (
     .clk         (clk_core),
     .rst         (rst_core),
+    .first_bin   (first_bin),
+    .last_bin    (last_bin),
     .pw_done     (pw_done),
     .pw_tag      (pw_tag),
     .pw_flags    (pw_flags),
@@ -544,18 +548,25 @@ module shared_tb;
     pending_bad.push_back(bad);
   endtask
 
-  // PRE_THRESH as the decision unit must take it: with the frame set's first score.
+  // PRE_THRESH as the decision unit must take it: with the frame set's first bin. The next set's first bin
+  // may come before this set's last score, so the values wait in a queue until their set's last bin.
+  logic [31:0] bin_thresh [$];
   logic [31:0] set_thresh;
-  logic [31:0] first_thresh;
 
   always @(posedge clk_core) begin
-    if (sc_valid && !sc_tag[TAG_DUMMY]) begin
-      if (sc_idx == 0) begin
-        set_thresh   <= pre_thresh;
-        first_thresh <= pre_thresh;
-      end else if (sc_last && pre_thresh != first_thresh) begin
-        thresh_changes++;
+    if (rst_core) begin
+      bin_thresh.delete();
+    end else if (first_bin) begin
+      bin_thresh.push_back(pre_thresh);
+    end else if (last_bin) begin
+      if (bin_thresh.size() == 0) begin
+        fail("last bin without a first bin");
+      end else begin
+        set_thresh = bin_thresh.pop_front();
       end
+    end
+    if (sc_valid && !sc_tag[TAG_DUMMY] && sc_idx == 0 && pre_thresh != set_thresh) begin
+      thresh_changes++;
     end
   end
 
@@ -579,8 +590,15 @@ module shared_tb;
   endfunction
 
   // One frame set at the stub ports. Offsets are in core cycles; a negative
-  // score offset sends the scores before the power result.
-  task automatic run_set(input int k, input bit parity, input bit bad, input bit dummy, input int score_offset);
+  // score offset sends the scores before the power result. A frame set that is
+  // not dummy first shows its first and last bin. With overlap set, the next
+  // set's first bin and a PRE_THRESH write of overlap_thresh follow the last
+  // bin, both before the scores, as they can in the block.
+  bit          next_started = 1'b0;
+  logic [31:0] overlap_thresh;
+
+  task automatic run_set(input int k, input bit parity, input bit bad, input bit dummy, input int score_offset,
+                         input bit overlap = 1'b0);
     logic [15:0]  flags [LANES];
     logic [37:0]  sa    [LANES][16];
     logic [31:0]  score [LANES][64];
@@ -604,6 +622,30 @@ module shared_tb;
     end
     power_delay = score_offset < 0 ? -score_offset : 0;
     score_delay = score_offset < 0 ? 0 : score_offset;
+
+    // bins
+    if (!dummy) begin
+      if (!next_started) begin
+        @(negedge clk_core);
+        first_bin = 1'b1;
+        @(negedge clk_core);
+        first_bin = 1'b0;
+      end
+      next_started = 1'b0;
+      repeat ($urandom_range(0, 20)) begin
+        @(negedge clk_core);
+      end
+      last_bin = 1'b1;
+      @(negedge clk_core);
+      last_bin = 1'b0;
+      if (overlap) begin
+        first_bin = 1'b1;
+        @(negedge clk_core);
+        first_bin = 1'b0;
+        next_started = 1'b1;
+        reg_write_word(ADDR_THRESH, overlap_thresh);
+      end
+    end
 
     for (int cycle = 0; cycle <= power_delay || cycle < score_delay + 64; cycle++) begin
       @(negedge clk_core);
@@ -988,17 +1030,16 @@ module shared_tb;
     end
     wait_reports();
 
-    // a threshold write lined up to land inside a score stream
-    for (int i = 0; i < 6 && thresh_changes == 0; i++) begin
-      fork
-        run_set(frame, 1'(i), 1'b0, 1'b0, 40 + 2 * i);
-        reg_write_word(ADDR_THRESH, (i % 2 == 0) ? 32'hF000_0000 : 32'h2000_0000);
-      join
+    // the next set's first bin, then a threshold write, both before a set's first score
+    thresh_changes = 0;
+    for (int i = 0; i < 7; i++) begin
+      overlap_thresh = (i % 3 == 0) ? 32'hF000_0000 : (i % 3 == 1) ? 32'h2000_0000 : 32'h8000_0000;
+      run_set(frame, 1'(i), 1'b0, 1'b0, 10, i < 6);
       frame++;
-      wait_core(100);
+      wait_core(20);
     end
-    if (thresh_changes == 0) begin
-      fail("no PRE_THRESH write landed inside a score stream");
+    if (thresh_changes < 6) begin
+      fail($sformatf("PRE_THRESH changed before the first score of only %0d sets", thresh_changes));
     end
     wait_reports();
 
