@@ -356,8 +356,7 @@ def registers(content):
     case.samples_main = count
 
     # Shadowed writes start 170 samples after the last sample of frame set a, midway between
-    # the first bins of sets a and a+1, so ENERGY_RATIO applies from set a+1 and
-    # PRE_THRESH, taken with the first score, from set a itself. Each write is placed where
+    # the first bins of sets a and a+1, so both apply from set a+1. Each write is placed where
     # applying it one frame set early or late changes a report.
     new_ratio = 0x18
     old_thresh = dict(writes)[PRE_THRESH]
@@ -397,7 +396,7 @@ def registers(content):
     thresh_from = next(t for t in range(ratio_from + 2, never - 1) if higher_threshold(t) > 0
                        and visible(t, lambda x: stream(ratio_from, x, higher_threshold(t))))
     new_thresh = higher_threshold(thresh_from)
-    case.params[0:6] = [ratio_from - 1, new_ratio, thresh_from, new_thresh, len(race), len(staging)]
+    case.params[0:6] = [ratio_from - 1, new_ratio, thresh_from - 1, new_thresh, len(race), len(staging)]
     case.block = start
     case.expect(0, stream(ratio_from, thresh_from, new_thresh), REQUIRED)
     return case, require_flags(case)
