@@ -188,7 +188,9 @@ report FIFO full                                    the whole report is dropped 
                                                     ``REPORTS_DROPPED`` counts it
 register access during a core reset                 it waits and is performed after the reset; an
                                                     access acknowledged before the reset
-                                                    completes with its data
+                                                    completes with its data; an upper-half table
+                                                    write commits the lower half staged before
+                                                    the reset
 register side reset during an access                the access is dropped and never acknowledged
 ``reg_req`` high in the first cycle after           the access is performed once the register
 ``rst_reg_n`` rises                                 side leaves reset

@@ -77,8 +77,12 @@ reset              effect
                    leaves reset. ``rpt_valid`` is low. The bridge's
                    core-side acknowledge and read-data registers are kept, so
                    an access that the core acknowledged before the reset
-                   completes with its data. An access not yet performed waits
-                   and is performed after the reset ends.
+                   completes with its data. An access not yet acknowledged
+                   waits and is performed after the reset ends, again if it
+                   was performed before. The reference table's staging
+                   register is kept too, so an upper-half write held across
+                   the reset commits the lower half staged before it, and a
+                   table write performed twice stores the same word.
 ``rst_smp_n``      Clears the FIFO's write side. The core marks the frames in
                    progress bad, stops reading the FIFO and restarts framing
                    at sample 0 when the reset ends. Bin state, results and
@@ -325,8 +329,9 @@ read serves both lanes.
 
 The banks have no write mask. The register port writes a word in two halves:
 the lower half goes into a 32-bit staging register, and the upper half
-commits all 64 bits. ``CTRL.ref_clear`` writes ``0x8888_8888_8888_8888``
-(every code masked) into every word in 256 cycles.
+commits all 64 bits. The staging register has no reset.
+``CTRL.ref_clear`` writes ``0x8888_8888_8888_8888`` (every code masked) into
+every word in 256 cycles.
 
 A register access to the table takes the first cycle in which its bank is
 idle. During the odd half of a frame two banks are read in every cycle, so an

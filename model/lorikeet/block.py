@@ -101,6 +101,7 @@ class Block:
         self.chains = 2 * lanes
         self.power = [PowerChain() for _ in range(self.chains)]
         self.table = [MASKED_WORD] * POINTS
+        self.staging = 0
         self.reset()
 
     def reset(self):
@@ -109,11 +110,12 @@ class Block:
         The next frame of each chain after CTRL.enable rises again is an
         initial one. The reference table holds its old words (masked codes
         in a fresh model, unknown contents in the RTL until it is cleared).
+        The staging register keeps its lower half, so an upper-half write
+        held across the reset commits the word that was staged before it.
         """
         self.enable = 0
         self.registers = dict(RESET_VALUES)
         self.ref_sel = [REF_SEL_RESET] * SUBCHANNELS
-        self.staging = 0
         self.counters = {FRAMES_DONE: 0, FRAMES_LOST: 0, FRAMES_BAD: 0, REPORTS_DROPPED: 0}
         self.results = [ChainResult() for _ in range(self.chains)]
         self.initial = [True] * self.chains

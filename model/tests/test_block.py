@@ -324,3 +324,13 @@ def test_settings_written_after_a_first_bin_wait_for_the_next_frame_set():
     # only shadowed registers
     with pytest.raises(ValueError):
         enabled_block().process(samples, writes={(1, 1): [(TABLE, 0)]})
+
+
+# STAGING REGISTER
+
+def test_staging_register_survives_a_core_reset():
+    block = Block()
+    block.write_reg(TABLE + 2 * 9, 0x1357_9BDF)
+    block.reset()
+    block.write_reg(TABLE + 2 * 9 + 1, 0x2468_ACE0)
+    assert block.table[9] == 0x2468_ACE0_1357_9BDF
