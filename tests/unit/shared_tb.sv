@@ -1142,8 +1142,19 @@ module shared_tb;
     expect_reg(ADDR_LOST, 32'h1, "FRAMES_LOST wrap");
   endtask
 
-  // A core reset at every phase of a handshake. The access is performed
-  // once, after the reset if it had not been acknowledged before it.
+  // Commits of upper halves into the table, and commits that a core reset made the bridge repeat.
+  int upper_commits = 0;
+  int recommits = 0;
+
+  always @(posedge clk_core) begin
+    if (u_reftab.acc_issue && u_reftab.acc_write && u_reftab.acc_addr[0]) begin
+      upper_commits++;
+    end
+  end
+
+  // A core reset at every phase of a handshake. The access is acknowledged
+  // once, and performed after the reset if it had not been acknowledged
+  // before it.
   task automatic test_core_reset_sweep();
     $display("test core reset across a handshake");
     bin_mode = 1;
@@ -1185,6 +1196,48 @@ module shared_tb;
         endcase
       end
       wait_core(10);
+    end
+
+    // An upper-half write across a core reset commits the lower half staged
+    // before it, also when it was committed before the reset and is
+    // performed again after it. With no bins the commit comes at a fixed
+    // time, so a fine sweep of the reset finds the cycles before its
+    // acknowledge.
+    bin_mode = 0;
+    for (int step = 0; step < 80; step++) begin
+      logic [31:0] value;
+      bit          acked;
+      int          k = 4 * $urandom_range(0, 255) + 1 + (step % 2);
+      logic [63:0] word = {$urandom, $urandom};
+      int          commits_before;
+      reg_write_word(ADDR_TABLE | 12'(2 * k), word[31:0]);
+      staging_model = word[31:0];
+      flux_old      = table_model[k];
+      flux_bin      = k;
+      table_model[k] = word;
+      commits_before = upper_commits;
+      @(posedge clk_reg);
+      fork
+        reg_access(1'b1, ADDR_TABLE | 12'(2 * k + 1), word[63:32], value, acked);
+        begin
+          #(0.5 * step);
+          rst_core_n = 1'b0;
+          #(16.0 + $urandom_range(0, 10));
+          rst_core_n = 1'b1;
+        end
+      join
+      wait_core(10);
+      flux_bin = -1;
+      table_known[k] = 1'b1;
+      if (!acked) begin
+        fail($sformatf("upper-half write lost at a core reset, step %0d", step));
+      end
+      recommits += int'(upper_commits - commits_before == 2);
+      table_check(k);
+    end
+    $display("  %0d upper-half writes committed both before and after the reset", recommits);
+    if (recommits == 0) begin
+      fail("no core reset came between a commit and its acknowledge");
     end
     clear_model();
   endtask
