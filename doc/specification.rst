@@ -447,7 +447,7 @@ FFT delays 128 and 64  ``fakeregfile_64x64``     2                 4
 FFT delay 32           ``fakeregfile_32x46``     1                 2
 bin state              ``fakeram_256x64``        8                 16
 even bins              ``fakeram_256x64``        1                 2
-reference table        ``fakeram_256x64``                4         4
+reference table        ``fakeram_256x64``                  4       4
 total                                                              44
 =====================  ========================  ========  ======  =====
 
