@@ -31,6 +31,7 @@ FLOW_SDC     := constraints/flow.sdc
 VT_LIST      := LVT SLVT
 THREADS      ?= 4
 PYTHON       := python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 
 # Release shapes are also checked in these layouts once the flow writes them.
 RELEASE_DEFS := $(FLOW_OUT)/3_place.def
@@ -160,6 +161,7 @@ include tools/tools.mk
 # Each stage reads the last one's database and writes its own, with a DEF of it for the open tools. A stage
 # reruns when the content of its scripts, settings or inputs changes.
 PLACE_THREADS  := 8
+ROUTE_THREADS  := 8
 PICTURE_WIDTH  := 1000
 OPENROAD       ?= openroad
 FLOW_LOGS      := $(FLOW_OUT)/logs
@@ -170,6 +172,10 @@ STAMP_pdn       := flow/settings.tcl flow/pdn.tcl $(FLOW_OUT)/1_floorplan.def
 STAMP_place     := flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(FLOW_SDC) \
                    $(FLOW_OUT)/2_pdn.def
 STAMP_fpcheck   := flow/check_floorplan.py flow/settings.tcl tests/cases/floorplan
+STAMP_route     := flow/settings.tcl flow/route.tcl $(FUNC_SDC) $(FLOW_SDC) $(FLOW_OUT)/4_cts.def
+STAMP_eco       := flow/settings.tcl flow/eco.tcl $(FUNC_SDC) $(FLOW_SDC) $(FLOW_OUT)/5_route.def
+STAMP_final     := flow/settings.tcl flow/final.tcl $(FUNC_SDC) $(FLOW_SDC) $(FLOW_OUT)/5_eco.def
+STAMP_gds       := flow/gds_merge.py $(FLOW_OUT)/final.def
 STAMP_cts       := flow/settings.tcl flow/cts.tcl $(FLOW_HOOKS)/cts_args.tcl $(FUNC_SDC) $(FLOW_SDC) \
                    $(FLOW_OUT)/3_place.def
 
@@ -177,13 +183,21 @@ $(STAMPS)/floorplan.sha: $(NETLIST) $(PLATFORM_DIR).manifest
 $(STAMPS)/pdn.sha: $(FLOW_OUT)/1_floorplan.odb
 $(STAMPS)/place.sha: $(FLOW_OUT)/2_pdn.odb
 $(STAMPS)/cts.sha: $(FLOW_OUT)/3_place.odb
+$(STAMPS)/route.sha: $(FLOW_OUT)/4_cts.odb
+$(STAMPS)/eco.sha: $(FLOW_OUT)/5_route.odb
+$(STAMPS)/final.sha: $(FLOW_OUT)/5_eco.odb
+$(STAMPS)/gds.sha: $(FLOW_OUT)/6_final.odb
 
-.PHONY: floorplan pdn place cts picture check-floorplan
+.PHONY: floorplan pdn place cts route eco final gds picture check-floorplan
 
 floorplan: $(FLOW_OUT)/1_floorplan.odb
 pdn: $(FLOW_OUT)/2_pdn.odb
 place: $(FLOW_OUT)/3_place.odb
 cts: $(FLOW_OUT)/4_cts.odb
+route: $(FLOW_OUT)/5_route.odb
+eco: $(FLOW_OUT)/5_eco.odb
+final: $(FLOW_OUT)/6_final.odb
+gds: $(FLOW_OUT)/final.gds
 picture: $(FLOW_OUT)/$(DESIGN).png
 check-floorplan: $(FLOW_OUT)/check_floorplan.txt
 flow: place check-floorplan
@@ -214,6 +228,38 @@ $(FLOW_OUT)/4_cts.odb: $(STAMPS)/cts.sha
 	  > $(FLOW_LOGS)/4_cts.log 2>&1 || { tail -20 $(FLOW_LOGS)/4_cts.log; exit 1; }
 	grep -E "^Clock:" $(FLOW_LOGS)/4_cts.log
 	head -3 $(FLOW_OUT)/4_cts_timing.rpt
+
+$(FLOW_OUT)/5_route.def: $(FLOW_OUT)/5_route.odb
+
+$(FLOW_OUT)/5_route.odb: $(STAMPS)/route.sha
+	SDC_FILE=$(FLOW_SDC) $(FLOW_TIME) $(FLOW_LOGS)/5_route.time $(PNR_RUN_THREADS) $(ROUTE_THREADS) flow/route.tcl \
+	  > $(FLOW_LOGS)/5_route.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_route.log; exit 1; }
+
+$(FLOW_OUT)/5_eco.def: $(FLOW_OUT)/5_eco.odb
+
+$(FLOW_OUT)/5_eco.odb: $(STAMPS)/eco.sha
+	SDC_FILE=$(FLOW_SDC) $(FLOW_TIME) $(FLOW_LOGS)/5_eco.time $(PNR_RUN_THREADS) $(ROUTE_THREADS) flow/eco.tcl \
+	  > $(FLOW_LOGS)/5_eco.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_eco.log; exit 1; }
+
+$(FLOW_OUT)/final.def $(FLOW_OUT)/final.v $(FLOW_OUT)/final.spef: $(FLOW_OUT)/6_final.odb
+
+$(FLOW_OUT)/6_final.odb: $(STAMPS)/final.sha
+	FINAL_FROM=5_eco SDC_FILE=$(FLOW_SDC) $(FLOW_TIME) $(FLOW_LOGS)/6_final.time $(PNR_RUN_THREADS) $(ROUTE_THREADS) \
+	  flow/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_final.log; exit 1; }
+	head -12 $(FLOW_OUT)/6_final_timing.rpt
+
+# The macros of the release have no layout of their own; the stock flow leaves them empty as well.
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+  $(foreach m,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46,$(PLATFORM_DIR)/lef/$(m).lef)
+GDS_CELLS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+
+$(FLOW_OUT)/final.gds: $(STAMPS)/gds.sha
+	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $(FLOW_OUT)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --empty 'fakeram_*' --empty 'fakeregfile_*' \
+	  --out $@.tmp > $(FLOW_LOGS)/6_gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_gds.log; exit 1; }
+	mv $@.tmp $@
+	tail -1 $(FLOW_LOGS)/6_gds.log
 
 # PLACED NETLIST
 STAMP_netlist := flow/settings.tcl flow/write_netlist.tcl

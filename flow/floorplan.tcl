@@ -164,6 +164,37 @@ proc off_track {inst} {
   return [expr {abs($y - $snapped) > 0.0005}]
 }
 
+# The macros' M4 pins end a few nanometres from their supply bars. A pin column that lies on an M5 track
+# gets its via right on the pin, whose M4 enclosure then breaks the end-of-line rule against the bar, so
+# each macro moves right until its pins lie half way between two M5 tracks.
+set m5_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+
+proc pin_column {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          return [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+  }
+  error "Floorplan: [$master getName] has no M4 signal pin"
+}
+
+proc between_tracks {x orient master} {
+  set column [pin_column $master]
+  if {$orient in {MY R180}} {
+    set column [expr {[$master getWidth] - $column}]
+  }
+  set phase [expr {($x + $column - $::m5_origin) % $::m5_step}]
+  return [expr {($::m5_step / 2 - $phase + $::m5_step) % $::m5_step}]
+}
+
 # Positions are kept in database units, so that abutting macros neither overlap nor part.
 proc place_pairs {pairs x channel gap y_mode y orients} {
   set x [expr {round($x * $::dbu)}]
@@ -181,6 +212,7 @@ proc place_pairs {pairs x channel gap y_mode y orients} {
         top    { set y_macro [expr {$y - $height}] }
         centre { set y_macro [on_track [expr {$y - $height / 2}] $orient $master] }
       }
+      incr x [between_tracks $x $orient $master]
       set location [list [expr {double($x) / $::dbu}] [format %.3f $y_macro]]
       place_macro -macro_name [$inst getName] -location $location -orientation $orient -exact
       $inst setPlacementStatus FIRM
@@ -214,12 +246,15 @@ set table_pairs {{even/0 ref/0} {ref/1 ref/2} {ref/3 even/1}}
 
 # Outer rows give their spare width to the channels, up to half again the nominal
 # width, and the rest to equal gaps between the pairs. Gaps too narrow for rows beside
-# the macro halos go to the channels as well.
+# the macro halos go to the channels as well, all but a small gap that keeps the pairs
+# apart when a macro moves onto its half track.
 set outer_pairs [llength [lane_row 0]]
-set outer_spare [expr {$core_width - [span_width [lane_row 0] 0.0]}]
+# Each macro may move right by up to one M5 pitch to put its pins between tracks.
+set track_reserve [expr {double($m5_step) / $dbu}]
+set outer_spare [expr {$core_width - [span_width [lane_row 0] 0.0] - 2 * $outer_pairs * $track_reserve}]
 set outer_channel [expr {min($outer_spare / $outer_pairs, $max_channel_width)}]
 if {($outer_spare - $outer_pairs * $outer_channel) / ($outer_pairs - 1) < $min_pair_gap} {
-  set outer_channel [expr {$outer_spare / $outer_pairs}]
+  set outer_channel [expr {($outer_spare - ($outer_pairs - 1) * $macro_pair_gap) / $outer_pairs}]
 }
 set outer_channel [expr {floor($outer_channel / 0.001) * 0.001}]
 if {$outer_channel < $min_channel_width} {
@@ -233,13 +268,15 @@ place_pairs [lane_row 1] $core_left $outer_channel $outer_gap bottom $core_botto
 set centre_y [expr {($core_bottom + $core_top) / 2}]
 set fft_width [span_width $fft_pairs $channel_width]
 set table_width [span_width $table_pairs $channel_width]
-set spare [expr {$core_width - $fft_width - $table_width}]
+set fft_width [expr {$fft_width + ([llength $fft_pairs] - 1) * $macro_pair_gap}]
+set table_width [expr {$table_width + ([llength $table_pairs] - 1) * $macro_pair_gap}]
+set spare [expr {$core_width - $fft_width - $table_width - 2 * ([llength $fft_pairs] + [llength $table_pairs]) * $track_reserve}]
 if {$spare < 0} {
   error "Floorplan: the centre row is $spare um too wide"
 }
-place_pairs $fft_pairs $core_left $channel_width 0.0 centre $centre_y {MY R0}
+place_pairs $fft_pairs $core_left $channel_width $macro_pair_gap centre $centre_y {MY R0}
 set table_x [expr {round(($core_left + $fft_width + $spare / 2) / 0.001) * 0.001}]
-place_pairs $table_pairs $table_x $channel_width 0.0 centre $centre_y {MY R0}
+place_pairs $table_pairs $table_x $channel_width $macro_pair_gap centre $centre_y {MY R0}
 
 set off_track 0
 foreach inst $macros {

@@ -60,6 +60,7 @@ set core_margin 1.08            ;# die edge to core edge, 4 rows and 20 sites
 set channel_width 11.0          ;# pin channel between the two macros of a pair
 set min_channel_width 9.0
 set max_channel_width 16.5
+set macro_pair_gap 1.0            ;# between pairs too close for rows
 set min_pair_gap 9.0             ;# room for rows between two macro halos
 set min_band_height 40.0        ;# logic band between an outer macro row and the centre row
 set macro_halo 2.0              ;# rows are cut this far from a macro
@@ -123,3 +124,17 @@ set macro_lead 75                   ;# ps at the slow corner; about 45 ps at the
 set insertion_limit 380
 set hold_margin 5
 set setup_margin 5
+
+# ROUTING
+set routing_adjustment 0.25
+set route_iterations 64
+set filler_masters {}
+foreach tag {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${cell}_ASAP7_75t_$tag
+  }
+}
+
+# ECO
+set eco_setup_margin 3
+set eco_hold_margin 3
