@@ -121,12 +121,40 @@ are covered by a named bench run or layout run. Bench runs are named as in
      - ``test=workload`` (scores against the model)
    * - R14
      - Found by the reference model after the review. A gap of 86 samples
-       makes a frame set ready during a dummy frame; it waits for the cut,
+       makes a frame set ready during a dummy frame. It waits for the cut,
        and if the stream then stops its bins wait for a second flush, 2348
        cycles after its last sample.
      - minor
-     - None yet. The sustained workload and the review's gap cases stay
-       within 1839 cycles. A shorter idle count for the flush after a cut
-       would remove it, and is not yet in the plan.
-     - ``test_cut_then_stream_stops`` in the model's tests, kept as an
-       expected failure (2348 cycles) until the plan fixes it
+     - The flush starts after 320 idle cycles in place of 512. The case now
+       takes 2157 cycles in the model and 2132 in the RTL, and the 128-cycle
+       gap between frame sets still never starts a flush.
+     - ``test=case_flush_cut``, ``test_cut_then_stream_stops`` in the
+       model's tests, and the front-end unit bench
+       (``tests/unit/run_frontend.sh``), which checks that the dummy frame
+       starts after 320 idle cycles
+   * - R15
+     - ``PRE_THRESH`` is written after frame set N+1's first bin has left the
+       FFT and before frame set N's first score. Set N's power update and
+       scores use the old settings, but its decision takes the new
+       threshold, because the decision unit took it with the first score.
+     - minor
+     - A frame set takes all four shadowed registers with its first bin. The
+       decision unit keeps the set's threshold in one more 32-bit register
+       until the set's last bin and then hands it to the score pipeline.
+     - ``test=case_shadow``, ``test=registers``, the model's test of writes
+       between frame sets, and the shared-units unit bench
+       (``tests/unit/run_shared.sh``), which fails on the old decision unit
+   * - R16
+     - A core reset comes between the two halves of a reference-table write
+       while the requester holds the upper half's request. The RTL keeps the
+       staging register, but the model cleared it and so expected a word
+       with a zero lower half, and the specification was silent.
+     - minor
+     - The staging register is kept across a core reset, like the bridge's
+       acknowledge and read-data registers. An upper half committed before
+       the reset but not yet acknowledged is performed again after it and
+       stores the same word. The specification and the model now say so,
+       and the RTL is unchanged.
+     - ``test=case_staging_reset``, the model's staging test, and the
+       shared-units unit bench, whose core-reset sweep fails on a reference
+       table that clears the staging register
