@@ -83,7 +83,11 @@
       "+test=resets",
       "+test=min_resets +verilator+rand+reset+2",
       "+test=sweep_fifo",
-      "+test=sweep_handshake"
+      "+test=sweep_handshake",
+      "+test=case_flush_cut",
+      "+test=case_bad_first",
+      "+test=case_shadow",
+      "+test=case_staging_reset"
     ]
   },
   "spec": "doc/specification.rst",
