@@ -19,7 +19,8 @@ NETLIST      := $(SYNTH_DIR)/$(DESIGN).v
 TIMING_DIR   := $(abspath $(BUILD)/synth/timing)
 EQCHECK_DIR  := $(abspath $(BUILD)/eqcheck)
 FLOW_OUT     := $(abspath $(BUILD)/flow)
-LAYOUT_NETLIST := $(FLOW_OUT)/3_place.v
+PLACED_NETLIST := $(FLOW_OUT)/3_place.v
+LAYOUT_NETLIST := $(FLOW_OUT)/final.v
 EQLAYOUT_DIR := $(abspath $(BUILD)/eqcheck_layout)
 CHECKS_DIR   := $(abspath $(BUILD)/checks)
 
@@ -34,8 +35,8 @@ PYTHON       := python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 
 # Release shapes are also checked in these layouts once the flow writes them.
-RELEASE_DEFS := $(FLOW_OUT)/3_place.def
-RELEASE_GDS  :=
+RELEASE_DEFS := $(FLOW_OUT)/final.def
+RELEASE_GDS  := $(FLOW_OUT)/final.gds
 
 SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -c
@@ -126,7 +127,8 @@ flow: synth timing
 # with its checks, the early sign-off on the placed layout, and equivalence. Any failure stops the run.
 SIGNOFF      := signoff
 SIGNOFF_CFG  := signoff/$(DESIGN).toml
-CI_STEPS     := model-tests signoff-function test-checks flow picture check-release signoff-early eqcheck eqcheck-layout
+CI_STEPS     := model-tests signoff-function test-checks flow picture check-release signoff-early check-route \
+                eqcheck eqcheck-layout own-checks
 
 .PHONY: model-tests signoff-function signoff-early
 
@@ -134,7 +136,7 @@ model-tests:
 	$(PYTHON) -m pytest -q model/tests
 
 signoff-function:
-	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 signoff-early: place
 	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(FLOW_OUT)/3_place.def --out $(BUILD)/signoff/early
@@ -188,7 +190,7 @@ $(STAMPS)/eco.sha: $(FLOW_OUT)/5_route.odb
 $(STAMPS)/final.sha: $(FLOW_OUT)/5_eco.odb
 $(STAMPS)/gds.sha: $(FLOW_OUT)/6_final.odb
 
-.PHONY: floorplan pdn place cts route eco final gds picture check-floorplan
+.PHONY: floorplan pdn place cts route eco final gds picture check-floorplan check-route
 
 floorplan: $(FLOW_OUT)/1_floorplan.odb
 pdn: $(FLOW_OUT)/2_pdn.odb
@@ -200,7 +202,8 @@ final: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/final.gds
 picture: $(FLOW_OUT)/$(DESIGN).png
 check-floorplan: $(FLOW_OUT)/check_floorplan.txt
-flow: place check-floorplan
+check-route: $(FLOW_OUT)/check_route.txt
+flow: gds check-floorplan
 
 # The placement stage writes the DEF beside its database.
 $(FLOW_OUT)/3_place.def: $(FLOW_OUT)/3_place.odb
@@ -261,10 +264,21 @@ $(FLOW_OUT)/final.gds: $(STAMPS)/gds.sha
 	mv $@.tmp $@
 	tail -1 $(FLOW_LOGS)/6_gds.log
 
+# ROUTED LAYOUT AGAINST THE PENDING LIST
+# Router markers of the last detailed route, unrouted nets and negative slack fail unless signoff/pending lists
+# them. The check must also fail on the bad case in tests/cases.
+$(FLOW_OUT)/check_route.txt: $(FLOW_OUT)/6_final.odb flow/check_route.py signoff/pending
+	$(PYTHON) flow/check_route.py --drc $(FLOW_OUT)/5_eco_drc.rpt --route $(FLOW_OUT)/6_final_route.txt \
+	  --timing $(FLOW_OUT)/6_final_timing.rpt --pending signoff/pending | tee $@.tmp
+	$(PYTHON) flow/check_route.py --drc tests/cases/route_check/drc.rpt --route tests/cases/route_check/route.txt \
+	  --timing tests/cases/route_check/timing.rpt --pending tests/cases/route_check/pending \
+	  > $(FLOW_OUT)/check_route_bad.txt; status=$$?; tail -1 $(FLOW_OUT)/check_route_bad.txt; test $$status -eq 1
+	mv $@.tmp $@
+
 # PLACED NETLIST
 STAMP_netlist := flow/settings.tcl flow/write_netlist.tcl
 
-$(LAYOUT_NETLIST): $(FLOW_OUT)/3_place.odb $(STAMPS)/netlist.sha
+$(PLACED_NETLIST): $(FLOW_OUT)/3_place.odb $(STAMPS)/netlist.sha
 	LAYOUT_DB=$(FLOW_OUT)/3_place.odb LAYOUT_NETLIST=$@ $(PNR_RUN) flow/write_netlist.tcl \
 	  > $(FLOW_LOGS)/3_place_netlist.log 2>&1 || { tail -20 $(FLOW_LOGS)/3_place_netlist.log; exit 1; }
 
@@ -282,4 +296,7 @@ $(FLOW_OUT)/check_floorplan.txt: $(FLOW_OUT)/3_place.odb $(STAMPS)/fpcheck.sha
 	  > $(FLOW_OUT)/check_floorplan_bad.txt; status=$$?; tail -1 $(FLOW_OUT)/check_floorplan_bad.txt; \
 	  test $$status -eq 1
 	mv $@.tmp $@
+# The project's own checks judge the routed layout.
+OWN_DEF        := $(FLOW_OUT)/final.def
+OWN_ROUTED_DEF := $(FLOW_OUT)/final.def
 include flow/checks.mk

@@ -16,6 +16,28 @@ write_def $out_dir/final.def
 write_verilog $out_dir/final.v
 write_verilog -include_pwr_gnd $out_dir/final_pg.v
 
+# ROUTING COMPLETENESS
+# A signal net with two pins or more and no wire is unrouted.
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+set report [open $out_dir/6_final_route.txt w]
+puts $report "unrouted nets [llength $unrouted]"
+foreach name [lrange $unrouted 0 99] {
+  puts $report "  $name"
+}
+close $report
+puts "Route: [llength $unrouted] unrouted nets"
+
 # EXTRACTION
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/final.spef
