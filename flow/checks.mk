@@ -14,6 +14,10 @@ OWN_PLACED_DEF    ?= $(FLOW_OUT)/3_place.def
 OWN_ROUTED_DEF    ?=
 OWN_DEF           ?= $(OWN_PLACED_DEF)
 
+# Extraction of the routed design, one corner. Left empty, the clock runs estimate wires from placement,
+# as for a DEF of the clock tree stage.
+OWN_SPEF          ?= $(FLOW_OUT)/final.spef
+
 # Written by the stages beside their databases.
 $(FLOW_OUT)/1_1_floorplan.def: $(FLOW_OUT)/1_floorplan.odb
 $(FLOW_OUT)/scan_chains.txt: $(FLOW_OUT)/3_place.odb
@@ -24,14 +28,17 @@ STAMP_ownreset  := flow/check_reset_x.py tb/reset_x_tb.sv tests/cases/reset_x do
                    design.json $(RTL_FILES)
 STAMP_ownvt     := flow/cell_report.py flow/release.py tests/cases/vt_share
 STAMP_ownutil   := flow/check_utilisation.py flow/check_floorplan.py flow/settings.tcl tests/cases/utilisation
+STAMP_ownclock  := flow/clock_report.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
+STAMP_owninsert := flow/check_insertion.py flow/check_floorplan.py tests/cases/insertion
 
-.PHONY: own-checks check-scan-shift check-reset-x check-vt-share check-utilisation
+.PHONY: own-checks check-scan-shift check-reset-x check-vt-share check-utilisation check-insertion
 
-own-checks: check-scan-shift check-reset-x check-vt-share check-utilisation
+own-checks: check-scan-shift check-reset-x check-vt-share check-utilisation check-insertion
 check-scan-shift: $(OWN_DIR)/scan_shift.txt
 check-reset-x: $(OWN_DIR)/reset_x.txt
 check-vt-share: $(OWN_DIR)/vt_share.txt
 check-utilisation: $(OWN_DIR)/utilisation.txt
+check-insertion: $(OWN_DIR)/insertion.txt
 
 # SCAN SHIFT
 # The bad case takes one stage out of chain 5, which must come out one shift early and inverted.
@@ -94,3 +101,35 @@ $(OWN_DIR)/utilisation.txt: $(OWN_FLOORPLAN_DEF) $(OWN_PLACED_DEF) $(OWN_ROUTED_
 	  status=$$?; tail -1 $(OWN_WORK)/utilisation_bad.log; \
 	  test $$status -eq 1 && tail -1 $(OWN_WORK)/utilisation_bad.log | grep -q "^utilisation: fail, floorplan"
 	{ tail -1 $(OWN_WORK)/utilisation.log; echo "bad case: $$(tail -1 $(OWN_WORK)/utilisation_bad.log)"; } > $@
+
+# CLOCK REPORTS
+# One timing run for each mode, which the insertion check reads. A bad case is timed with
+# the routed design's extraction, which still fits: only the master of one buffer differs.
+CLOCK_TIMING = $(PNR_RUN_THREADS) $(OWN_THREADS) flow/clock_report.tcl
+WEAK_BUFFER   := HB1xp67_ASAP7_75t_L
+clock_report  = CLOCK_DEF=$(1) CLOCK_SPEF=$(OWN_SPEF) SDC_FILE=$(2) CLOCK_TABLE=$(3) $(CLOCK_TIMING) \
+  > $(basename $(3)).log 2>&1 || { tail -20 $(basename $(3)).log; exit 1; }
+
+$(OWN_WORK)/clock_%.txt: $(OWN_ROUTED_DEF) $(OWN_SPEF) constraints/%.sdc $(PLATFORM_DIR).manifest \
+                         $(STAMPS)/ownclock.sha
+	mkdir -p $(OWN_WORK)
+	$(call clock_report,$(OWN_ROUTED_DEF),constraints/$*.sdc,$@)
+
+# INSERTION DELAY
+# The bad case gives the clock buffer in front of the latest register the kit's weakest buffer, as a leaf
+# that lost its drive.
+INSERTION = $(PYTHON) flow/check_insertion.py --settings flow/settings.tcl
+
+$(OWN_DIR)/insertion.txt: $(OWN_WORK)/clock_func.txt $(OWN_WORK)/clock_shift.txt $(STAMPS)/ownclock.sha \
+                          $(STAMPS)/owninsert.sha
+	$(INSERTION) --table func=$(OWN_WORK)/clock_func.txt --table shift=$(OWN_WORK)/clock_shift.txt \
+	  | tee $(OWN_WORK)/insertion.log
+	$(PYTHON) tests/cases/insertion/weaken_clock_buffer.py $(OWN_ROUTED_DEF) $(OWN_WORK)/insertion_bad.def \
+	  "$$(awk '$$1 == "clk_core" && $$2 == "slow" && $$3 == "func" {print $$NF}' $(OWN_WORK)/insertion.log)" \
+	  $(WEAK_BUFFER)
+	$(call clock_report,$(OWN_WORK)/insertion_bad.def,$(FUNC_SDC),$(OWN_WORK)/insertion_bad_func.txt)
+	rm -f $(OWN_WORK)/insertion_bad.def
+	$(INSERTION) --table func=$(OWN_WORK)/insertion_bad_func.txt > $(OWN_WORK)/insertion_bad.log; status=$$?; \
+	  tail -1 $(OWN_WORK)/insertion_bad.log; \
+	  test $$status -eq 1 && tail -1 $(OWN_WORK)/insertion_bad.log | grep -q "^insertion: fail, clk_core largest"
+	{ cat $(OWN_WORK)/insertion.log; echo "bad case: $$(tail -1 $(OWN_WORK)/insertion_bad.log)"; } > $@
