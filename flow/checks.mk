@@ -30,15 +30,18 @@ STAMP_ownvt     := flow/cell_report.py flow/release.py tests/cases/vt_share
 STAMP_ownutil   := flow/check_utilisation.py flow/check_floorplan.py flow/settings.tcl tests/cases/utilisation
 STAMP_ownclock  := flow/clock_report.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
 STAMP_owninsert := flow/check_insertion.py flow/check_floorplan.py tests/cases/insertion
+STAMP_ownhold   := flow/sram_hold_report.py flow/check_insertion.py tests/cases/insertion
 
-.PHONY: own-checks check-scan-shift check-reset-x check-vt-share check-utilisation check-insertion
+.PHONY: own-checks check-scan-shift check-reset-x check-vt-share check-utilisation check-insertion \
+        check-sram-hold
 
-own-checks: check-scan-shift check-reset-x check-vt-share check-utilisation check-insertion
+own-checks: check-scan-shift check-reset-x check-vt-share check-utilisation check-insertion check-sram-hold
 check-scan-shift: $(OWN_DIR)/scan_shift.txt
 check-reset-x: $(OWN_DIR)/reset_x.txt
 check-vt-share: $(OWN_DIR)/vt_share.txt
 check-utilisation: $(OWN_DIR)/utilisation.txt
 check-insertion: $(OWN_DIR)/insertion.txt
+check-sram-hold: $(OWN_DIR)/sram_hold.txt
 
 # SCAN SHIFT
 # The bad case takes one stage out of chain 5, which must come out one shift early and inverted.
@@ -103,7 +106,7 @@ $(OWN_DIR)/utilisation.txt: $(OWN_FLOORPLAN_DEF) $(OWN_PLACED_DEF) $(OWN_ROUTED_
 	{ tail -1 $(OWN_WORK)/utilisation.log; echo "bad case: $$(tail -1 $(OWN_WORK)/utilisation_bad.log)"; } > $@
 
 # CLOCK REPORTS
-# One timing run for each mode, which the insertion check reads. A bad case is timed with
+# One timing run for each mode, which the insertion and SRAM hold checks read. A bad case is timed with
 # the routed design's extraction, which still fits: only the master of one buffer differs.
 CLOCK_TIMING = $(PNR_RUN_THREADS) $(OWN_THREADS) flow/clock_report.tcl
 WEAK_BUFFER   := HB1xp67_ASAP7_75t_L
@@ -133,3 +136,22 @@ $(OWN_DIR)/insertion.txt: $(OWN_WORK)/clock_func.txt $(OWN_WORK)/clock_shift.txt
 	  tail -1 $(OWN_WORK)/insertion_bad.log; \
 	  test $$status -eq 1 && tail -1 $(OWN_WORK)/insertion_bad.log | grep -q "^insertion: fail, clk_core largest"
 	{ cat $(OWN_WORK)/insertion.log; echo "bad case: $$(tail -1 $(OWN_WORK)/insertion_bad.log)"; } > $@
+
+# SRAM HOLD
+# A report for the run record that fails on negative hold slack alone. The bad case gives the channel buffer
+# of the macro clock pin with the least lead at the fast corner the kit's weakest buffer, so that the macro
+# takes its clock after the registers that feed it.
+SRAM_HOLD = $(PYTHON) flow/sram_hold_report.py
+
+$(OWN_DIR)/sram_hold.txt: $(OWN_WORK)/clock_func.txt $(OWN_WORK)/clock_shift.txt $(STAMPS)/ownclock.sha \
+                          $(STAMPS)/ownhold.sha
+	$(SRAM_HOLD) --table func=$(OWN_WORK)/clock_func.txt --table shift=$(OWN_WORK)/clock_shift.txt \
+	  | tee $(OWN_WORK)/sram_hold.log
+	$(PYTHON) tests/cases/insertion/weaken_clock_buffer.py $(OWN_ROUTED_DEF) $(OWN_WORK)/sram_hold_bad.def \
+	  "$$(awk '$$1 == "lead" && $$2 == "fast" {print $$NF; exit}' $(OWN_WORK)/sram_hold.log)" $(WEAK_BUFFER)
+	$(call clock_report,$(OWN_WORK)/sram_hold_bad.def,$(FUNC_SDC),$(OWN_WORK)/sram_hold_bad_func.txt)
+	rm -f $(OWN_WORK)/sram_hold_bad.def
+	$(SRAM_HOLD) --table func=$(OWN_WORK)/sram_hold_bad_func.txt > $(OWN_WORK)/sram_hold_bad.log; status=$$?; \
+	  tail -1 $(OWN_WORK)/sram_hold_bad.log; \
+	  test $$status -eq 1 && tail -1 $(OWN_WORK)/sram_hold_bad.log | grep -q "^sram_hold: fail, "
+	{ cat $(OWN_WORK)/sram_hold.log; echo "bad case: $$(tail -1 $(OWN_WORK)/sram_hold_bad.log)"; } > $@
