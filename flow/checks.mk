@@ -31,17 +31,21 @@ STAMP_ownutil   := flow/check_utilisation.py flow/check_floorplan.py flow/settin
 STAMP_ownclock  := flow/clock_report.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
 STAMP_owninsert := flow/check_insertion.py flow/check_floorplan.py tests/cases/insertion
 STAMP_ownhold   := flow/sram_hold_report.py flow/check_insertion.py tests/cases/insertion
+STAMP_ownrouted := flow/check_routed.py flow/check_floorplan.py flow/check_utilisation.py flow/settings.tcl \
+                   tests/cases/floorplan
 
 .PHONY: own-checks check-scan-shift check-reset-x check-vt-share check-utilisation check-insertion \
-        check-sram-hold
+        check-sram-hold check-routed
 
-own-checks: check-scan-shift check-reset-x check-vt-share check-utilisation check-insertion check-sram-hold
+own-checks: check-scan-shift check-reset-x check-vt-share check-utilisation check-insertion check-sram-hold \
+            check-routed
 check-scan-shift: $(OWN_DIR)/scan_shift.txt
 check-reset-x: $(OWN_DIR)/reset_x.txt
 check-vt-share: $(OWN_DIR)/vt_share.txt
 check-utilisation: $(OWN_DIR)/utilisation.txt
 check-insertion: $(OWN_DIR)/insertion.txt
 check-sram-hold: $(OWN_DIR)/sram_hold.txt
+check-routed: $(OWN_DIR)/routed.txt
 
 # SCAN SHIFT
 # The bad case takes one stage out of chain 5, which must come out one shift early and inverted.
@@ -155,3 +159,25 @@ $(OWN_DIR)/sram_hold.txt: $(OWN_WORK)/clock_func.txt $(OWN_WORK)/clock_shift.txt
 	  tail -1 $(OWN_WORK)/sram_hold_bad.log; \
 	  test $$status -eq 1 && tail -1 $(OWN_WORK)/sram_hold_bad.log | grep -q "^sram_hold: fail, "
 	{ cat $(OWN_WORK)/sram_hold.log; echo "bad case: $$(tail -1 $(OWN_WORK)/sram_hold_bad.log)"; } > $@
+
+# ROUTED LAYOUT
+# The small bad layout has a signal wire on M8 and must fail on that fault alone. With a netlist that feeds
+# the flop of chain 5 from scan_in[4], chain 5 must also come out open.
+ROUTED     = $(PYTHON) flow/check_routed.py --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef
+ROUTED_BAD = $(ROUTED) --floorplan tests/cases/floorplan/routed_m8.def --routed tests/cases/floorplan/routed_m8.def \
+  --chains tests/cases/floorplan/routed_m8_chains.txt
+
+$(OWN_DIR)/routed.txt: $(OWN_FLOORPLAN_DEF) $(OWN_ROUTED_DEF) $(OWN_NETLIST) $(OWN_CHAINS) \
+                       $(PLATFORM_DIR).manifest $(STAMPS)/ownrouted.sha
+	mkdir -p $(OWN_WORK)
+	$(ROUTED) --floorplan $(OWN_FLOORPLAN_DEF) --routed $(OWN_ROUTED_DEF) --netlist $(OWN_NETLIST) \
+	  --chains $(OWN_CHAINS) | tee $(OWN_WORK)/routed.log
+	$(ROUTED_BAD) --netlist tests/cases/floorplan/routed_m8.v > $(OWN_WORK)/routed_bad.log; status=$$?; \
+	  tail -1 $(OWN_WORK)/routed_bad.log; test $$status -eq 1 \
+	  && grep -q "^FAIL 1 signal nets are wired on M8" $(OWN_WORK)/routed_bad.log \
+	  && tail -1 $(OWN_WORK)/routed_bad.log | grep -q "^check_routed: fail, 1 faults"
+	$(ROUTED_BAD) --netlist tests/cases/floorplan/routed_chain_break.v > $(OWN_WORK)/routed_bad_chain.log; \
+	  status=$$?; grep "^FAIL chain" $(OWN_WORK)/routed_bad_chain.log; test $$status -eq 1 \
+	  && grep -q "^FAIL chain 5: scan_in\[5\] reaches nothing" $(OWN_WORK)/routed_bad_chain.log
+	{ tail -1 $(OWN_WORK)/routed.log; echo "bad case: $$(tail -1 $(OWN_WORK)/routed_bad.log)"; \
+	  echo "bad chain: $$(grep '^FAIL chain 5' $(OWN_WORK)/routed_bad_chain.log)"; } > $@
