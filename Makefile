@@ -175,7 +175,7 @@ STAMP_place     := flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(FUNC_
                    $(FLOW_OUT)/2_pdn.def
 STAMP_fpcheck   := flow/check_floorplan.py flow/settings.tcl tests/cases/floorplan
 STAMP_route     := flow/settings.tcl flow/route.tcl $(FUNC_SDC) $(FLOW_SDC) $(FLOW_OUT)/4_cts.def
-STAMP_eco       := flow/settings.tcl flow/eco.tcl $(FUNC_SDC) $(FLOW_SDC) $(FLOW_OUT)/5_route.def
+STAMP_eco       := flow/settings.tcl flow/eco.tcl $(FLOW_HOOKS)/eco_repair.tcl $(FUNC_SDC) $(FLOW_SDC) $(FLOW_OUT)/5_route.def
 STAMP_final     := flow/settings.tcl flow/final.tcl $(FUNC_SDC) $(FLOW_SDC) $(FLOW_OUT)/5_eco.def
 STAMP_gds       := flow/gds_merge.py $(FLOW_OUT)/final.def
 STAMP_cts       := flow/settings.tcl flow/cts.tcl $(FLOW_HOOKS)/cts_args.tcl $(FUNC_SDC) $(FLOW_SDC) \

@@ -85,14 +85,14 @@ set_propagated_clock [all_clocks]
 # the root gets a repeater half way, because wire delay does not shrink at the fast corner as buffer delay
 # does, and the lead is needed there.
 proc place_buffer {master name input x y} {
-  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] ${name}_buffer]
   set net [odb::dbNet_create $::block $name]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
-  set_dont_touch [get_cells $name]
+  set_dont_touch [get_cells ${name}_buffer]
   return $net
 }
 
@@ -198,8 +198,14 @@ puts "Clock: hold at the macro inputs before repair, fast corner"
 report_checks -path_delay min -corner fast -to $macro_inputs -format slack_only
 
 # REPAIR
+# Setup and the functional hold checks are repaired with scan_en held low, as the functional mode has it:
+# with scan_en left free the timer takes the scan flops' D setup from an arc that is about 20 ps shorter.
+# Hold on the scan inputs is then repaired with scan_en free.
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

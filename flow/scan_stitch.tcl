@@ -240,8 +240,9 @@ while {[llength [$root getITerms]] > $scan_enable_fanout} {
     incr buffers
   }
 }
-foreach object $tree {
-  $object setDoNotTouch 1
+# The buffers stay as built, and repair may still put repeaters on their long nets to meet the slew limit.
+foreach {buffer net} $tree {
+  $buffer setDoNotTouch 1
 }
 global_connect
 puts "Scan: scan_en drives $buffers buffers in $level levels, at most $scan_enable_fanout loads each"

@@ -136,5 +136,5 @@ foreach tag {L SL} {
 }
 
 # ECO
-set eco_setup_margin 3
-set eco_hold_margin 3
+set eco_setup_margin 5
+set eco_hold_margin 2
