@@ -35,7 +35,7 @@ def main():
             kit = next(line.split(None, 1)[1].strip() for line in handle if line.startswith("kit "))
         blocks = release.block_macros(args.platform)
         used = collections.Counter(master for master, _ in release.def_components(args.def_file)
-                                   if master in blocks)
+                                   if master in blocks or master in withdrawn)
         defined = release.gds_structures(args.gds) if args.gds else None
     except (OSError, ValueError, KeyError, StopIteration) as error:
         sys.exit(f"macros: cannot read {error}")
