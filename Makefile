@@ -282,8 +282,8 @@ $(PLACED_NETLIST): $(FLOW_OUT)/3_place.odb $(STAMPS)/netlist.sha
 	LAYOUT_DB=$(FLOW_OUT)/3_place.odb LAYOUT_NETLIST=$@ $(PNR_RUN) flow/write_netlist.tcl \
 	  > $(FLOW_LOGS)/3_place_netlist.log 2>&1 || { tail -20 $(FLOW_LOGS)/3_place_netlist.log; exit 1; }
 
-$(FLOW_OUT)/$(DESIGN).png: $(FLOW_OUT)/3_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_OUT)/3_place.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+$(FLOW_OUT)/$(DESIGN).png: $(FLOW_OUT)/6_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_OUT)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/picture.log; exit 1; }
 
@@ -300,3 +300,4 @@ $(FLOW_OUT)/check_floorplan.txt: $(FLOW_OUT)/3_place.odb $(STAMPS)/fpcheck.sha
 OWN_DEF        := $(FLOW_OUT)/final.def
 OWN_ROUTED_DEF := $(FLOW_OUT)/final.def
 include flow/checks.mk
+include flow/views.mk

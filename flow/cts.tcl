@@ -40,14 +40,20 @@ proc root_buffer {name x y} {
 set sinks [$port_net getITerms]
 set root_net [root_buffer clk_core_root $centre_x $centre_y]
 
-# The registers' root gets one more stage, which buys the macros their lead.
-set delay_inst [odb::dbInst_create $block [$db findMaster $register_delay_master] clk_core_delay_buffer]
-set delay_net [odb::dbNet_create $block clk_core_registers]
-$delay_net setSigType CLOCK
-[$delay_inst findITerm A] connect $root_net
-[$delay_inst findITerm Y] connect $delay_net
-$delay_inst setLocation $centre_x [expr {$centre_y - round(2 * 0.27 * $dbu)}]
-$delay_inst setPlacementStatus PLACED
+# The registers' root gets more stages, which buy the macros their lead.
+set delay_net $root_net
+set stage 0
+foreach master $register_delay_masters {
+  set delay_inst [odb::dbInst_create $block [$db findMaster $master] clk_core_delay_buffer_$stage]
+  set input $delay_net
+  set delay_net [odb::dbNet_create $block clk_core_registers_$stage]
+  $delay_net setSigType CLOCK
+  [$delay_inst findITerm A] connect $input
+  [$delay_inst findITerm Y] connect $delay_net
+  incr stage
+  $delay_inst setLocation $centre_x [expr {$centre_y - round(2 * $stage * 0.27 * $dbu)}]
+  $delay_inst setPlacementStatus PLACED
+}
 set macro_net [root_buffer clk_core_macros $centre_x [expr {$centre_y + round(2 * 0.27 * $dbu)}]]
 set macro_pins {}
 foreach iterm $sinks {

@@ -5,10 +5,10 @@ foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros and pins, without wires or the grid
+# Cells, macros, pins and the signal wires, without the grid
 save_image -width $::env(PICTURE_WIDTH) \
-  -display_option {{Nets/*} false} \
-  -display_option {{Shape Types/Routing/*} false} \
+  -display_option {{Nets/Power} false} \
+  -display_option {{Nets/Ground} false} \
   -display_option {{Misc/Instances/Names} false} \
   -display_option {{Misc/Scale bar} true} \
   -display_option {{Misc/Detailed view} true} \
