@@ -25,6 +25,10 @@ source [file dirname [info script]]/scan_stitch.tcl
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance $pin_corner_avoidance
 write_db $out_dir/3_2_scan.odb
 
+# PORT BUFFERS
+# Every switching port meets a buffer of its own, so that the logic behind it sees one known driver or load.
+buffer_ports -inputs -outputs
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -incremental -density $place_density
 write_db $out_dir/3_3_global.odb
