@@ -459,6 +459,35 @@ pins differ from their views, and the 32x46 model does not parse), so the
 project keeps its own model of each shape in ``rtl/models/``, with plain
 overwrite and two-port pins.
 
+Outline and floorplan
+---------------------
+
+The outline follows from the synthesised area at RTL freeze: 135,874 cells
+of 21,359 um2 and 44 macros of 26,983 um2 at 56% starting utilisation need a
+core of 86,325 um2, which at 1.5:1 is 359.9 x 239.9 um. The core is snapped
+to whole sites and to a row count four above a multiple of eight, so that
+the macros' M4 pins at the top and bottom edges lie on tracks:
+
+=====================  ====================  ==================
+item                   size                  note
+=====================  ====================  ==================
+core                   359.856 x 240.840 um  892 rows
+die                    362.016 x 243.000 um  1.49:1, east-west
+utilisation            55.8%                 at the floorplan
+core margin            1.08 um               four rows
+=====================  ====================  ==================
+
+Three macro rows run east-west. The north row holds lane 0's input buffer
+(west) and bin state (east), the south row lane 1's, mirrored about the
+centre line, and the centre row both lanes' FFT delay lines (west) and the
+correlator's even-bin banks with the reference table between them (east).
+Macros stand in facing pairs around their pin channel, 17.0 um wide in the
+outer rows and 11.0 um in the centre row, and pairs too close for rows are
+kept 1 um apart. Each macro sits with its pin column half way between two M5
+tracks. Samples enter on the west edge, the report leaves on the east edge,
+the register port is on the north edge, and ``clk_core``, ``rst_core_n`` and
+the scan ports are on the south edge, ``clk_core`` at its centre.
+
 Unit boundaries
 ---------------
 
