@@ -264,6 +264,18 @@ set outer_gap [expr {floor(($outer_spare - $outer_pairs * $outer_channel) / ($ou
 place_pairs [lane_row 0] $core_left $outer_channel $outer_gap top $core_top {MY R0}
 place_pairs [lane_row 1] $core_left $outer_channel $outer_gap bottom $core_bottom {R180 MX}
 
+# The east end of each outer row is flush with the core edge, so that no sliver of row is left beside it.
+# Its pins face west across its channel, so the half-track rule gives way here.
+foreach lane {0 1} {
+  set inst [lindex [pair_insts [lindex [lane_row $lane] end]] end]
+  set box [$inst getBBox]
+  set x [expr {$core_right - double([[$inst getMaster] getWidth]) / $dbu}]
+  set y [expr {double([$box yMin]) / $dbu}]
+  $inst setPlacementStatus PLACED
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [$inst getOrient] -exact
+  $inst setPlacementStatus FIRM
+}
+
 # The centre row leaves equal gaps at the die centre and at the east end.
 set centre_y [expr {($core_bottom + $core_top) / 2}]
 set fft_width [span_width $fft_pairs $channel_width]
