@@ -158,3 +158,16 @@ are covered by a named bench run or layout run. Bench runs are named as in
      - ``test=case_staging_reset``, the model's staging test, and the
        shared-units unit bench, whose core-reset sweep fails on a reference
        table that clears the staging register
+   * - R17
+     - A frame marked bad by an underrun or a sample-domain reset could, as
+       the plan read, still write the stored average and noise floor, and
+       as the first frame after reset seed them from unwritten samples,
+       because only dummy bins were discarded.
+     - minor
+     - A bad frame changes neither average nor floor and does not count as
+       the first frame. The bad mark travels in the frame's tag and reaches
+       the power unit with the first bin, which leaves after the last
+       sample is read. The RTL already did so; the specification and the
+       model now state it.
+     - ``test=case_bad_first`` (underrun and sample-domain reset) and the
+       model's bad-frame test
