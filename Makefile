@@ -138,6 +138,14 @@ model-tests:
 signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
+# The whole sign-off, outside CI: every result from the checkout to GDS, the command in full with its record,
+# and the project's own checks. It takes about 36 GB and 90 minutes at this size.
+SIGNOFF_JOBS ?= 6
+
+.PHONY: signoff
+signoff: gds check-floorplan check-route check-release own-checks views
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --record
+
 signoff-early: place
 	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(FLOW_OUT)/3_place.def --out $(BUILD)/signoff/early
 
