@@ -72,6 +72,52 @@ modes = ["func"]
 input_ns = [0.0, 0.347]
 output_ns = [0.0, 0.347]
 
+# CROSSINGS
+# Every crossing between the three clock domains and every reset pin, by scheme. The FIFO, bridge and reset
+# synchronisers are described in the specification's sample FIFO, register block and reset sections.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.wgray", "u_fifo.rgray", "u_fifo.ovf_toggle", "u_bridge.req_held", "u_bridge.ack_core"]
+reason = "Gray-coded FIFO pointers, the overflow toggle and the bridge's request and acknowledge levels, each into a two-flop synchroniser of the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n"]
+to = ["u_rst_smp.meta"]
+reason = "the sample reset pin, asynchronous, into its own domain's reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_fifo.w_hold_q", "u_rst_core.sync", "u_rst_reg.sync"]
+reason = "a domain's synchronised reset state, a level, into a synchroniser of another domain, which holds the FIFO pointers at zero or drops a pending register access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.mem"]
+to = ["u_fifo.r_data_n"]
+reason = "FIFO words, read in the core domain only once the synchronised write pointer covers them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.rdata_core"]
+to = ["u_bridge.reg_rdata"]
+reason = "read data held still through the handshake, loaded in the register domain once the synchronised acknowledge allows it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.write_held", "u_bridge.wdata_held", "u_bridge.addr_held"]
+to = ["u_bridge.acc_write", "u_bridge.acc_wdata", "u_bridge.acc_addr"]
+reason = "request fields held still through the handshake, loaded in the core domain once the synchronised request allows it"
+
+# The core and register reset pins also reach their domains' flops, and the other domains' reset
+# synchronisers, through the scan-mode bypass of their synchronisers, which synthesis merges into gates that
+# case analysis of scan_mode cannot close. With scan_mode low the pins reach only the first stage of their
+# own synchroniser. The bench runs resets/min_resets assert them alone and together in mid-traffic.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+reason = "asynchronous reset pins; beside their own synchroniser they reach flops only through the scan-mode bypass, which is off in functional mode"
+
 # COVERAGE
 # Cases in tests/cases/coverage_* come from tests/gen_coverage_cases.py.
 [[extra_bench]]

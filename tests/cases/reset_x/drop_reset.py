@@ -9,7 +9,7 @@ import sys
 # D pin are copied with the reset held at its released level, and the copy drives D. Every other flop keeps
 # the original gates.
 source, target, port, reset_port, liberty_folder = sys.argv[1:6]
-PASSING = ("BUF", "INV", "HB")
+PASSING = ("BUF", "INV", "HB", "CKINV")
 
 with open(source) as handle:
     text = handle.read()
@@ -33,7 +33,7 @@ def root(net):
     inverted = False
     while net in drivers and instances[drivers[net][0]][0].startswith(PASSING):
         master, pins, _ = instances[drivers[net][0]]
-        inverted ^= master.startswith("INV")
+        inverted ^= master.startswith(("INV", "CKINV"))
         net = pins["A"]
     return net, inverted
 
@@ -51,18 +51,17 @@ def function_of(master):
 
 
 # RESET SOURCE
-# The gate that turns the synchroniser and the pin into the domain's reset. Released, the synchroniser flops
-# hold 1 and the pin is 1; in reset both are 0. scan_mode is 0.
+# The gates that turn the synchroniser and the pin into the domain's reset; repair may have cloned the first
+# one. Released, the synchroniser flops hold 1 and the pin is 1; in reset both are 0. scan_mode is 0.
 sources = [name for name, (master, pins, _) in instances.items()
            if not master.startswith(PASSING + ("SDFH", "TIE")) and "Y" in pins
            and any(root(net)[0] == reset_port for pin, net in pins.items() if pin != "Y")]
-if len(sources) != 1:
-    sys.exit(f"{source}: {len(sources)} gates take {reset_port}, not one")
-reset_gate = sources[0]
-master, pins, _ = instances[reset_gate]
+if not sources:
+    sys.exit(f"{source}: no gate takes {reset_port}")
 
 
-def level(released):
+def level(gate, released):
+    master, pins, _ = instances[gate]
     scope = {}
     for pin, net in pins.items():
         if pin == "Y":
@@ -75,15 +74,17 @@ def level(released):
         elif base in drivers and instances[drivers[base][0]][0].startswith("SDFH"):
             value = not released
         else:
-            sys.exit(f"{source}: {reset_gate} input {pin} comes from {base}")
+            sys.exit(f"{source}: {gate} input {pin} comes from {base}")
         scope[pin] = value ^ inverted
     return eval(function_of(master), {}, scope)
 
 
-released_level = level(True)
-if released_level == level(False):
-    sys.exit(f"{source}: {reset_gate} ({master}) gives the same level in and out of reset")
-reset_net = pins["Y"]
+reset_levels = {}
+for gate in sources:
+    released_level = level(gate, True)
+    if released_level == level(gate, False):
+        sys.exit(f"{source}: {gate} ({instances[gate][0]}) gives the same level in and out of reset")
+    reset_levels[instances[gate][1]["Y"]] = released_level
 
 # FLOP BEHIND THE OUTPUT
 flop, _ = drivers.get(root(port)[0], (None, None))
@@ -106,8 +107,8 @@ def constant(value):
 
 def released(net):
     base, inverted = root(net)
-    if base == reset_net:
-        return constant(released_level ^ inverted)
+    if base in reset_levels:
+        return constant(reset_levels[base] ^ inverted)
     if net in copies:
         return copies[net]
     driver = drivers.get(net)
