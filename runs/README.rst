@@ -12,7 +12,20 @@ S1     90c5ed7     synthesis        +5 ideal    0           n/a    n/a       n/a
 S2     793c5f4     synthesis        -9.8 ideal  n/a         n/a    n/a       n/a    127,592 cells (72,243 at LANES=1)
 P1     88f8cd6     placement        -328.5      -597.7      n/a    n/a       n/a    155,543 cells, 54,715 placed
 P2     2af8729     placement        -13.1       -52.4       n/a    n/a       n/a    132,559 cells, 21,167 + 26,983
+C1     9223db1     GDS              +16.6       0           +6.9   0         0      clock tree record
+R1     84472c6     detailed route   not read    not read    n/a    0         411    first route
+F1     002aa27     full sign-off    +21.3       0           +4.9   0         pass   151,700 cells placed
+F2     fb189d0     full sign-off    +21.2       0           +4.9  0         pass   150,287 cells placed
+R2     8c5a6f0     GDS              +19.1       0           +5.8   0         0      third clock delay stage
 =====  ==========  ===============  ==========  ==========  =====  ========  =====  ============================
 
 Synthesis slack is the netlist timing of ``make timing`` (ideal clocks, no
 wires). S2's figure is the worst clk_core endpoint of that report.
+
+Slack from C1 on is on extracted wires after routing: the final stage's own
+report for C1 and R2, sign-off's for F1 and F2 (worst over modes and corners,
+hold at the fast corner). "DRC" is the router's marker count, or sign-off's
+deck for F1 and F2. Overflow is global routing's count of gcell edges over
+capacity without free tracks.
+R2's slack is sign-off's ``--only slack,clocks,electrical,parasitics`` run on
+that layout; the final stage's own report read +17.1 ps.

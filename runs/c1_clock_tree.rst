@@ -49,3 +49,18 @@ builder's own estimate.
 
 The wire estimate for clocks is M5's (the platform's default is 2.7 times
 its resistance). Trunk and upper clock nets route on M6 and M7.
+
+A third stage. Port buffers (``7e20dbe``) moved the logic enough that the
+least lead at the fast corner fell to 40.9 ps on ``fb189d0`` (lane 1's
+bin-state bank at the south row's east half), with hold there still +11.1 ps.
+A third LVT delay stage (``8c5a6f0``) gave:
+
+=================================  ===========  ===========
+routed layout                      ``fb189d0``  ``8c5a6f0``
+=================================  ===========  ===========
+macro lead, fast corner (ps)       40.9-79.3    46.9-87.6
+macro lead, slow corner (ps)       80.0-129.9   93.0-143.7
+SRAM input hold, fast corner       +11.1 ps     +13.0 ps
+clk_core insertion, slow corner    339.1 ps     351.5 ps
+setup, slow / hold, fast (flow)    +15.1 / +5.9 +17.1 / +5.8
+=================================  ===========  ===========
