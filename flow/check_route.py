@@ -52,8 +52,6 @@ def worst_slacks(path):
                 current[" ".join(fields[:-1])] = float(fields[-1])
             except ValueError:
                 raise ValueError(f"{path}: unreadable slack line {line!r}")
-            if len(tables) == 3 and current is None:
-                break
     if len(tables) < 3 or not all(tables[:3]):
         raise ValueError(f"{path}: expected three slack tables, found {len(tables)}")
     return tables[:3]

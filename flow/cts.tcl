@@ -204,14 +204,7 @@ puts "Clock: hold at the macro inputs before repair, fast corner"
 report_checks -path_delay min -corner fast -to $macro_inputs -format slack_only
 
 # REPAIR
-# Setup and the functional hold checks are repaired with scan_en held low, as the functional mode has it:
-# with scan_en left free the timer takes the scan flops' D setup from an arc that is about 20 ps shorter.
-# Hold on the scan inputs is then repaired with scan_en free.
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_setup_and_hold $setup_margin $hold_margin
 detailed_placement
 check_placement
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -23,14 +23,7 @@ write_db $out_dir/5_1_global.odb
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
-# Setup and the functional hold checks are repaired with scan_en held low, as the functional mode has it:
-# with scan_en left free the timer takes the scan flops' D setup from an arc that is about 20 ps shorter.
-# Hold on the scan inputs is then repaired with scan_en free.
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_setup_and_hold $setup_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/5_2_congestion.rpt
 estimate_parasitics -global_routing

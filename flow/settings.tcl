@@ -125,6 +125,17 @@ set insertion_limit 380
 set hold_margin 5
 set setup_margin 5
 
+# Setup and the functional hold checks are repaired with scan_en held low, as the functional mode has it:
+# with scan_en left free the timer takes the scan flops' D setup from an arc that is about 20 ps shorter.
+# Hold on the scan inputs is then repaired with scan_en free.
+proc repair_setup_and_hold {setup_margin hold_margin} {
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+}
+
 # ROUTING
 set routing_adjustment 0.25
 set route_iterations 64
