@@ -4,6 +4,9 @@ PNR_EXE   := laypnr
 SIM_EXE   := poppy
 EQ_EXE    := eqcheck
 
+# The equivalence wrapper, which the Makefile reaches by this name alone.
+EQUIV_SCRIPT := tools/eqcheck.py
+
 # A session of the router, for Tcl scripts in OpenROAD's commands.
 PNR_RUN   := $(PNR_EXE) -no_init -exit -threads $(THREADS)
 
@@ -32,31 +35,31 @@ $(TIMING_DIR)/%/summary.txt: $(NETLIST) $(STAMPS)/timing.sha
 	cat $@
 
 # EQUIVALENCE
-$(EQCHECK_DIR)/passed: $(NETLIST) $(STAMPS)/eqcheck.sha
-	$(PYTHON) tools/eqcheck.py --top $(DESIGN) --netlist $(NETLIST) --stages $(SYNTH_DIR)/stages \
+$(EQUIV_DIR)/passed: $(NETLIST) $(STAMPS)/equivalence.sha
+	$(PYTHON) $(EQUIV_SCRIPT) --top $(DESIGN) --netlist $(NETLIST) --stages $(SYNTH_DIR)/stages \
 	  --platform $(PLATFORM_DIR) --vt $(VT_LIST) --lanes $(LANES) --clocks $(CLOCKS) --resets $(RESETS) \
-	  --threads $(THREADS) --wall 5400 --out $(EQCHECK_DIR) $(RTL_FILES)
+	  --threads $(THREADS) --wall 5400 --out $(EQUIV_DIR) $(RTL_FILES)
 	touch $@
 
 # EQUIVALENCE OF THE PLACED NETLIST
 # Scan is held off and the scan outputs are taken off both designs. Taps are left out of the copy.
-EQCHECK_LAYOUT = $(PYTHON) tools/eqcheck.py --top $(DESIGN) --stages $(SYNTH_DIR)/stages \
+EQCHECK_LAYOUT = $(PYTHON) $(EQUIV_SCRIPT) --top $(DESIGN) --stages $(SYNTH_DIR)/stages \
   --platform $(PLATFORM_DIR) --vt $(VT_LIST) --lanes $(LANES) --clocks $(CLOCKS) --resets $(RESETS) \
   --constant $(SCAN_ENABLE)=0 --remove-port $(SCAN_OUTPUTS) --threads $(THREADS) --wall 3600
 
-$(EQLAYOUT_DIR)/passed: $(LAYOUT_NETLIST) $(STAMPS)/eqcheck.sha
-	mkdir -p $(EQLAYOUT_DIR)
+$(EQUIV_LAYOUT_DIR)/passed: $(LAYOUT_NETLIST) $(STAMPS)/equivalence.sha
+	mkdir -p $(EQUIV_LAYOUT_DIR)
 	rm -f $@
-	$(EQCHECK_LAYOUT) --netlist $(LAYOUT_NETLIST) --out $(EQLAYOUT_DIR)/placed $(RTL_FILES)
+	$(EQCHECK_LAYOUT) --netlist $(LAYOUT_NETLIST) --out $(EQUIV_LAYOUT_DIR)/placed $(RTL_FILES)
 	touch $@
 
 # The bad case flips the driver of rpt_valid, which is low from reset, and must end in a difference that
 # eqcheck reports, never in an error or a time-out.
-$(EQLAYOUT_DIR)/bad.txt: $(LAYOUT_NETLIST) $(STAMPS)/eqcheck.sha tests/cases/layout_netlist_bad.py
-	mkdir -p $(EQLAYOUT_DIR)
-	$(PYTHON) tests/cases/layout_netlist_bad.py $(LAYOUT_NETLIST) $(EQLAYOUT_DIR)/bad.v rpt_valid
-	$(EQCHECK_LAYOUT) --netlist $(EQLAYOUT_DIR)/bad.v --out $(EQLAYOUT_DIR)/bad $(RTL_FILES) \
-	  > $(EQLAYOUT_DIR)/bad.log 2>&1; status=$$?; grep -E "Verdict|^eqcheck:" $(EQLAYOUT_DIR)/bad.log; \
-	  test $$status -eq 1 && grep -q '"verdict":"NOT-EQUIVALENT"' $(EQLAYOUT_DIR)/bad/report.json
-	grep -o '"why":"[^"]*"' $(EQLAYOUT_DIR)/bad/report.json > $@
+$(EQUIV_LAYOUT_DIR)/bad.txt: $(LAYOUT_NETLIST) $(STAMPS)/equivalence.sha tests/cases/layout_netlist_bad.py
+	mkdir -p $(EQUIV_LAYOUT_DIR)
+	$(PYTHON) tests/cases/layout_netlist_bad.py $(LAYOUT_NETLIST) $(EQUIV_LAYOUT_DIR)/bad.v rpt_valid
+	$(EQCHECK_LAYOUT) --netlist $(EQUIV_LAYOUT_DIR)/bad.v --out $(EQUIV_LAYOUT_DIR)/bad $(RTL_FILES) \
+	  > $(EQUIV_LAYOUT_DIR)/bad.log 2>&1; status=$$?; grep -E "Verdict|^eqcheck:" $(EQUIV_LAYOUT_DIR)/bad.log; \
+	  test $$status -eq 1 && grep -q '"verdict":"NOT-EQUIVALENT"' $(EQUIV_LAYOUT_DIR)/bad/report.json
+	grep -o '"why":"[^"]*"' $(EQUIV_LAYOUT_DIR)/bad/report.json > $@
 	cat $@
