@@ -17,11 +17,11 @@ PLATFORM_DIR := $(abspath $(BUILD)/platform/asap7)
 SYNTH_DIR    := $(abspath $(BUILD)/synth)
 NETLIST      := $(SYNTH_DIR)/$(DESIGN).v
 TIMING_DIR   := $(abspath $(BUILD)/synth/timing)
-EQCHECK_DIR  := $(abspath $(BUILD)/eqcheck)
+EQUIV_DIR    := $(abspath $(BUILD)/equivalence)
 FLOW_OUT     := $(abspath $(BUILD)/flow)
 PLACED_NETLIST := $(FLOW_OUT)/3_place.v
 LAYOUT_NETLIST := $(FLOW_OUT)/final.v
-EQLAYOUT_DIR := $(abspath $(BUILD)/eqcheck_layout)
+EQUIV_LAYOUT_DIR := $(abspath $(BUILD)/equivalence_layout)
 CHECKS_DIR   := $(abspath $(BUILD)/checks)
 
 # INPUTS OF THE STEPS
@@ -43,11 +43,11 @@ SHELL        := /bin/bash
 
 export DESIGN LANES PLATFORM_DIR SYNTH_DIR NETLIST VT_LIST THREADS FLOW_OUT
 
-.PHONY: all platform synth timing memory-map check-release eqcheck eqcheck-layout eqcheck-layout-bad flow \
-        test-checks ci clean FORCE
+.PHONY: all platform synth timing memory-map check-release equivalence equivalence-layout equivalence-layout-bad \
+        flow test-checks ci clean FORCE
 .DELETE_ON_ERROR:
 
-all: platform synth timing memory-map check-release test-checks eqcheck flow
+all: platform synth timing memory-map check-release test-checks equivalence flow
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its inputs changes, so a step reruns on new content and
@@ -61,7 +61,7 @@ STAMP_cells    := flow/cell_report.py flow/release.py
 STAMP_map      := flow/memory_map.py flow/release.py $(RELEASE_DATA)
 STAMP_release  := flow/check_release.py flow/release.py $(RELEASE_DATA)
 STAMP_checks   := flow/test_checks.py $(wildcard tests/cases/release_* tests/cases/cells_* tests/cases/timing_*)
-STAMP_eqcheck  := tools/eqcheck.py
+STAMP_equivalence = $(EQUIV_SCRIPT)
 
 $(STAMPS)/%.sha: FORCE
 	@$(PYTHON) flow/stamp.py $@ $(STAMP_$*)
@@ -113,10 +113,10 @@ $(CHECKS_DIR)/passed: $(PLATFORM_DIR).manifest $(NETLIST) $(STAMPS)/checks.sha $
 
 # EQUIVALENCE
 # The rules are in tools/tools.mk. The placed netlist is compared with scan held off and the scan outputs
-# taken off both designs. eqcheck-layout-bad shows that check failing on a copy with one gate changed.
-eqcheck: $(EQCHECK_DIR)/passed
-eqcheck-layout: $(EQLAYOUT_DIR)/passed
-eqcheck-layout-bad: $(EQLAYOUT_DIR)/bad.txt
+# taken off both designs. equivalence-layout-bad shows that check failing on a copy with one gate changed.
+equivalence: $(EQUIV_DIR)/passed
+equivalence-layout: $(EQUIV_LAYOUT_DIR)/passed
+equivalence-layout-bad: $(EQUIV_LAYOUT_DIR)/bad.txt
 
 # LAYOUT
 # The layout's stages add themselves as prerequisites of flow.
@@ -128,7 +128,7 @@ flow: synth timing
 SIGNOFF      := signoff
 SIGNOFF_CFG  := signoff/$(DESIGN).toml
 CI_STEPS     := model-tests signoff-function test-checks flow picture check-release signoff-early check-route \
-                eqcheck eqcheck-layout own-checks
+                equivalence equivalence-layout own-checks
 
 .PHONY: model-tests signoff-function signoff-early
 
@@ -159,7 +159,7 @@ ci:
 	echo "$$passed passed, 0 failed"
 
 clean:
-	rm -rf $(BUILD)/platform $(BUILD)/synth $(BUILD)/eqcheck $(BUILD)/checks $(BUILD)/stamps \
+	rm -rf $(BUILD)/platform $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/checks $(BUILD)/stamps \
 	  $(BUILD)/memory_map.* $(BUILD)/check_release.txt
 
 FORCE:
