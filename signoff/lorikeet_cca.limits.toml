@@ -1,7 +1,7 @@
 # Lorikeet-CCA: the specification's limits for the block, one flat level.
 kind = "block"
 kit = "asap7"
-cells = 170000                 # twice the planned 85,000 cells at LANES = 2
+cells = 170000                 # twice the estimate of 85,000 cells at LANES = 2
 
 [limits]
 ir_drop_pct = 3                # static drop per rail
@@ -72,3 +72,8 @@ max = 2200
 [[goal]]
 figure = "bench_frames_lost"
 max = 0
+
+# Outline fixed at RTL freeze: 56% starting utilisation of the synthesised area, 1.49:1.
+[[goal]]
+figure = "die_area_um2"
+max = 87970
