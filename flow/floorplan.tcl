@@ -26,8 +26,8 @@ foreach inst [$block getInsts] {
 }
 
 # CORE SIZE
-# The core height is a whole number of rows, 4 more than a multiple of 8, so that
-# macros flush with the top and bottom edges have their M4 pins on tracks.
+# The outline was fixed at RTL freeze from the synthesised area. Its row count is 4 more than a multiple
+# of 8, so that macros flush with the top and bottom edges have their M4 pins on tracks.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite asap7sc7p5t]
   if {$site ne "NULL"} {
@@ -39,25 +39,16 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set ram_height 42.0
 set ram_width 16.72
 
-set core_area [expr {($cell_area + $macro_area) / $target_utilisation}]
-set core_width [expr {sqrt($core_area * $aspect_ratio)}]
-set core_height [expr {$core_width / $aspect_ratio}]
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
 
 set min_height [expr {3 * $ram_height + 2 * $min_band_height}]
 set min_width [expr {7 * (2 * $ram_width + $min_channel_width)}]
-if {$core_height < $min_height || $core_width < $min_width} {
-  puts "Floorplan: area gives $core_width x $core_height um, below the macro rows' $min_width x $min_height"
-  set core_height [expr {max($core_height, $min_height)}]
-  set core_width [expr {max($core_width, $min_width)}]
+if {$core_height < $min_height || $core_width < $min_width || $core_rows % 8 != 4} {
+  error "Floorplan: core $core_width x $core_height um ($core_rows rows) does not hold the macro rows ($min_width x $min_height) with their pins on tracks"
 }
-
-set rows [expr {int(round($core_height / $row_height))}]
-set rows [expr {$rows - ($rows % 8) + 4}]
-set sites [expr {int(round($core_width / $site_width))}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 
 set core_left $core_margin
 set core_bottom $core_margin

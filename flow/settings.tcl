@@ -53,9 +53,10 @@ proc read_corner_libraries {} {
 }
 
 # FLOORPLAN
+set core_rows 892                ;# outline fixed at RTL freeze, 240.840 um
+set core_sites 6664              ;# 359.856 um
 set target_utilisation 0.56     ;# cells and macros over the core, from the synthesized netlist
 set utilisation_tolerance 0.01
-set aspect_ratio 1.5            ;# width over height
 set core_margin 1.08            ;# die edge to core edge, 4 rows and 20 sites
 set channel_width 11.0          ;# pin channel between the two macros of a pair
 set min_channel_width 9.0
