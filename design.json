@@ -25,6 +25,7 @@
     "rtl/reg_block.sv",
     "rtl/reg_bridge.sv",
     "rtl/report_fifo.sv",
+    "rtl/reset_bypass.sv",
     "rtl/reset_sync.sv",
     "rtl/sample_fifo.sv",
     "rtl/sram_sp_256x64.sv",

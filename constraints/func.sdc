@@ -66,10 +66,8 @@ foreach {clock budget chains} {clk_core 347 {0 1 2 3 4 5 6 7} clk_smp 1562 {8} c
 
 # RESET INPUTS
 # Each reset is asynchronous at the pin and, while scan_mode is low, enters only the first flop of its
-# domain's synchroniser, bounded by one period of that clock. The scan bypass of the synchroniser is merged
-# into gates that case analysis cannot close, so the pin also seems to reach the flops of its domain and the
-# reset synchronisers of other domains. Those paths carry the reset only while scan_mode is high, and they are
-# bounded by the shift period.
+# domain's synchroniser, bounded by one period of that clock. The synchroniser's scan bypass is closed by
+# case analysis of scan_mode.
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_smp [get_ports rst_smp_n]
 set_input_delay 0 -clock clk_reg [get_ports rst_reg_n]
@@ -83,8 +81,7 @@ set_max_delay 3125 -ignore_clock_latency -from [get_ports rst_smp_n] -to [get_ce
 # rst_reg_n into the register reset synchroniser.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_reg_n] -to [get_cells u_rst_reg.meta*]
 
-# Every reset pin through the scan bypass, and hold from the pins, which change at any time.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_core_n rst_smp_n rst_reg_n}]
+# Hold from the pins, which change at any time.
 set_false_path -hold -from [get_ports {rst_core_n rst_smp_n rst_reg_n}]
 
 # SAMPLE FIFO CROSSINGS

@@ -54,7 +54,10 @@ Each domain has an active-low reset (``rst_core_n``, ``rst_smp_n``,
 each domain samples it, and every functional flop of that domain takes a
 synchronous reset from the synchroniser's output, because the ASAP7 scan flops
 have no asynchronous reset. In ``scan_mode`` each synchroniser output is
-replaced by its pin. SRAM contents are never reset.
+replaced by its pin. The bypass is a gate of its own, the pin ANDed with
+``scan_mode`` on a kept wire, so that with ``scan_mode`` low the pin reaches
+only the first flop of its own synchroniser and the sign-off crossing check
+can verify it. SRAM contents are never reset.
 
 Each domain's reset state crosses to the domains that need it through a
 further two-flop synchroniser:

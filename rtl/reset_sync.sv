@@ -8,6 +8,7 @@ module reset_sync (
 
   logic meta;
   logic sync;
+  logic rst_n_out;
 
   always_ff @(posedge clk) begin
     meta <= rst_n;
@@ -15,6 +16,8 @@ module reset_sync (
   end
 
   // Scan shift and capture take the reset straight from the pin.
-  assign rst = scan_mode ? ~rst_n : ~sync;
+  reset_bypass u_bypass (.scan_mode(scan_mode), .pin_n(rst_n), .sync_n(sync), .rst_n(rst_n_out));
+
+  assign rst = ~rst_n_out;
 
 endmodule

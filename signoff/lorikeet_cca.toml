@@ -82,9 +82,21 @@ reason = "Gray-coded FIFO pointers, the overflow toggle and the bridge's request
 
 [[crossing]]
 scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_rst_core.meta"]
+reason = "the core reset pin, asynchronous, into its own domain's reset synchroniser; the scan-mode bypass is closed while scan_mode is low"
+
+[[crossing]]
+scheme = "reset"
 from = ["rst_smp_n"]
 to = ["u_rst_smp.meta"]
-reason = "the sample reset pin, asynchronous, into its own domain's reset synchroniser"
+reason = "the sample reset pin, asynchronous, into its own domain's reset synchroniser; the scan-mode bypass is closed while scan_mode is low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_rst_reg.meta"]
+reason = "the register reset pin, asynchronous, into its own domain's reset synchroniser; the scan-mode bypass is closed while scan_mode is low"
 
 [[crossing]]
 scheme = "reset"
@@ -108,15 +120,6 @@ scheme = "qualified"
 from = ["u_bridge.write_held", "u_bridge.wdata_held", "u_bridge.addr_held"]
 to = ["u_bridge.acc_write", "u_bridge.acc_wdata", "u_bridge.acc_addr"]
 reason = "request fields held still through the handshake, loaded in the core domain once the synchronised request allows it"
-
-# The core and register reset pins also reach their domains' flops, and the other domains' reset
-# synchronisers, through the scan-mode bypass of their synchronisers, which synthesis merges into gates that
-# case analysis of scan_mode cannot close. With scan_mode low the pins reach only the first stage of their
-# own synchroniser. The bench runs resets/min_resets assert them alone and together in mid-traffic.
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_reg_n"]
-reason = "asynchronous reset pins; beside their own synchroniser they reach flops only through the scan-mode bypass, which is off in functional mode"
 
 # COVERAGE
 # Cases in tests/cases/coverage_* come from tests/gen_coverage_cases.py.

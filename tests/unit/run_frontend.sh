@@ -9,6 +9,7 @@ mkdir -p "$out"
 sources=(
   rtl/lkt_pkg.sv
   rtl/cdc_sync.sv
+  rtl/reset_bypass.sv
   rtl/reset_sync.sv
   rtl/models/fakeram_256x64.sv
   rtl/sram_sp_256x64.sv

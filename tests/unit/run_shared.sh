@@ -10,7 +10,7 @@ fi
 mkdir -p "$out"
 
 # LINT
-rtl=(rtl/lkt_pkg.sv rtl/cdc_sync.sv rtl/reset_sync.sv rtl/models/fakeram_256x64.sv rtl/sram_sp_256x64.sv
+rtl=(rtl/lkt_pkg.sv rtl/cdc_sync.sv rtl/reset_bypass.sv rtl/reset_sync.sv rtl/models/fakeram_256x64.sv rtl/sram_sp_256x64.sv
      rtl/ref_table.sv rtl/reg_bridge.sv rtl/reg_block.sv rtl/decision.sv rtl/report_fifo.sv)
 for top in ref_table reg_bridge reg_block decision report_fifo; do
   verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module "$top" "${rtl[@]}" > "$out/lint_$top.log" 2>&1 \

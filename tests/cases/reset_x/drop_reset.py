@@ -51,40 +51,72 @@ def function_of(master):
 
 
 # RESET SOURCE
-# The gates that turn the synchroniser and the pin into the domain's reset; repair may have cloned the first
-# one. Released, the synchroniser flops hold 1 and the pin is 1; in reset both are 0. scan_mode is 0.
-sources = [name for name, (master, pins, _) in instances.items()
-           if not master.startswith(PASSING + ("SDFH", "TIE")) and "Y" in pins
-           and any(root(net)[0] == reset_port for pin, net in pins.items() if pin != "Y")]
-if not sources:
-    sys.exit(f"{source}: no gate takes {reset_port}")
+# The gates that turn the synchroniser and the pin into the domain's reset, found forward from the pin and
+# the synchroniser's flops for as long as their level follows from those alone; repair may have cloned some.
+# Released, the synchroniser flops hold 1 and the pin is 1; in reset both are 0. scan_mode is 0.
+readers = {}
+for name, (master, pins, _) in instances.items():
+    for pin, net in pins.items():
+        if pin not in ("Y", "QN", "H", "L"):
+            readers.setdefault(net, []).append(name)
+
+stages = set()
+for name, (master, pins, _) in instances.items():
+    if master.startswith("SDFH") and root(pins["D"])[0] == reset_port:
+        stages.add(name)
+for name, (master, pins, _) in instances.items():
+    base = root(pins["D"])[0] if master.startswith("SDFH") else None
+    if base in drivers and drivers[base][0] in stages:
+        stages.add(name)
+if not stages:
+    sys.exit(f"{source}: no synchroniser flop takes {reset_port}")
+
+levels = {}
 
 
-def level(gate, released):
+def net_level(net, released):
+    if net == reset_port:
+        return released
+    if net == "scan_mode":
+        return False
+    if net in levels:
+        return levels[net][released]
+    driver = drivers.get(net)
+    if driver and driver[0] in stages:
+        return not released
+    return None
+
+
+def gate_level(gate, released):
     master, pins, _ = instances[gate]
     scope = {}
     for pin, net in pins.items():
         if pin == "Y":
             continue
-        base, inverted = root(net)
-        if base == reset_port:
-            value = released
-        elif base == "scan_mode":
-            value = False
-        elif base in drivers and instances[drivers[base][0]][0].startswith("SDFH"):
-            value = not released
-        else:
-            sys.exit(f"{source}: {gate} input {pin} comes from {base}")
-        scope[pin] = value ^ inverted
+        value = net_level(net, released)
+        if value is None:
+            return None
+        scope[pin] = value
     return eval(function_of(master), {}, scope)
 
 
-reset_levels = {}
-for gate in sources:
-    released_level = level(gate, True)
-    if released_level == level(gate, False):
-        sys.exit(f"{source}: {gate} ({instances[gate][0]}) gives the same level in and out of reset")
-    reset_levels[instances[gate][1]["Y"]] = released_level
+frontier = [reset_port] + [instances[flop][1]["QN"] for flop in stages]
+while frontier:
+    net = frontier.pop()
+    for gate in readers.get(net, []):
+        master, pins, _ = instances[gate]
+        if master.startswith(("SDFH", "TIE")) or "Y" not in pins or pins["Y"] in levels:
+            continue
+        released_level = gate_level(gate, True)
+        reset_level = gate_level(gate, False)
+        if released_level is None or reset_level is None:
+            continue
+        levels[pins["Y"]] = {True: released_level, False: reset_level}
+        frontier.append(pins["Y"])
+
+reset_levels = {net: level[True] for net, level in levels.items() if level[True] != level[False]}
+if not reset_levels:
+    sys.exit(f"{source}: no gate turns {reset_port} into a reset")
 
 # FLOP BEHIND THE OUTPUT
 flop, _ = drivers.get(root(port)[0], (None, None))
