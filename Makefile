@@ -123,20 +123,30 @@ equivalence-layout-bad: $(EQUIV_LAYOUT_DIR)/bad.txt
 flow: synth timing
 
 # CONTINUOUS INTEGRATION
-# The model's tests, the sign-off groups that need only sources, the flow at full size through placement
-# with its checks, the early sign-off on the placed layout, and equivalence. Any failure stops the run.
+# The model's tests, the sign-off groups that need only sources, the checks on bad inputs, the flow at full
+# size to GDS with its checks, the early sign-off on the placed layout, equivalence and the own checks. Any
+# failure stops the run.
 SIGNOFF      := signoff
 SIGNOFF_CFG  := signoff/$(DESIGN).toml
 CI_STEPS     := model-tests signoff-function test-checks flow picture check-release signoff-early check-route \
                 equivalence equivalence-layout own-checks
 
-.PHONY: model-tests signoff-function signoff-early
+# The steps run side by side as far as their inputs allow. Every step's thread count is fixed, so that the
+# steps that overlap fill the 15 cores of the CI machine without crowding them: 8 for the layout stages
+# (about 5 busy), 4 for equivalence, 3 for each own check and the cores given to each sign-off run here.
+CI_JOBS        := 6
+FUNCTION_CORES := 5
+EARLY_CORES    := 6
+CI_DONE        := $(addprefix ci-done-,$(CI_STEPS))
+
+.PHONY: model-tests signoff-function signoff-early $(CI_DONE)
 
 model-tests:
 	$(PYTHON) -m pytest -q model/tests
 
 signoff-function:
-	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(FUNCTION_CORES) --only lock,design,bench,mutants,coverage \
+	  --out $(BUILD)/signoff/function
 
 # The whole sign-off, outside CI: every result from the checkout to GDS, the command in full with its record,
 # and the project's own checks. It takes about 36 GB and 90 minutes at this size.
@@ -147,16 +157,22 @@ signoff: gds check-floorplan check-route check-release own-checks views
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --record
 
 signoff-early: place
-	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(FLOW_OUT)/3_place.def --out $(BUILD)/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(EARLY_CORES) --early $(FLOW_OUT)/3_place.def --out $(BUILD)/signoff/early
 
+# One make runs every step, so that a result that two steps need is built once. Each step's output is
+# printed whole when it ends, and the time since the start when it has passed.
 ci:
-	@passed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; echo "$$passed passed, 1 failed"; exit 1; }; \
-	  passed=$$((passed + 1)); \
-	done; \
-	echo "$$passed passed, 0 failed"
+	@start=$$(date +%s); passed=$$(mktemp); \
+	CI_START=$$start CI_PASSED=$$passed $(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target $(CI_DONE); \
+	status=$$?; count=$$(wc -l < $$passed); rm -f $$passed; seconds=$$(( $$(date +%s) - start )); \
+	printf "ci: %d passed, %d failed or not run, %d:%02d\n" $$count $$(( $(words $(CI_STEPS)) - count )) \
+	  $$(( seconds / 60 )) $$(( seconds % 60 )); \
+	exit $$status
+
+$(CI_DONE): ci-done-%: %
+	@seconds=$$(( $$(date +%s) - $${CI_START:-$$(date +%s)} )); \
+	printf "ci: %s passed at %d:%02d\n" $* $$(( seconds / 60 )) $$(( seconds % 60 )); \
+	if [ -n "$$CI_PASSED" ]; then echo $* >> $$CI_PASSED; fi
 
 clean:
 	rm -rf $(BUILD)/platform $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/checks $(BUILD)/stamps \
