@@ -311,6 +311,19 @@ $(FLOW_OUT)/$(DESIGN).png: $(FLOW_OUT)/6_final.odb flow/picture.tcl
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/picture.log; exit 1; }
 
+# SMALL PICTURE
+# Macros by kind, the standard-cell area and the pins on their sides, without wires, for the README.
+PICTURE_SMALL_WIDTH := 800
+
+.PHONY: picture-small
+picture-small: $(FLOW_OUT)/$(DESIGN)_small.png
+
+$(FLOW_OUT)/$(DESIGN)_small.png: $(FLOW_OUT)/6_final.odb flow/picture_small.py
+	$(KLAYOUT_PYTHON) flow/picture_small.py --def $(FLOW_OUT)/final.def $(addprefix --lef ,$(GDS_LEFS)) \
+	  --width $(PICTURE_SMALL_WIDTH) --out $@ > $(FLOW_LOGS)/picture_small.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/picture_small.log; exit 1; }
+	tail -1 $(FLOW_LOGS)/picture_small.log
+
 # The check must also fail, with its verdict and not an error, on the bad layout in tests/cases.
 $(FLOW_OUT)/check_floorplan.txt: $(FLOW_OUT)/3_place.odb $(STAMPS)/fpcheck.sha
 	$(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
