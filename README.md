@@ -8,7 +8,12 @@ long-training spectra, and reports per-subchannel energy and preamble flags to
 the MAC. It is one flat block on ASAP7 at 1.44 GHz with 44 SRAM macros of the
 current memory release, which no longer offers the 256x128 macro.
 
-![Routed block](runs/routed.png)
+![Routed block](runs/layout_small.png)
+
+The routed block, 362 x 243 um: the 256x64 SRAMs in blue and the 128x64,
+64x64 and 32x46 register files in green, orange and purple, the standard
+cells in grey, and the pins in red with the buses of each side
+(`make picture-small`). `runs/routed.png` shows the wires.
 
 The block is **not signed off**. It is routed to GDS, and the full sign-off
 run F2 on the frozen RTL ended `SIGNOFF FAIL` with 27 checks passed and one
@@ -94,8 +99,8 @@ the full `signoff run` and the own checks; it runs outside CI. `make views`
 builds the hand-off views in `build/views/`: GDS, abstract LEF, Liberty for
 the slow, typical and fast corners, netlist, SPEF, both modes' SDC and the
 list of release macros. Other targets: `make synth`, `make place`,
-`make cts`, `make route`, `make gds`, `make picture`, `make own-checks`, and
-`tb/run.sh` for the bench alone.
+`make cts`, `make route`, `make gds`, `make picture`, `make picture-small`,
+`make own-checks`, and `tb/run.sh` for the bench alone.
 
 The project needs the installed `signoff` command, whose verdict is the
 project's sign-off, and the team's synthesis, layout, simulation and
