@@ -18,7 +18,7 @@ proc add_to {name key value} {
 set module ""
 set in_submodules 0
 set design_cells ""
-set places [dict create $top 1]
+set children [dict create]
 set counts [dict create]
 set file [open $report]
 while {[gets $file line] >= 0} {
@@ -34,9 +34,9 @@ while {[gets $file line] >= 0} {
       regexp {^\s+(\d+)\s+[0-9.]+ cells$} $line -> design_cells
     }
   } elseif {[regexp {^\s+\d+\s+- submodules$} $line]} {
-    set in_submodules [expr {$module eq $top}]
+    set in_submodules 1
   } elseif {$in_submodules && [regexp {^\s+(\d+)\s+-\s+(\S+)$} $line -> number name]} {
-    add_to places $name $number
+    dict lappend children $module $name $number
   } elseif {[regexp {^\s+(\d+)\s+([0-9.]+)\s+(\S+)$} $line -> number area cell] && $cell ne "cells"} {
     set entry [dict get $counts $module]
     if {[string match fake* $cell]} {
@@ -60,8 +60,19 @@ if {$design_cells eq ""} {
 }
 
 # CELLS BY UNIT
-# A module built in several places is written in variants (fft, fft$1, reg_block__1f2e), and the top's
-# list of submodules gives how often each variant is placed.
+# A module built in several places is written in variants (fft, fft$1, reg_block__1f2e). Each module's own
+# cells are counted once for every place, which the lists of submodules give from the top down.
+proc place {module number} {
+  add_to ::places $module $number
+  if {[dict exists $::children $module]} {
+    foreach {child count} [dict get $::children $module] {
+      place $child [expr {$number * $count}]
+    }
+  }
+}
+set places [dict create]
+place $top 1
+
 set totals [dict create]
 foreach module [dict keys $counts] {
   if {![dict exists $places $module]} {
@@ -100,14 +111,14 @@ proc sum {lists} {
 
 proc row {name places values} {
   lassign $values cells flops inverters area macros
-  return [format "%-14s  %-6s  %-7.0f  %-6.0f  %-9.0f  %-10.0f  %.0f" $name $places $cells $flops $inverters \
+  return [format "%-18s  %-6s  %-7.0f  %-6.0f  %-9.0f  %-10.0f  %.0f" $name $places $cells $flops $inverters \
     $area $macros]
 }
 
 # TABLE
 # Lane units are summed over their places, and the lane's line divides them by the lane count.
-set rule "==============  ======  =======  ======  =========  ==========  ======"
-set rows [list $rule "unit            places  cells    flops   inverters  area (um2)  macros" $rule]
+set rule "==================  ======  =======  ======  =========  ==========  ======"
+set rows [list $rule "unit                places  cells    flops   inverters  area (um2)  macros" $rule]
 set lane_values {}
 foreach unit $lane_units {
   lappend lane_values [values_of $unit]
