@@ -136,7 +136,7 @@ foreach value [sum $lane_values] {
   lappend per_lane [expr {$value / double($lanes)}]
 }
 set total [sum [concat $lane_values $shared_values]]
-lappend rows $rule [row "a lane" "" $per_lane] [row "shared" "" [sum $shared_values]] [row "total" "" $total] $rule
+lappend rows "" [row "a lane" "" $per_lane] [row "shared" "" [sum $shared_values]] [row "total" "" $total] $rule
 
 # Every cell of the design must have landed in exactly one unit.
 lassign $total cells flops inverters area macros
