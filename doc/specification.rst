@@ -462,6 +462,114 @@ pins differ from their views, and the 32x46 model does not parse), so the
 project keeps its own model of each shape in ``rtl/models/``, with plain
 overwrite and two-port pins.
 
+Size
+----
+
+The plan put the block at about 85,000 cells at ``LANES`` = 2, about 38,000
+a lane and 9,000 shared. That figure was an estimate made before the RTL, not
+a target. The synthesis gives about 132,000 cells, and we derive the size
+from it unit by unit below. Cells are standard cells, without the 44 macros.
+
+We keep ``LANES`` = 2. The requirements accept one or two lanes, but the
+block watches four receive chains and a lane serves two, so the block as
+specified needs two lanes and the 44 macros of the memory table.
+``LANES`` = 1 is a two-chain part with 24 macros. The full sign-off runs at
+this size on the project's sign-off machine (37.9 GB at most in run F2).
+
+=====================================  =======  ======  ==================================
+synthesis                              cells    flops   run, commit
+=====================================  =======  ======  ==================================
+flat, RTL of freeze (``649b18e``)      135,874  36,399  F2, ``fb189d0``
+flat, with the reset bypass            132,045  36,399  ``make synth``, ``7539b5b``
+units kept whole                       135,603  36,507  ``make unit-sizes``, ``7539b5b``
+=====================================  =======  ======  ==================================
+
+The flat netlist is the one the layout takes. The reset synchronisers'
+scan-mode bypass on kept wires and the constraints that came with it
+(``7539b5b``) took 3,829 cells off it. For the shares of the units, the same RTL is synthesized with
+each unit kept whole and built in place with the times of the whole design.
+Nothing is then optimised across a unit's border, which costs 3,558 cells
+(2.7%) and 108 flops against the flat netlist. The table below is generated
+by ``make unit-sizes`` (``build/unit_sizes/unit_sizes.rst``) on ``7539b5b``.
+A unit's figures are summed over its places, inverters are counted among the
+cells, and the area is that of the standard cells. The sample FIFO is
+counted with the lanes, because it holds 64 bits a lane.
+
+==================  ======  =======  ======  =========  ==========  ======
+unit                places  cells    flops   inverters  area (um2)  macros
+==================  ======  =======  ======  =========  ==========  ======
+sample_fifo         1       4154     1326    1206       642         0
+input_buffer        2       4803     2242    1562       849         12
+fft                 2       46639    6530    11185      6150        10
+power_unit          2       19758    6000    4145       3198        16
+correlator          2       35915    9734    4800       5994        2
+frame_sched         1       1028     336     284        155         0
+ref_table           1       2012     779     632        326         4
+decision            1       15852    6654    2117       2919        0
+report_fifo         1       2820     2262    168        712         0
+reg_bridge          1       505      166     170        75          0
+reg_block           1       2079     472     562        283         0
+reset_sync          3       18       6       3          3           0
+top level           1       20       0       5          2           0
+
+a lane                      55634    12916   11449      8416        20
+shared                      24334    10675   3941       4474        4
+total                       135603   36507   26839      21307       44
+==================  ======  =======  ======  =========  ==========  ======
+
+Against the plan:
+
+==============  =======  ===========  ======
+part            planned  synthesized  flops
+==============  =======  ===========  ======
+a lane          38,000   55,634       12,916
+shared          9,000    24,334       10,675
+``LANES`` = 2   85,000   135,603      36,507
+==============  =======  ===========  ======
+
+The count departs from the estimate for these reasons:
+
+* Flops with one output. The scan flop that ASAP7 offers (SDFH) and the
+  plain flop that synthesis maps to before the scan swap (DFFHQN) have only
+  the inverted output QN. A register that its readers take in true polarity
+  costs an inverter, and one that holds its value costs a select gate in
+  front of it. In the flat netlist 15,083 of the 25,395 inverters sit right
+  behind a flop. The RTL stores the complement where it can (pipeline stages
+  of the power unit and correlator, the rings of the decision unit and
+  report FIFO), and rings that turn every cycle need no select gate.
+* Kept registers. Synthesis is told to keep every register under its RTL
+  name and polarity, because the sign-off RTL check and the equivalence check
+  pair registers by name. A trial synthesis of ``7539b5b`` without that rule
+  gave 125,016 cells and 34,678 flops, so the rule costs about 7,000 cells
+  (5%) and 1,700 flops.
+* FFT, 23,320 cells a lane. The five short delay lines (31 samples) are
+  flops, and every twiddle is logic: two general multipliers with three
+  products each, pipelined over at least three register stages, four
+  constant W8 and W16 rotators, and the twiddle tables as constants.
+  ``make unit-sizes`` with the FFT's modules added to ``SHARED_UNITS``
+  (137,383 cells in all) gives a lane 7,058 cells for the rotators, 5,497
+  for the general multipliers, 1,332 for the twiddle tables, 4,964 for
+  stages 6 to 10 with their delays (1,052 flops), 3,706 for stages 1 to 5
+  around their delay memories, and 2,127 for the trivial twiddles, the tags
+  and the memory ports' registers.
+* Correlator, 17,958 cells and 4,867 flops a lane. Its 64 complex sums of 28
+  bits are live through the whole frame (3,584 flops) and step through their
+  rings once a bin. The chosen spectra travel beside them with a copy of
+  ``REF_SEL`` (512 flops), and the three products of ``D`` and the two
+  squares of each score take most of the logic.
+* Power unit, 9,879 cells and 3,000 flops a lane: the squares of ``P``, the
+  update of ``A`` and ``F``, the 32 subchannel sums of 38 bits in rings
+  (1,216 flops), and the address, data and read registers of eight banks.
+* Shared units, 24,334 cells against 9,000. The decision unit keeps each
+  parity's 64 score sums of 33 bits in a ring (4,224 flops) and each
+  parity's flags and ``SA`` sums (1,312 flops). The report FIFO holds its 34
+  beats of 64 bits in flops (2,262 flops), and the sample FIFO its eight
+  entries of 128 bits (1,024 of its 1,326 flops).
+
+So the size is about 55,600 cells a lane and 24,300 shared, 132,045 cells
+for the flat netlist at ``LANES`` = 2. The locked limit of 170,000 cells
+holds it.
+
 Outline and floorplan
 ---------------------
 
@@ -479,6 +587,10 @@ die                    362.016 x 243.000 um  1.49:1, east-west
 utilisation            55.8%                 at the floorplan
 core margin            1.08 um               four rows
 =====================  ====================  ==================
+
+The outline stays fixed after freeze. The flat netlist of ``7539b5b``
+(132,045 cells of 21,006 um2) fills 55.4% of the same core at the
+floorplan.
 
 Three macro rows run east-west. The north row holds lane 0's input buffer
 (west) and bin state (east), the south row lane 1's, mirrored about the
