@@ -46,3 +46,9 @@ specification, the bench and its cases are for four chains and 44 macros, and
 the area work is not finished. The size stays open in ``signoff/pending``
 with its figure. If the next round of area work cannot bring ``LANES`` = 2
 near 110,000 cells, the block goes to ``LANES`` = 1 before RTL freeze.
+
+Outcome. ``LANES`` = 1 was not taken. The requirements accept one or two
+lanes, but the block is specified for four chains and 44 macros, so
+``LANES`` = 2 stays, and the full sign-off then ran on this machine at that
+size (37.9 GB at most in run F2). The size is now derived unit by unit from
+synthesis in the specification's section Size.
