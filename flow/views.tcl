@@ -37,10 +37,57 @@ if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
 
+# PORT BUDGETS
+# The clock arrival at the register that the sign-off helper picks for each clock's port budgets, and the
+# slack at every port, for the stand-alone constraints. A stand-alone SDC reads the corner from this variable.
+if {[info exists ::env(VIEW_SLACKS)]} {
+  set ::${design}_corner $corner
+  read_spef $::env(VIEW_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+
+  if {[info exists ::env(VIEW_BUDGETS)]} {
+    set budgets [open $::env(VIEW_BUDGETS) w]
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      set reference [at_mean_arrival $name]
+      if {[llength $reference] != 4} {
+        error "views: $name has no reference register on the routed block"
+      }
+      set pin [lindex $reference 3]
+      with_output_to_variable text [list report_arrival -digits 6 $pin]
+      if {![regexp [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $name] $text -> early late]} {
+        error "views: no rising arrival of $name at [get_full_name $pin]"
+      }
+      puts $budgets "clock $name [get_full_name $pin] $early $late"
+    }
+    close $budgets
+  }
+
+  # A clock port's slack also covers the paths to the outputs, so it is listed apart from the inputs.
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set slacks [open $::env(VIEW_SLACKS) w]
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set kind [expr {$name in $clock_ports ? "clock" : [get_property $port direction]}]
+    puts $slacks "port $name $kind [get_property $port slack_max] [get_property $port slack_min]"
+  }
+  foreach side {max min} {
+    with_output_to_variable text [list report_worst_slack -$side -digits 6]
+    puts $slacks "worst $side [lindex $text end]"
+  }
+  close $slacks
+}
+
 # TIMING MODEL
 # The SDC copy has no set_driving_cell, because the model would count the clock port's driver into every
 # arc. The port budgets follow the extracted tree, so the wires come in before the constraints.
-if {$corner ne ""} {
+if {[info exists ::env(VIEW_LIB)]} {
   read_spef $::env(VIEW_SPEF)
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
