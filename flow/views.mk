@@ -1,35 +1,56 @@
 # HAND-OFF VIEWS
-# The routed block as it is handed over: layout, abstract, a timing model for each corner, netlist, wires,
-# both modes' constraints and the memory macros it uses, with a manifest of their digests.
+# The routed block as it is handed over: layout, abstract, a timing model for each corner, netlist, DEF,
+# wires, both modes' constraints and the memory macros it uses, with a manifest of their digests.
+# The views depend on the layout's files, whose stamps are checked on every call, so make -n lists every
+# stage of the layout. To make the views of the layout at hand without remaking it, name its files with -o:
+#   make views -o $PWD/build/flow/6_final.odb -o $PWD/build/flow/final.spef -o $PWD/build/flow/final.gds
+#     -o $PWD/build/flow/final.v -o $PWD/build/flow/final.def -o $PWD/build/platform/asap7.manifest
+#     -o build/memory_map.json
 VIEWS_DIR    := $(BUILD)/views
 VIEWS_WORK   := $(BUILD)/views_work
+VIEW_STAMPS  := $(VIEWS_WORK)/stamps
 VIEW_CORNERS := slow typical fast
+VIEW_MODES   := func shift
+VIEW_DB      := $(FLOW_OUT)/6_final.odb
+VIEW_SPEF    := $(FLOW_OUT)/final.spef
 VIEW_SDC     := $(VIEWS_WORK)/func_no_driver.sdc
 
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN), .gds .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
-  .v .spef _func.sdc _shift.sdc _macros.txt)
+  .v .def .spef $(foreach mode,$(VIEW_MODES),_$(mode).sdc) _macros.txt)
 VIEW_MANIFEST := $(VIEWS_DIR)/$(DESIGN).sha256
+VIEW_BUDGETS  := $(foreach mode,$(VIEW_MODES),\
+                   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/budgets_$(mode)_$(corner).txt))
 
-STAMP_viewsdc    := flow/drop_driving_cell.py $(FUNC_SDC)
-STAMP_viewlef    := flow/settings.tcl flow/views.tcl $(PLATFORM_DIR).manifest $(FLOW_OUT)/6_final.odb
-STAMP_viewlib    := flow/settings.tcl flow/views.tcl $(PLATFORM_DIR).manifest $(FLOW_OUT)/6_final.odb \
-                    $(FLOW_OUT)/final.spef
-STAMP_viewgds    := $(FLOW_OUT)/final.gds
-STAMP_viewnet    := $(FLOW_OUT)/final.v
-STAMP_viewspef   := $(FLOW_OUT)/final.spef
-STAMP_viewmodes  := $(FUNC_SDC) $(SHIFT_SDC)
-STAMP_viewmacros := flow/macro_list.py flow/check_release.py flow/release.py $(RELEASE_DATA) \
-                    $(BUILD)/memory_map.json $(FLOW_OUT)/final.v $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds
-STAMP_viewcheck  := flow/check_views.py flow/drop_driving_cell.py flow/macro_list.py tests/cases/views \
-                    tests/cases/release_withdrawn.def
+# The measured arrivals stay for the record.
+.SECONDARY: $(VIEW_BUDGETS)
 
-$(STAMPS)/viewlef.sha: $(PLATFORM_DIR).manifest $(FLOW_OUT)/6_final.odb
-$(STAMPS)/viewlib.sha: $(PLATFORM_DIR).manifest $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/final.spef
-$(STAMPS)/viewgds.sha: $(FLOW_OUT)/final.gds
-$(STAMPS)/viewnet.sha: $(FLOW_OUT)/final.v
-$(STAMPS)/viewspef.sha: $(FLOW_OUT)/final.spef
-$(STAMPS)/viewmacros.sha: $(PLATFORM_DIR).manifest $(BUILD)/memory_map.json $(FLOW_OUT)/final.v \
-                          $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds
+STAMP_viewsdc     := flow/drop_driving_cell.py $(FUNC_SDC)
+STAMP_viewlef     := flow/settings.tcl flow/views.tcl $(PLATFORM_DIR).manifest $(VIEW_DB)
+STAMP_viewlib     := flow/settings.tcl flow/views.tcl $(PLATFORM_DIR).manifest $(VIEW_DB) $(VIEW_SPEF)
+STAMP_viewbudgets := flow/settings.tcl flow/views.tcl $(PLATFORM_DIR).manifest $(VIEW_DB) $(VIEW_SPEF) \
+                     $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc)
+STAMP_viewmodes   := flow/standalone_sdc.py
+STAMP_viewgds     := $(FLOW_OUT)/final.gds
+STAMP_viewnet     := $(FLOW_OUT)/final.v
+STAMP_viewdef     := $(FLOW_OUT)/final.def
+STAMP_viewspef    := $(VIEW_SPEF)
+STAMP_viewmacros  := flow/macro_list.py flow/check_release.py flow/release.py $(RELEASE_DATA) \
+                     $(BUILD)/memory_map.json rtl/models
+STAMP_viewcheck   := flow/check_views.py flow/drop_driving_cell.py flow/macro_list.py flow/standalone_sdc.py \
+                     tests/cases/views tests/cases/release_withdrawn.def tests/cases/release_withdrawn.v \
+                     tests/cases/release_withdrawn_gds.py
+
+$(VIEW_STAMPS)/%.sha: FORCE
+	@$(PYTHON) flow/stamp.py $@ $(STAMP_$*)
+
+$(VIEW_STAMPS)/viewlef.sha: $(PLATFORM_DIR).manifest $(VIEW_DB)
+$(VIEW_STAMPS)/viewlib.sha: $(PLATFORM_DIR).manifest $(VIEW_DB) $(VIEW_SPEF)
+$(VIEW_STAMPS)/viewbudgets.sha: $(PLATFORM_DIR).manifest $(VIEW_DB) $(VIEW_SPEF)
+$(VIEW_STAMPS)/viewgds.sha: $(FLOW_OUT)/final.gds
+$(VIEW_STAMPS)/viewnet.sha: $(FLOW_OUT)/final.v
+$(VIEW_STAMPS)/viewdef.sha: $(FLOW_OUT)/final.def
+$(VIEW_STAMPS)/viewspef.sha: $(VIEW_SPEF)
+$(VIEW_STAMPS)/viewmacros.sha: $(PLATFORM_DIR).manifest $(BUILD)/memory_map.json
 
 .PHONY: views check-views
 
@@ -40,81 +61,123 @@ check-views: $(VIEWS_WORK)/check.txt
 # Every corner in a session of its own, from the functional constraints without their port drivers. The
 # SPEF is one extraction, because the platform's rules hold a single process model, so all three models
 # read the same wires. The memory macros have typical views only, which serve every corner.
-$(VIEW_SDC): $(STAMPS)/viewsdc.sha
+$(VIEW_SDC): $(VIEW_STAMPS)/viewsdc.sha
 	mkdir -p $(VIEWS_WORK)
 	$(PYTHON) flow/drop_driving_cell.py $(FUNC_SDC) $@
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_SDC) $(STAMPS)/viewlib.sha
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_SDC) $(VIEW_STAMPS)/viewlib.sha
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	VIEW_CORNER=$* VIEW_DB=$(FLOW_OUT)/6_final.odb VIEW_SPEF=$(FLOW_OUT)/final.spef VIEW_SDC=$(VIEW_SDC) \
+	VIEW_CORNER=$* VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEW_SDC) \
 	  VIEW_LIB=$@.tmp $(FLOW_TIME) $(VIEWS_WORK)/$*.time $(PNR_RUN) flow/views.tcl > $(VIEWS_WORK)/$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK)/$*.log; exit 1; }
 	mv $@.tmp $@
 
 # ABSTRACT
-$(VIEWS_DIR)/$(DESIGN).lef: $(STAMPS)/viewlef.sha
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_STAMPS)/viewlef.sha
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	VIEW_DB=$(FLOW_OUT)/6_final.odb VIEW_LEF=$@.tmp $(FLOW_TIME) $(VIEWS_WORK)/lef.time $(PNR_RUN) flow/views.tcl \
+	VIEW_DB=$(VIEW_DB) VIEW_LEF=$@.tmp $(FLOW_TIME) $(VIEWS_WORK)/lef.time $(PNR_RUN) flow/views.tcl \
 	  > $(VIEWS_WORK)/lef.log 2>&1 || { tail -20 $(VIEWS_WORK)/lef.log; exit 1; }
 	mv $@.tmp $@
 
 # COPIES OF THE LAYOUT
-$(VIEWS_DIR)/$(DESIGN).gds: $(STAMPS)/viewgds.sha
+$(VIEWS_DIR)/$(DESIGN).gds: $(VIEW_STAMPS)/viewgds.sha
 	mkdir -p $(VIEWS_DIR)
 	cp $(FLOW_OUT)/final.gds $@.tmp
 	mv $@.tmp $@
 
-$(VIEWS_DIR)/$(DESIGN).v: $(STAMPS)/viewnet.sha
+$(VIEWS_DIR)/$(DESIGN).v: $(VIEW_STAMPS)/viewnet.sha
 	mkdir -p $(VIEWS_DIR)
 	cp $(FLOW_OUT)/final.v $@.tmp
 	mv $@.tmp $@
 
-$(VIEWS_DIR)/$(DESIGN).spef: $(STAMPS)/viewspef.sha
+$(VIEWS_DIR)/$(DESIGN).def: $(VIEW_STAMPS)/viewdef.sha
 	mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_OUT)/final.spef $@.tmp
+	cp $(FLOW_OUT)/final.def $@.tmp
 	mv $@.tmp $@
 
-# Both modes' constraints as they stand. They source the port budget helper from the sign-off command's
-# installed folder, which the receiving team needs as well.
-$(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc: $(STAMPS)/viewmodes.sha
+$(VIEWS_DIR)/$(DESIGN).spef: $(VIEW_STAMPS)/viewspef.sha
 	mkdir -p $(VIEWS_DIR)
-	cp constraints/$(lastword $(subst _, ,$(basename $(notdir $@)))).sdc $@
+	cp $(VIEW_SPEF) $@.tmp
+	mv $@.tmp $@
+
+# STAND-ALONE CONSTRAINTS
+# Each mode's constraints count their port budgets from the clock arrival that the sign-off helper measures,
+# which a receiving team cannot run. A session a mode and corner measures those arrivals on the routed block
+# and the slack at every port. The SDC written from them is then timed in a session of its own at every
+# corner. Inputs must keep their slack. Outputs may lose slack but never gain it, because a number cannot
+# carry the common clock path credit that the reference register gave them.
+$(VIEWS_WORK)/budgets_%.txt: $(VIEW_STAMPS)/viewbudgets.sha
+	mkdir -p $(VIEWS_WORK)
+	VIEW_CORNER=$(lastword $(subst _, ,$*)) VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF) \
+	  VIEW_SDC=constraints/$(firstword $(subst _, ,$*)).sdc VIEW_BUDGETS=$@.tmp VIEW_SLACKS=$(VIEWS_WORK)/slacks_$*.txt \
+	  $(FLOW_TIME) $(VIEWS_WORK)/budgets_$*.time $(PNR_RUN) flow/views.tcl > $(VIEWS_WORK)/budgets_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/budgets_$*.log; exit 1; }
+	mv $@.tmp $@
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/budgets_%_$(corner).txt) \
+                              $(VIEW_STAMPS)/viewmodes.sha
+	mkdir -p $(VIEWS_DIR)
+	$(PYTHON) flow/standalone_sdc.py write --sdc constraints/$*.sdc --design $(DESIGN) --database $(VIEW_DB) \
+	  --spef $(VIEW_SPEF) $(foreach corner,$(VIEW_CORNERS),--arrivals $(corner)=$(VIEWS_WORK)/budgets_$*_$(corner).txt) \
+	  --out $(VIEWS_WORK)/$*.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEWS_WORK)/$*.sdc \
+	    VIEW_SLACKS=$(VIEWS_WORK)/alone_$*_$$corner.txt $(FLOW_TIME) $(VIEWS_WORK)/alone_$*_$$corner.time \
+	    $(PNR_RUN) flow/views.tcl > $(VIEWS_WORK)/alone_$*_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/alone_$*_$$corner.log; exit 1; }; \
+	  $(PYTHON) flow/standalone_sdc.py compare --label "$* $$corner" --reference $(VIEWS_WORK)/slacks_$*_$$corner.txt \
+	    --alone $(VIEWS_WORK)/alone_$*_$$corner.txt 2>&1 || exit 1; \
+	done | tee $(VIEWS_WORK)/$*_sdc.txt
+	cp $(VIEWS_WORK)/$*.sdc $@.tmp
+	mv $@.tmp $@
 
 # MEMORY MACROS
 # Only release shapes may stand in the netlist, DEF and GDS that are handed over.
-$(VIEWS_DIR)/$(DESIGN)_macros.txt: $(STAMPS)/viewmacros.sha
+$(VIEWS_DIR)/$(DESIGN)_macros.txt: $(addprefix $(VIEWS_DIR)/$(DESIGN),.v .def .gds) $(VIEW_STAMPS)/viewmacros.sha
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	$(PYTHON) flow/check_release.py --platform $(PLATFORM_DIR) --kit $(KIT_DIR) --release $(RELEASE_DATA) \
-	  --netlist $(FLOW_OUT)/final.v --def $(FLOW_OUT)/final.def --gds $(FLOW_OUT)/final.gds \
+	  --netlist $(VIEWS_DIR)/$(DESIGN).v --def $(VIEWS_DIR)/$(DESIGN).def --gds $(VIEWS_DIR)/$(DESIGN).gds \
 	  > $(VIEWS_WORK)/release.txt || { cat $(VIEWS_WORK)/release.txt; exit 1; }
-	tail -1 $(VIEWS_WORK)/release.txt
-	$(PYTHON) flow/macro_list.py --platform $(PLATFORM_DIR) --release $(RELEASE_DATA) \
-	  --memory-map $(BUILD)/memory_map.json --def $(FLOW_OUT)/final.def --gds $(FLOW_OUT)/final.gds --out $@.tmp
+	cat $(VIEWS_WORK)/release.txt
+	$(PYTHON) flow/macro_list.py --platform $(PLATFORM_DIR) --release $(RELEASE_DATA) --models rtl/models \
+	  --memory-map $(BUILD)/memory_map.json --netlist $(VIEWS_DIR)/$(DESIGN).v --def $(VIEWS_DIR)/$(DESIGN).def \
+	  --gds $(VIEWS_DIR)/$(DESIGN).gds --out $@.tmp
 	mv $@.tmp $@
 
 # MANIFEST
 # Other runs can rewrite the layout while its views are made. The inputs are stamped again first, and a
 # changed stamp leaves the folder without a manifest, so that the next call makes those views again.
-VIEW_STAMPS := viewlef viewlib viewgds viewnet viewspef viewmodes viewmacros
+VIEW_INPUTS := viewlef viewlib viewbudgets viewmodes viewgds viewnet viewdef viewspef viewmacros
 
 $(VIEW_MANIFEST): $(VIEW_FILES)
 	rm -f $@
-	changed="$$($(foreach stamp,$(VIEW_STAMPS),$(PYTHON) flow/stamp.py $(STAMPS)/$(stamp).sha $(STAMP_$(stamp)) &&) true)" \
+	changed="$$($(foreach stamp,$(VIEW_INPUTS),$(PYTHON) flow/stamp.py $(VIEW_STAMPS)/$(stamp).sha $(STAMP_$(stamp)) &&) true)" \
 	  && test -z "$$changed" || { echo "$$changed"; echo "views: the layout changed while its views were made"; exit 1; }
 	cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEW_FILES)) > $(notdir $@).tmp
 	mv $@.tmp $@
 	ls -l $(VIEW_FILES)
 
 # CHECK OF THE VIEWS
-# The check must also fail, with its verdict, on a LEF that lacks a pin and on an empty view. The driver
-# filter must refuse an SDC that has no driver to leave out, and the macro list a layout with a withdrawn
-# macro.
+# The check must also fail, with its verdict, on a LEF that lacks a pin and on an empty view, and against
+# the small routed tile on a LEF with one fault each in its outline, a pin's layer, a pin's edge and an
+# obstruction, and on an SDC that reads files. The comparison of port slacks must refuse an input that
+# moved and an output that got better, the driver filter an SDC that has no driver to leave out, and the
+# macro list a layout with a withdrawn macro.
 CHECK_VIEWS := $(PYTHON) flow/check_views.py
+TILE_CHECK  := $(CHECK_VIEWS) --design tile --netlist tests/cases/views/ports.v --def tests/cases/views/tile.def
 
-$(VIEWS_WORK)/check.txt: $(VIEW_MANIFEST) $(VIEW_SDC) $(STAMPS)/viewcheck.sha
+# A bad tile case must exit 1 with exactly one fault, the one that the pattern names.
+define tile_bad_case
+$(TILE_CHECK) $(2) > $(VIEWS_WORK)/check_$(1).log 2>&1; status=$$?; cat $(VIEWS_WORK)/check_$(1).log; \
+  test $$status -eq 1 && grep -qx "views: fail, 1 faults" $(VIEWS_WORK)/check_$(1).log \
+  && grep -qF "$(3)" $(VIEWS_WORK)/check_$(1).log
+endef
+
+$(VIEWS_WORK)/check.txt: $(VIEW_MANIFEST) $(VIEW_SDC) $(VIEW_STAMPS)/viewcheck.sha
 	$(CHECK_VIEWS) --design $(DESIGN) --netlist $(VIEWS_DIR)/$(DESIGN).v --lef $(VIEWS_DIR)/$(DESIGN).lef \
-	  $(foreach corner,$(VIEW_CORNERS),--lib $(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
-	  $(addprefix --file ,$(filter-out %.v %.lef %.lib,$(VIEW_FILES))) --manifest $(VIEW_MANIFEST) \
+	  --def $(VIEWS_DIR)/$(DESIGN).def $(foreach corner,$(VIEW_CORNERS),--lib $(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+	  $(foreach mode,$(VIEW_MODES),--sdc $(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
+	  $(addprefix --file ,$(filter-out %.v %.lef %.def %.lib %.sdc,$(VIEW_FILES))) --manifest $(VIEW_MANIFEST) \
 	  | tee $(VIEWS_WORK)/check.log
 	$(CHECK_VIEWS) --design tile --netlist tests/cases/views/ports.v --lef tests/cases/views/missing_pin.lef \
 	  > $(VIEWS_WORK)/check_pin.log 2>&1; status=$$?; tail -1 $(VIEWS_WORK)/check_pin.log; \
@@ -124,14 +187,34 @@ $(VIEWS_WORK)/check.txt: $(VIEW_MANIFEST) $(VIEW_SDC) $(STAMPS)/viewcheck.sha
 	$(CHECK_VIEWS) --design tile --netlist tests/cases/views/ports.v --lef tests/cases/views/missing_pin.lef \
 	  --file $(VIEWS_WORK)/empty.spef > $(VIEWS_WORK)/check_empty.log 2>&1; status=$$?; \
 	  cat $(VIEWS_WORK)/check_empty.log; test $$status -eq 1 && grep -q "empty.spef is empty" $(VIEWS_WORK)/check_empty.log
+	$(TILE_CHECK) --lef tests/cases/views/tile.lef | tee $(VIEWS_WORK)/check_tile.log
+	$(call tile_bad_case,outline,--lef tests/cases/views/bad_outline.lef,outline is 10.8 x 8.64 um)
+	$(call tile_bad_case,pin_layer,--lef tests/cases/views/bad_pin_layer.lef,dout on M4 in the DEF)
+	$(call tile_bad_case,pin_edge,--lef tests/cases/views/bad_pin_edge.lef,din[2] on the west edge in the DEF)
+	$(call tile_bad_case,obstruction,--lef tests/cases/views/bad_obstruction.lef,no obstruction on M3)
+	$(call tile_bad_case,sdc,--lef tests/cases/views/tile.lef --sdc tests/cases/views/reads_file.sdc,source at line 7)
+	$(PYTHON) flow/standalone_sdc.py compare --label tile --reference tests/cases/views/slacks_helper.txt \
+	  --alone tests/cases/views/slacks_alone_bad.txt > $(VIEWS_WORK)/compare_bad.log 2>&1; status=$$?; \
+	  cat $(VIEWS_WORK)/compare_bad.log; test $$status -eq 1 \
+	  && grep -q "^sdc tile: din\[0\] setup slack 300.125 ps with the helper, 320.125 ps alone$$" $(VIEWS_WORK)/compare_bad.log \
+	  && grep -q "^sdc tile: dout hold .* better than sign-off$$" $(VIEWS_WORK)/compare_bad.log
 	$(PYTHON) flow/drop_driving_cell.py $(VIEW_SDC) $(VIEWS_WORK)/twice.sdc > $(VIEWS_WORK)/drop_twice.log 2>&1; \
 	  status=$$?; cat $(VIEWS_WORK)/drop_twice.log; test $$status -eq 1 && grep -q "has no set_driving_cell" \
 	  $(VIEWS_WORK)/drop_twice.log
-	$(PYTHON) flow/macro_list.py --platform $(PLATFORM_DIR) --release $(RELEASE_DATA) \
-	  --memory-map $(BUILD)/memory_map.json --def tests/cases/release_withdrawn.def --out $(VIEWS_WORK)/macros_bad.txt \
-	  > $(VIEWS_WORK)/macros_bad.log 2>&1; status=$$?; tail -1 $(VIEWS_WORK)/macros_bad.log; \
-	  test $$status -eq 1 && grep -q "^macros: fakeram_256x128: not a shape of the release" $(VIEWS_WORK)/macros_bad.log
+	$(PYTHON) tests/cases/release_withdrawn_gds.py $(VIEWS_WORK)/release_withdrawn.gds
+	$(PYTHON) flow/macro_list.py --platform $(PLATFORM_DIR) --release $(RELEASE_DATA) --models rtl/models \
+	  --memory-map $(BUILD)/memory_map.json --netlist tests/cases/release_withdrawn.v \
+	  --def tests/cases/release_withdrawn.def --gds $(VIEWS_WORK)/release_withdrawn.gds \
+	  --out $(VIEWS_WORK)/macros_bad.txt > $(VIEWS_WORK)/macros_bad.log 2>&1; status=$$?; \
+	  cat $(VIEWS_WORK)/macros_bad.log; test $$status -eq 1 \
+	  && grep -q "^macros: fakeram_256x128: not a shape of the release" $(VIEWS_WORK)/macros_bad.log \
+	  && grep -q "^macros: fakeram_256x128: 1 instances in" $(VIEWS_WORK)/macros_bad.log \
+	  && grep -q "^macros: fakeram_256x128: .* defines or refers to it" $(VIEWS_WORK)/macros_bad.log
 	{ tail -1 $(VIEWS_WORK)/check.log; echo "bad case: $$(grep lacks $(VIEWS_WORK)/check_pin.log)"; \
-	  echo "bad case: $$(cat $(VIEWS_WORK)/check_empty.log)"; echo "bad case: $$(cat $(VIEWS_WORK)/drop_twice.log)"; \
-	  echo "bad case: $$(grep "not a shape" $(VIEWS_WORK)/macros_bad.log)"; } > $@
+	  echo "bad case: $$(cat $(VIEWS_WORK)/check_empty.log)"; \
+	  for case in outline pin_layer pin_edge obstruction sdc; do \
+	    echo "bad case: $$(grep -v '^views: fail' $(VIEWS_WORK)/check_$$case.log)"; done; \
+	  grep "^sdc tile: [a-z]" $(VIEWS_WORK)/compare_bad.log | grep -v "fail," | sed 's/^/bad case: /'; \
+	  echo "bad case: $$(cat $(VIEWS_WORK)/drop_twice.log)"; \
+	  grep "^macros: fakeram_256x128" $(VIEWS_WORK)/macros_bad.log | sed 's/^/bad case: /'; } > $@
 	cat $@
