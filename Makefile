@@ -132,9 +132,10 @@ CI_STEPS     := model-tests signoff-function test-checks flow picture check-rele
                 equivalence equivalence-layout own-checks
 
 # The steps run side by side as far as their inputs allow. Every step's thread count is fixed, so that the
-# steps that overlap fill the 15 cores of the CI machine without crowding them: 8 for the layout stages
-# (about 5 busy), 4 for equivalence, 3 for each own check and the cores given to each sign-off run here.
-CI_JOBS        := 6
+# steps that overlap fill the 15 cores of the CI machine: 8 for the layout stages (about 5 busy), 4 for
+# equivalence, 3 for each own check and the cores given to each sign-off run here. The two sign-off runs
+# hold a job each for most of the run, and with 6 jobs the own checks kept the GDS merge waiting 2 minutes.
+CI_JOBS        := 8
 FUNCTION_CORES := 5
 EARLY_CORES    := 6
 CI_DONE        := $(addprefix ci-done-,$(CI_STEPS))
