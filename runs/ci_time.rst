@@ -1,0 +1,130 @@
+CI time
+=======
+
+``make ci`` ran its eleven steps one after another. A rehearsal on a clean
+clone of ``8c5a6f0`` (``.ci/run`` with an empty HOME) took 35:17 against an
+aim of 30 minutes. We read where the time went from the file times in its
+build folder and from ``build/flow/logs/*.time``.
+
+Where the time went
+-------------------
+
+Times are minutes and seconds, measured, each step from the end of the one
+before it.
+
+==================  ========  ========  ===========================================
+step                time      ends at   spent on
+==================  ========  ========  ===========================================
+setup, model-tests  0:17      0:17      packages, 54 model tests
+signoff-function    7:54      8:13      mutants 474 s on all 15 cores
+test-checks         0:56      9:08      platform, synthesis 40 s, the bad inputs
+flow                7:19      16:27     stages 5:09, GDS merge 1:38, checks
+picture             0:29      16:56
+check-release       0:33      17:29
+signoff-early       6:44      24:13     six timing sessions 2:00, two audits 4:20
+check-route         0:05      24:18
+equivalence         2:26      26:45     4 threads
+equivalence-layout  2:31      29:15     4 threads
+own-checks          6:02      35:17     seven checks and their bad cases in turn
+==================  ========  ========  ===========================================
+
+The layout stages ran at 400 to 530% CPU on 8 threads (``4_cts.time``: 1:51
+at 531%). Both sign-off runs took every core by default, but much of their
+time runs on one core: the mutant group's two Yosys passes before
+its proofs (about 4 minutes), and the slow-corner audit of each mode in the
+early run, which signoff starts with one thread. Most steps wait on nothing
+but the flow's own order:
+
+- ``signoff-function`` and ``model-tests`` need only the sources.
+- ``equivalence`` and ``test-checks`` need only the netlist.
+- ``signoff-early`` needs only the placed DEF.
+- ``picture``, ``check-route``, ``equivalence-layout`` and the own checks need
+  only the final stage, and ``check-release`` the GDS.
+
+So the only chain is synthesis, the layout stages, the GDS merge and the
+release check, about 9 minutes of the 35.
+
+The change
+----------
+
+``make ci`` now starts one make with ``-j 8`` on all eleven steps, so each
+step starts when its inputs exist, and a result that two steps need is built
+once. The sign-off runs are pinned to 5 cores (``signoff-function``) and 6
+(``signoff-early``, one for each timing session). All other thread counts
+stay as they were: 8 for the layout stages, 4 for synthesis, netlist timing
+and equivalence, 3 for each own check. Every step, check, mutant and bench
+run and every stage of the flow still runs. Each step's output is printed
+whole when it ends, followed by ``ci: STEP passed at M:SS``, and the last
+line counts the steps passed.
+
+The rehearsal after the change
+------------------------------
+
+A rehearsal on a clean clone of ``df92fcc`` with 6 jobs, measured. The
+machine was shared: a full layout from another clean checkout and a 4-thread
+timing run went on at the same time, and the load average stayed between 19
+and 26 on 15 cores. ``.ci/run`` took 14:52 at 795% CPU on average, about 118
+core-minutes, so 15 cores cannot finish the work in under 8 minutes.
+
+===================  =============  =============================================
+step                 ends at        note
+===================  =============  =============================================
+model-tests          0:21
+test-checks          1:12           synthesis ended at 1:03
+equivalence          4:24
+placement            2:14           floorplan check 2:56
+final stage          9:44           CTS 3:20 and route 2:36 at 230 to 270% CPU
+check-route          9:58
+picture              10:26
+signoff-early        12:33          failed, see below
+equivalence-layout   12:32
+own-checks           13:19
+GDS merge            13:44          waited about 2 minutes for a job
+check-release        not run        make stopped after the failure
+signoff-function     14:52          mutants 882 s
+===================  =============  =============================================
+
+``signoff-early`` failed on its exceptions check::
+
+    FAIL  exceptions   2 of 3 items passed, 604 s
+            fail paths: 4 of 57 exceptions match no path in any mode: set_max_delay at
+            constraints/shift.sdc:116, set_false_path at constraints/shift.sdc:117, set_max_delay at
+            constraints/shift.sdc:132, set_false_path at constraints/shift.sdc:133
+
+These four bound the core and register reset synchronisers' outputs into the
+sample and core domains. Since ``7539b5b`` the reset bypass ends on kept
+wires, and with ``scan_mode`` at 1 in the shift constraints case analysis
+closes the synchroniser's term, so these paths no longer exist in shift mode.
+The fault is in the constraints, not in the parallel run, and CI fails on it
+until they change. Make then finished the running steps and started no new
+one, so ``check-release`` was not run.
+
+In that rehearsal the GDS merge waited for a job slot behind the own checks
+that had started while its stamp was hashed, and the layout stages ran at
+half their usual CPU share. We raised the job count from 6 to 8 after it,
+which is not measured.
+
+Expected times
+--------------
+
+Estimates for the CI machine with nothing else running, 8 jobs. The layout
+stages are taken between their sequential times and the shared rehearsal's,
+and ``signoff-function`` at 5 cores from the rehearsal's 14:44 under a load
+about 1.5 times the cores.
+
+===================  ===========  ===========
+step                 before       expected
+===================  ===========  ===========
+synthesis ends       8:57         1:00
+final stage ends     14:31        7:15
+check-release        17:29        9:30
+equivalence-layout   29:15        9:45
+own-checks           35:17        9:45
+signoff-early        24:13        9:00
+signoff-function     8:13         10:00
+whole run            35:17        11 (10 to 13)
+===================  ===========  ===========
+
+The "before" column is the measured end time of each step in the rehearsal
+of ``8c5a6f0``. A whole rehearsal with 8 jobs on an idle machine has not been
+run, so the expected column is unconfirmed.

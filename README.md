@@ -92,7 +92,9 @@ from synthesis to GDS with the floorplan and scan check, the release-shape
 check, `signoff run --early` on the placed DEF, the route check (router
 markers, unrouted nets and negative slack that `signoff/pending` does not
 list), equivalence with the RTL of the synthesized and of the routed netlist
-(scan held off), and the project's own checks on the routed layout.
+(scan held off), and the project's own checks on the routed layout. One make
+runs these steps side by side as far as their inputs allow, and
+`runs/ci_time.rst` gives their times.
 
 `make signoff` rebuilds every result from a clean checkout to GDS and runs
 the full `signoff run` and the own checks; it runs outside CI. `make views`
