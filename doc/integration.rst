@@ -7,12 +7,12 @@ supply on M9 and its signal pins on M4 and M5. The behaviour at the ports
 is in the interface specification, and the block's own derivations are in
 the specification.
 
-Every figure names the run and the commit it comes from. F2 is the full sign-
-off run on the layout of ``fb189d0`` (RTL of ``649b18e``), R2 the layout of
-``8c5a6f0``, "build ``7539b5b``" the layout rebuilt from that commit with the
-project's own checks on it, and V1 the trial of the hand-off views made from
-that layout. Each table has a run column, so that a later run's figures can
-replace it line by line. Figures that pass through the SRAM macros rest on
+Every figure names the run and the commit it comes from. F2 is the full
+sign-off run on the layout of ``fb189d0`` (RTL of ``649b18e``), R2 the layout
+of ``8c5a6f0``, "build ``7539b5b``" the layout rebuilt from that commit with
+the project's own checks on it, and V1 the trial of the hand-off views made
+from that layout. Each table has a run column, so that a later run's figures
+can replace it line by line. Figures that pass through the SRAM macros rest on
 typical-only views and are estimates.
 
 Outline and orientation
