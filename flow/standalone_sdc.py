@@ -5,7 +5,7 @@ import os
 import re
 import sys
 
-HELPER = re.compile(r"^\s*source\s+\S*/signoff/sdc\.tcl\s*$")
+BUDGET_PROCEDURES = re.compile(r"^\s*source\s+\S*/signoff/sdc\.tcl\s*$")
 REFERENCE = re.compile(r"^(\s*set\s+(\w+)\s+)\[at_mean_arrival\s+([^\]\s]+)\]\s*$")
 BUDGET = re.compile(r"(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(-max|-min)\s+(\S+)")
 OUTSIDE_WORDS = re.compile(r"\b(at_mean_arrival|mean_clock_arrival|source)\b|\{\*\}\$")
@@ -38,21 +38,21 @@ def budget(found):
 
 
 def rewrite(text, sdc):
-    """The SDC's lines ahead of the helper's section and from it on, with the helper gone and every budget
-    counted from the arrival tables."""
+    """The SDC's lines ahead of the section that sources the sign-off procedures and from it on, without them
+    and with every budget counted from the arrival tables."""
     lines = text.splitlines()
-    helper = [index for index, line in enumerate(lines) if HELPER.match(line)]
-    if len(helper) != 1:
-        raise ValueError(f"{sdc} sources the sign-off helper {len(helper)} times, not once")
+    source = [index for index, line in enumerate(lines) if BUDGET_PROCEDURES.match(line)]
+    if len(source) != 1:
+        raise ValueError(f"{sdc} sources the sign-off command's sdc.tcl {len(source)} times, not once")
 
-    # The table goes ahead of the comments that head the helper's section.
-    start = helper[0]
+    # The table goes ahead of the comments that head that section.
+    start = source[0]
     while start > 0 and lines[start - 1].lstrip().startswith("#"):
         start -= 1
 
-    skipped = {helper[0]}
-    if helper[0] + 1 < len(lines) and not lines[helper[0] + 1].strip():
-        skipped.add(helper[0] + 1)
+    skipped = {source[0]}
+    if source[0] + 1 < len(lines) and not lines[source[0] + 1].strip():
+        skipped.add(source[0] + 1)
     references = set()
     kept = []
     for number, line in enumerate(lines, 1):
@@ -172,20 +172,20 @@ def compare(args):
         for side, before, after in zip(("setup", "hold"), slacks, alone[name][1:]):
             if math.isinf(before) or math.isinf(after):
                 if before != after:
-                    faults.append(f"{name} {side} slack {before} with the helper, {after} alone")
+                    faults.append(f"{name} {side} slack {before} with the original SDC, {after} alone")
                 continue
             change = after - before
             if direction == "input" and abs(change) > args.tolerance:
-                faults.append(f"{name} {side} slack {before:.3f} ps with the helper, {after:.3f} ps alone")
+                faults.append(f"{name} {side} slack {before:.3f} ps with the original SDC, {after:.3f} ps alone")
             elif change > args.tolerance:
-                faults.append(f"{name} {side} slack {before:.3f} ps with the helper, {after:.3f} ps alone, "
-                              "better than sign-off")
+                faults.append(f"{name} {side} slack {before:.3f} ps with the original SDC, {after:.3f} ps alone, "
+                              "which is better")
             elif -change > loss[0]:
                 loss = (-change, f"{name} {side}")
         inputs += direction == "input"
     for side in ("max", "min"):
         if alone_worst[side] > reference_worst[side] + args.tolerance:
-            faults.append(f"worst {side} slack {reference_worst[side]:.3f} ps with the helper, "
+            faults.append(f"worst {side} slack {reference_worst[side]:.3f} ps with the original SDC, "
                           f"{alone_worst[side]:.3f} ps alone")
 
     label = f"sdc {args.label}:"
@@ -197,19 +197,19 @@ def compare(args):
     worst = f"at most {loss[0]:.2f} ps lower ({loss[1]})" if loss[1] else "unchanged"
     least = [min((values[side] for values in alone.values() if values[0] == "output"), default=math.inf)
              for side in (1, 2)]
-    print(f"{label} pass, {inputs} inputs within {args.tolerance} ps of the helper's slack, {others} outputs and clocks "
-          f"{worst}, least output slack {least[0]:.2f} ps setup and {least[1]:.2f} ps hold alone; worst setup "
-          f"{alone_worst['max']:.2f} ps and hold {alone_worst['min']:.2f} ps alone "
-          f"({reference_worst['max']:.2f} and {reference_worst['min']:.2f} with the helper)")
+    print(f"{label} pass, {inputs} inputs within {args.tolerance} ps of their slack with the original SDC, "
+          f"{others} outputs and clocks {worst}, least output slack {least[0]:.2f} ps setup and {least[1]:.2f} ps "
+          f"hold alone; worst setup {alone_worst['max']:.2f} ps and hold {alone_worst['min']:.2f} ps alone "
+          f"({reference_worst['max']:.2f} and {reference_worst['min']:.2f} with the original SDC)")
 
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Write a mode's constraints without the sign-off helper, with each port budget counted from "
+        description="Write a mode's constraints without the sign-off command's procedures, with each port budget counted from "
                     "measured clock arrivals, or compare the port slacks of the two.")
     commands = parser.add_subparsers(dest="command", required=True)
     writer = commands.add_parser("write")
-    writer.add_argument("--sdc", required=True, help="the mode's constraints, which source the helper")
+    writer.add_argument("--sdc", required=True, help="the mode's constraints, which source the sign-off procedures")
     writer.add_argument("--design", required=True)
     writer.add_argument("--arrivals", action="append", required=True, help="CORNER=FILE, from flow/views.tcl")
     writer.add_argument("--database", required=True, help="routed database that the arrivals come from")
@@ -218,7 +218,7 @@ def main():
     writer.add_argument("--session", default="flow/views.tcl")
     writer.add_argument("--out", required=True)
     checker = commands.add_parser("compare")
-    checker.add_argument("--reference", required=True, help="port slacks with the helper")
+    checker.add_argument("--reference", required=True, help="port slacks with the sign-off constraints")
     checker.add_argument("--alone", required=True, help="port slacks with the stand-alone SDC")
     checker.add_argument("--label", required=True)
     checker.add_argument("--tolerance", type=float, default=0.01, help="ps")

@@ -101,10 +101,10 @@ $(VIEWS_DIR)/$(DESIGN).spef: $(VIEW_STAMPS)/viewspef.sha
 	mv $@.tmp $@
 
 # STAND-ALONE CONSTRAINTS
-# Each mode's constraints count their port budgets from the clock arrival that the sign-off helper measures,
-# which a receiving team cannot run. A session a mode and corner measures those arrivals on the routed block
-# and the slack at every port. The SDC written from them is then timed in a session of its own at every
-# corner. Inputs must keep their slack. Outputs may lose slack but never gain it, because a number cannot
+# Each mode's constraints count their port budgets from the clock arrival that the sign-off command's
+# at_mean_arrival measures, which a receiving team cannot run. A session a mode and corner measures those
+# arrivals on the routed block and the slack at every port. The SDC written from them is then timed in a
+# session of its own at every corner. Inputs must keep their slack. Outputs may lose slack but never gain it, because a number cannot
 # carry the common clock path credit that the reference register gave them.
 $(VIEWS_WORK)/budgets_%.txt: $(VIEW_STAMPS)/viewbudgets.sha
 	mkdir -p $(VIEWS_WORK)
@@ -193,11 +193,11 @@ $(VIEWS_WORK)/check.txt: $(VIEW_MANIFEST) $(VIEW_SDC) $(VIEW_STAMPS)/viewcheck.s
 	$(call tile_bad_case,pin_edge,--lef tests/cases/views/bad_pin_edge.lef,din[2] on the west edge in the DEF)
 	$(call tile_bad_case,obstruction,--lef tests/cases/views/bad_obstruction.lef,no obstruction on M3)
 	$(call tile_bad_case,sdc,--lef tests/cases/views/tile.lef --sdc tests/cases/views/reads_file.sdc,source at line 7)
-	$(PYTHON) flow/standalone_sdc.py compare --label tile --reference tests/cases/views/slacks_helper.txt \
+	$(PYTHON) flow/standalone_sdc.py compare --label tile --reference tests/cases/views/slacks_signoff.txt \
 	  --alone tests/cases/views/slacks_alone_bad.txt > $(VIEWS_WORK)/compare_bad.log 2>&1; status=$$?; \
 	  cat $(VIEWS_WORK)/compare_bad.log; test $$status -eq 1 \
-	  && grep -q "^sdc tile: din\[0\] setup slack 300.125 ps with the helper, 320.125 ps alone$$" $(VIEWS_WORK)/compare_bad.log \
-	  && grep -q "^sdc tile: dout hold .* better than sign-off$$" $(VIEWS_WORK)/compare_bad.log
+	  && grep -q "^sdc tile: din\[0\] setup slack 300.125 ps with the original SDC, 320.125 ps alone$$" $(VIEWS_WORK)/compare_bad.log \
+	  && grep -q "^sdc tile: dout hold .* which is better$$" $(VIEWS_WORK)/compare_bad.log
 	$(PYTHON) flow/drop_driving_cell.py $(VIEW_SDC) $(VIEWS_WORK)/twice.sdc > $(VIEWS_WORK)/drop_twice.log 2>&1; \
 	  status=$$?; cat $(VIEWS_WORK)/drop_twice.log; test $$status -eq 1 && grep -q "has no set_driving_cell" \
 	  $(VIEWS_WORK)/drop_twice.log

@@ -38,8 +38,9 @@ if {[info exists ::env(VIEW_LEF)]} {
 }
 
 # PORT BUDGETS
-# The clock arrival at the register that the sign-off helper picks for each clock's port budgets, and the
-# slack at every port, for the stand-alone constraints. A stand-alone SDC reads the corner from this variable.
+# The clock arrival at the register that the sign-off command's at_mean_arrival picks for each clock's port
+# budgets, and the slack at every port, for the stand-alone constraints. A stand-alone SDC reads the corner
+# from this variable.
 if {[info exists ::env(VIEW_SLACKS)]} {
   set ::${design}_corner $corner
   read_spef $::env(VIEW_SPEF)
