@@ -1,14 +1,19 @@
 V1: hand-off views of the routed block
 ======================================
 
-The views were made by ``make views`` with the view scripts of ``2d8179c`` from
+The views were made by ``make views`` with the view scripts of ``3834763`` from
 the layout that stood in ``build/flow`` at the time. That layout's RTL,
 constraints, settings and stage scripts are those of commit ``7539b5b`` (the
 reset synchronisers' bypass as a module of its own), as the digests in the
 layout's input stamps show. The final stage reported setup +15.3 ps at the
 slow corner and hold +3.4 ps. The views will be made again from the database
 that is signed off, so these files are a trial of the scripts and not the
-hand-off itself.
+hand-off itself. The functional SDC was made from ``constraints/func.sdc`` as
+committed (sha256 ``a98290378163...``). The shift SDC was made from a working
+copy of ``constraints/shift.sdc`` with uncommitted changes to the reset
+crossings (``02e1d43ff1f7...``, against ``c5d4052beaac...`` committed), so it
+must be made again once those are settled. Its port slacks were the same in an
+earlier run from the committed file.
 
 The layout was not rebuilt. Because every view depends on the layout's files,
 ``make -n views`` lists all layout stages. We ran it with ``-o`` on
@@ -21,12 +26,12 @@ Stand-alone constraints
 
 The SDC files handed over used to be plain copies of ``constraints/func.sdc``
 and ``constraints/shift.sdc``. Both source the sign-off command's port budget
-helper and count each budget from ``at_mean_arrival``, which a receiving team
-does not have. Now a session for each mode and corner reads the routed
-database with its SPEF and the mode's constraints. It asks the helper for its
-reference register for each clock and writes that register's early and late
-clock arrival. ``flow/standalone_sdc.py`` then writes the SDC without the
-helper: ``set_propagated_clock`` in its place, a table of arrivals for each
+procedures (``/opt/signoff/sdc.tcl``) and count each budget from
+``at_mean_arrival``, which a receiving team does not have. Now a session for each mode and corner reads the routed
+database with its SPEF and the mode's constraints. It asks ``at_mean_arrival``
+for its reference register for each clock and writes that register's early
+and late clock arrival. ``flow/standalone_sdc.py`` then writes the SDC without
+those procedures: ``set_propagated_clock`` in their place, a table of arrivals for each
 corner, and every budget counted from the table. The file's first lines name
 the script, the constraints and the database. It must be read with
 ``lorikeet_cca_corner`` set to ``slow``, ``typical`` or ``fast``, one corner a
@@ -43,14 +48,14 @@ clk_reg    69.876 / 82.160    54.049 / 62.941    45.820 / 53.050
 =========  =================  =================  =================
 
 Then each SDC was timed again at every corner in a session of its own and its
-port slacks were compared with those of the helper's constraints::
+port slacks were compared with those of the original SDC::
 
-    sdc func slow: pass, 191 inputs within 0.01 ps of the helper's slack, 114 outputs and clocks at most
-      35.11 ps lower (scan_out[1] setup), least output slack 85.40 ps setup and 46.65 ps hold alone;
-      worst setup 15.29 ps and hold 19.14 ps alone (15.29 and 19.14 with the helper)
-    sdc func fast: pass, 191 inputs within 0.01 ps of the helper's slack, 114 outputs and clocks at most
-      18.73 ps lower (scan_out[4] setup), least output slack 193.02 ps setup and 18.54 ps hold alone;
-      worst setup 168.15 ps and hold 3.76 ps alone (168.15 and 3.76 with the helper)
+    sdc func slow: pass, 191 inputs within 0.01 ps of their slack with the original SDC, 114 outputs and
+      clocks at most 35.11 ps lower (scan_out[1] setup), least output slack 85.40 ps setup and 46.65 ps hold
+      alone; worst setup 15.29 ps and hold 19.14 ps alone (15.29 and 19.14 with the original SDC)
+    sdc func fast: pass, 191 inputs within 0.01 ps of their slack with the original SDC, 114 outputs and
+      clocks at most 18.73 ps lower (scan_out[4] setup), least output slack 193.02 ps setup and 18.54 ps hold
+      alone; worst setup 168.15 ps and hold 3.76 ps alone (168.15 and 3.76 with the original SDC)
 
 =====  =======  ============  ================  ==================  =================
 mode   corner   inputs        outputs, most     least output        worst setup /
@@ -64,13 +69,13 @@ shift  typical  equal         22.68 ps          4525.70 / 30.31     504.06 / 10.
 shift  fast     equal         18.73 ps          4566.22 / 18.54     552.55 / 3.76
 =====  =======  ============  ================  ==================  =================
 
-The inputs match the helper exactly. The outputs are pessimistic, because with
+The inputs match the original SDC exactly. The outputs are pessimistic, because with
 a reference register the timer gives back the clock path that the launching
 register shares with it, and a number cannot carry that credit. Every output
 still meets setup and hold alone. The worst slacks of the block are the same
 with both files.
 
-The view check now fails on an SDC that reads a file or calls the helper. On
+The view check now fails on an SDC that reads a file or calls ``at_mean_arrival``. On
 ``tests/cases/views/reads_file.sdc`` it printed::
 
     views: SDC tests/cases/views/reads_file.sdc reads a file or calls what it does not define: source at
@@ -79,8 +84,8 @@ The view check now fails on an SDC that reads a file or calls the helper. On
 The slack comparison failed as it should on the bad pair in ``tests/cases/views``
 (an input that moved and an output that got better)::
 
-    sdc tile: din[0] setup slack 300.125 ps with the helper, 320.125 ps alone
-    sdc tile: dout hold slack 25.000 ps with the helper, 40.000 ps alone, better than sign-off
+    sdc tile: din[0] setup slack 300.125 ps with the original SDC, 320.125 ps alone
+    sdc tile: dout hold slack 25.000 ps with the original SDC, 40.000 ps alone, which is better
 
 Timing models
 -------------
@@ -99,7 +104,7 @@ typical  0.70 V       25 C         313.27 ps
 fast     0.77 V       0 C          259.51 ps
 =======  ===========  ===========  =====================================
 
-Each session took 37 to 39 s at 1.5 GB with 4 threads. The arrival sessions
+Each session took 28 to 39 s at 1.5 GB with 4 threads. The arrival sessions
 took 18 to 22 s at 1.2 GB, and the timing of the stand-alone SDC about 5 s.
 
 Abstract and macro list
@@ -169,7 +174,7 @@ Before and after
 ===========  ================================================  ===============================================
 view         before                                            after
 ===========  ================================================  ===============================================
-SDC          copies that source the sign-off helper            stand-alone, arrivals by corner as numbers,
+SDC          copies that source ``/opt/signoff/sdc.tcl``       stand-alone, arrivals by corner as numbers,
                                                                port slacks compared at every corner
 LEF check    ports and directions, supply pins                 also outline, pin layers, edges and shapes,
                                                                obstructions against the DEF
