@@ -182,6 +182,7 @@ clean:
 FORCE:
 
 include tools/tools.mk
+include tools/unit_sizes.mk
 
 # ---------------------------------------------------------------------------------------------------------
 # LAYOUT THROUGH PLACEMENT

@@ -81,7 +81,9 @@ set_max_delay 3125 -ignore_clock_latency -from [get_ports rst_smp_n] -to [get_ce
 # rst_reg_n into the register reset synchroniser.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_reg_n] -to [get_cells u_rst_reg.meta*]
 
-# Every reset pin through the scan bypass, and hold from the pins, which change at any time.
+# Every reset pin through the scan bypass, and hold from the pins, which change at any time. With scan_mode
+# high the bypass also carries the core and register reset states that cross to other domains, so those
+# leave from the pins here and not from the synchronisers' last flops as in functional mode.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_core_n rst_smp_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_smp_n rst_reg_n}]
 
@@ -112,10 +114,6 @@ set_false_path -hold -from [get_cells u_fifo.ovf_toggle*] -to [get_cells u_fifo.
 set_max_delay 694.44 -ignore_clock_latency -from [get_cells u_fifo.rgray*] -to [get_cells u_fifo.u_rptr_sync.meta*]
 set_false_path -hold -from [get_cells u_fifo.rgray*] -to [get_cells u_fifo.u_rptr_sync.meta*]
 
-# Core reset state, a level, into the sample domain.
-set_max_delay 694.44 -ignore_clock_latency -from [get_cells u_rst_core.sync*] -to [get_cells u_fifo.u_core_rst_sync.meta*]
-set_false_path -hold -from [get_cells u_rst_core.sync*] -to [get_cells u_fifo.u_core_rst_sync.meta*]
-
 # REGISTER BRIDGE CROSSINGS
 # The same rule as for the FIFO. The held request fields and the core's read data stay still for the whole
 # handshake, from before the synchronised request or acknowledge lets the other side load them.
@@ -127,10 +125,6 @@ set_false_path -hold -from [get_cells u_bridge.req_held*] -to [get_cells u_bridg
 # Held request fields, loaded in the core domain after the request has been synchronised.
 set_max_delay 694.44 -ignore_clock_latency -from [get_cells {u_bridge.write_held* u_bridge.addr_held* u_bridge.wdata_held*}] -to [get_cells {u_bridge.acc_write* u_bridge.acc_addr* u_bridge.acc_wdata*}]
 set_false_path -hold -from [get_cells {u_bridge.write_held* u_bridge.addr_held* u_bridge.wdata_held*}] -to [get_cells {u_bridge.acc_write* u_bridge.acc_addr* u_bridge.acc_wdata*}]
-
-# Register reset state, a level, into the core domain.
-set_max_delay 694.44 -ignore_clock_latency -from [get_cells u_rst_reg.sync*] -to [get_cells u_bridge.u_rst_sync.meta*]
-set_false_path -hold -from [get_cells u_rst_reg.sync*] -to [get_cells u_bridge.u_rst_sync.meta*]
 
 # Core acknowledge, a level, into the register domain.
 set_max_delay 694.44 -ignore_clock_latency -from [get_cells u_bridge.ack_core*] -to [get_cells u_bridge.u_ack_sync.meta*]
