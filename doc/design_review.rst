@@ -97,10 +97,22 @@ are covered by a named bench run or layout run. Bench runs are named as in
        output pauses.
      - minor
      - The write-back waits in a register until its bank has no read.
-     - The power unit's unit bench (``tests/unit/run_backend.sh``), which
-       counts held write-backs and fails when either mutant of the wait is
-       planted in every bank. The top-level runs do not reach the case: the
-       two mutants survive them.
+     - ``test=case_bad_first``, whose last framing runs the sample clock at
+       1026 core cycles to 256 sample periods. Each frame set then starts
+       two cycles after the one before has been read, and the bins pause
+       for those two cycles. The power unit writes a bin's state back six
+       cycles after reading it, so the pause holds the write-backs of
+       output position 0 of one set and 1021 to 1023 of the set before,
+       which covers all eight banks of a lane. The case has a tone in each
+       of those bins, and its generator checks that losing the held
+       write-backs of any one chain and bank changes a report. The run
+       fails with ``bank_held`` stuck at 0 in lane 1, chain 0, bank 0.
+       With the bank compare of ``blocked_5`` stuck at 1, a write-back
+       that meets a read of another bank is written and then issued once
+       more from the hold register, with the same address and data, so no
+       port or register shows it. For that mutant the power unit's unit
+       bench (``tests/unit/run_backend.sh``), which counts held
+       write-backs, stands in for the top-level testbench.
    * - R11
      - The stage budget of 560 ps was about 40 ps too generous, since a scan
        flop's clock-to-output is 80 to 95 ps at SS.

@@ -571,6 +571,7 @@ module lorikeet_cca_tb;
   int          worst_deviation;
   int          latest_cycles;
   int          report_cycles [0:MAX_REPORTS-1];
+  real         report_time [0:MAX_REPORTS-1];
   bit          verbose;
   bit          hold_valid;
   logic [64:0] hold_beat;
@@ -631,6 +632,7 @@ module lorikeet_cca_tb;
       end
       match_header(data);
       if (exp_index >= 0) begin
+        report_time[exp_index] = $realtime;
         check_latency(exp_index, data);
       end
     end
@@ -1353,6 +1355,12 @@ module lorikeet_cca_tb;
     core_period = period;
   endtask
 
+  task automatic set_smp_period(input real period);
+    @(posedge clk_smp);
+    smp_phase  = $realtime + smp_period / 2.0 + period / 2.0;
+    smp_period = period;
+  endtask
+
   // A core clock at half the sample rate fills the sample FIFO, which then drops samples
   // and sets STATUS.fifo_overflow until the next core reset. CTRL.enable is 0, so the
   // core discards what it reads and no report is made.
@@ -1638,12 +1646,18 @@ module lorikeet_cca_tb;
     check_counters(received, 0, 0, 0, "after the flush and cut");
   endtask
 
-  // TEST: A BAD FIRST FRAME SET AFTER A RESET
+  // TEST: A BAD FIRST FRAME SET AFTER A RESET, AND HELD WRITE-BACKS OF THE BIN STATE
   task automatic test_case_bad_first();
     int pause_sample;
     int samples;
+    int fast_samples;
+    int fast_cycles;
+    int first;
+    int span;
     pause_sample = plan_mem[PARAM_BASE + 0];
     samples      = plan_mem[PARAM_BASE + 1];
+    fast_samples = plan_mem[PARAM_BASE + 2];
+    fast_cycles  = plan_mem[PARAM_BASE + 3];
 
     // framing 0: the gap of the plan starves frame set (0, 0)
     power_on(100.0, 100.0, 100.0);
@@ -1666,8 +1680,29 @@ module lorikeet_cca_tb;
     wait (smp_epoch == 2);
     wait_sample(samples - 1);
     smp_mode = SMP_IDLE;
-    wait_reports(10000.0);
+    wait_for_report(exp_count - reports_of_epoch(3) - 1, 10000.0);
     check_counters(reports_of_epoch(1) + reports_of_epoch(2), 0, 1, 0, "after rst_smp_n in the first frame set");
+
+    // framing 3: with fast_cycles core cycles to 256 sample periods, every frame set starts two cycles
+    // after the one before has been read, and the bins pause for those two cycles. The reports then
+    // follow each other by fast_cycles, but for the last, which waits for the flush. A report can come
+    // a few cycles after its place, so the span of the framing's reports is held to that spacing within
+    // 8 cycles, which a pause one cycle longer or shorter exceeds.
+    reg_write_checked(A_CTRL, 32'h0);
+    set_smp_period(fast_cycles / 256.0 * core_period);
+    apply_setup();
+    start_framing();
+    wait_sample(fast_samples - 1);
+    smp_mode = SMP_IDLE;
+    wait_reports(10000.0);
+    first = exp_count - reports_of_epoch(3);
+    span = int'((report_time[exp_count - 2] - report_time[first]) / core_period + 0.5);
+    if (span < (exp_count - 2 - first) * fast_cycles - 8 || span > (exp_count - 2 - first) * fast_cycles + 8) begin
+      fail($sformatf("reports %0d to %0d of the fast framing span %0d core cycles, not %0d a frame set",
+                     first, exp_count - 2, span, fast_cycles));
+    end
+    check_counters(reports_of_epoch(1) + reports_of_epoch(2) + reports_of_epoch(3), 0, 1, 0,
+                   "after the framing with the fast sample clock");
   endtask
 
   // TEST: SHADOWED WRITES AROUND THE FIRST BIN OF A FRAME SET
@@ -1897,8 +1932,11 @@ module lorikeet_cca_tb;
   endtask
 
   // SET-UP AND DISPATCH
+  // A case folder may hold its own tone waveform in place of the common one.
   task automatic read_case();
     string folder;
+    string tone_file;
+    int    tone_handle;
     folder = {"tests/cases/", test_name};
     plan_mem[0] = 32'h0;
     env_mem[0] = 'x;
@@ -1917,7 +1955,14 @@ module lorikeet_cca_tb;
     $readmemh({folder, "/load.hex"}, load_mem);
     $readmemh({folder, "/expect.hex"}, exp_mem);
     $readmemh("tests/cases/common/ltf.hex", ltf_mem);
-    $readmemh("tests/cases/common/tone.hex", tone_mem);
+    tone_file = {folder, "/tone.hex"};
+    tone_handle = $fopen(tone_file, "r");
+    if (tone_handle != 0) begin
+      $fclose(tone_handle);
+    end else begin
+      tone_file = "tests/cases/common/tone.hex";
+    end
+    $readmemh(tone_file, tone_mem);
     if ($isunknown({env_mem[0], setup_mem[0], load_mem[0], exp_mem[0], ltf_mem[0], tone_mem[0]})) begin
       fail($sformatf("a case file in %s or tests/cases/common is missing", folder));
       finish_run();
@@ -1989,6 +2034,7 @@ module lorikeet_cca_tb;
     latest_cycles = 0;
     for (int i = 0; i < MAX_REPORTS; i++) begin
       report_cycles[i] = 0;
+      report_time[i] = 0.0;
     end
     verbose = $test$plusargs("verbose");
     hold_valid = 0;

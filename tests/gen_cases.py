@@ -19,7 +19,7 @@ from lorikeet import block as block_module  # noqa: E402
 from lorikeet.block import (  # noqa: E402
     AVG_CTRL, CTRL, ENERGY_RATIO, PRE_THRESH, REF_SEL, TABLE, Block, frame_sets, report_fields)
 from lorikeet.correlator import code_matrix  # noqa: E402
-from lorikeet.power import subchannel_of_bin  # noqa: E402
+from lorikeet.power import PowerChain, subchannel_of_bin  # noqa: E402
 from lorikeet import scheduler  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
@@ -89,11 +89,23 @@ class Content:
                 spectrum[k] = (-1.0) ** sign * 1j ** rotation
         self.ltf = self.scaled(spectrum, LTF_PEAK)
 
-        tones = np.zeros(POINTS, dtype=complex)
+        self.tones = np.zeros(POINTS, dtype=complex)
         for j in TONE_SUBCHANNELS:
             k = next(k for k in range(POINTS) if subchannel_of_bin(k) == j) + 23
-            tones[k] = np.exp(2j * np.pi * rng.random())
-        self.tone = self.scaled(tones, TONE_PEAK)
+            self.tones[k] = np.exp(2j * np.pi * rng.random())
+        self.tone = self.scaled(self.tones, TONE_PEAK)
+        self.own_tone = False
+
+    def with_tones(self, bins, seed):
+        """A copy whose tone waveform also holds a tone in each of bins."""
+        rng = np.random.default_rng(seed)
+        other = copy.copy(self)
+        other.tones = self.tones.copy()
+        for k in bins:
+            other.tones[k] = np.exp(2j * np.pi * rng.random())
+        other.tone = self.scaled(other.tones, TONE_PEAK)
+        other.own_tone = True
+        return other
 
     @staticmethod
     def scaled(spectrum, peak):
@@ -225,6 +237,8 @@ class Case:
         write_hex(folder / "expect.hex", expect or [0], 16)
         if self.words:
             write_hex(folder / "words.hex", self.words, 16)
+        if self.content.own_tone:
+            write_waveform(folder / "tone.hex", self.content.tone)
 
 
 def write_hex(path, values, digits):
@@ -234,10 +248,14 @@ def write_hex(path, values, digits):
             out.write(f"{int(value):0{digits}x}\n")
 
 
-def model_latencies(count, gaps=None):
+def write_waveform(path, table):
+    write_hex(path, [(int(q) & 0xFFFF) << 16 | (int(i) & 0xFFFF) for i, q in table], 8)
+
+
+def model_latencies(count, gaps=None, ratio=4.5):
     """Core cycles from each frame set's last sample at the port to its report, from the
-    model's scheduler at the nominal clock ratio."""
-    writes = scheduler.write_cycles_for(count, gaps=gaps)
+    model's scheduler at the given clock ratio."""
+    writes = scheduler.write_cycles_for(count, ratio=ratio, gaps=gaps)
     schedule = scheduler.simulate(writes)
     return {frame_set: scheduler.latency(event, writes)
             for frame_set, event in schedule.frames().items() if event.report is not None}
@@ -536,8 +554,59 @@ def case_flush_cut(content):
     return case, f"model latency of set (0, 1) by pause {summary}"
 
 
+# Write-backs held by pauses. The power unit reads a bin's state as the bin leaves the FFT and writes it
+# back six cycles later, so a pause of two cycles in the bins puts the write-backs of the bins just before it
+# into the bank of a read just after it. A frame set's last input pushes out its own output position 0 and
+# the next set's inputs push out the rest, so a pause between the inputs of two sets comes after position 0
+# of the earlier one. It holds that position (bin 0, bank 0) and positions 1021 to 1023 of the set before
+# (bins 767, 511 and 1023, banks 1 to 3). The case's tone waveform has a tone in each of those bins.
+HELD_BINS = (0, 511, 767, 1023)
+HELD_OWN = (0,)
+HELD_EARLIER = (1021, 1022, 1023)
+FAST_CYCLES = 1026                     # core cycles per 256 sample periods: a pause of two cycles
+
+
+class LosingChain(PowerChain):
+    """A chain whose write-backs of the output positions in lose are dropped."""
+
+    def __init__(self, chain):
+        super().__init__()
+        self.average = chain.average.copy()
+        self.floor = chain.floor.copy()
+        self.lose = ()
+
+    def frame(self, *args):
+        average = self.average.copy()
+        floor = self.floor.copy()
+        result = super().frame(*args)
+        for q in self.lose:
+            self.average[q] = average[q]
+            self.floor[q] = floor[q]
+        return result
+
+
+def held_reports(start, samples, sets, lost=None):
+    """Reports of one framing of good frame sets that each follow the one before after the same pause.
+    lost = (chain, bank) drops every write-back of that chain and bank that a read of the next set holds."""
+    block = copy.deepcopy(start)
+    codes = code_matrix(block.table)
+    if lost is not None:
+        block.power[lost[0]] = LosingChain(block.power[lost[0]])
+    reports = []
+    for index, (k, parity) in enumerate(sets):
+        if lost is not None and lost[0] % 2 == parity:
+            # A set's bins are read unless it is the first of its parity, and a pause follows a set when
+            # another set comes after it.
+            own = index >= 2 and index + 1 < len(sets)
+            earlier = index >= 1 and index + 2 < len(sets)
+            block.power[lost[0]].lose = [q for q in (HELD_OWN if own else ()) + (HELD_EARLIER if earlier else ())
+                                         if q % 4 == lost[1]]
+        reports.append(block.frame_set(samples, k, parity, False, block.shadow(), codes))
+    return reports
+
+
 def case_bad_first(content):
-    case = Case("case_bad_first", 0x100A, content)
+    case = Case("case_bad_first", 0x100A, content.with_tones(HELD_BINS, 0x100A))
     count = 5 * HOP
     pause_at = 900
     pause = 222                                    # about 1000 core cycles
@@ -556,9 +625,32 @@ def case_bad_first(content):
     case.restart_after_core_reset()
     case.expect(1, smp_reset_epoch(case, 1, pause_at), REQUIRED)
     case.expect(2, case.block.process(case.samples(2, count)), REQUIRED)
+
+    # framing 3 after CTRL.enable falls and rises, with the sample clock fast enough that every frame set
+    # follows the one before after two idle cycles
+    fast = 12 * HOP
+    ratio = FAST_CYCLES / 256
+    writes = scheduler.write_cycles_for(fast, ratio=ratio)
+    starts = [event.start for event in scheduler.simulate(writes).frames().values()]
+    pauses = {later - earlier - POINTS for earlier, later in zip(starts, starts[1:])}
+    if pauses != {FAST_CYCLES - 4 * 256}:
+        raise SystemExit(f"{case.name}: the fast framing pauses {sorted(pauses)} cycles between frame sets")
+    case.block.write_reg(CTRL, 0)
+    case.start()
+    start = copy.deepcopy(case.block)
+    samples = case.samples(3, fast)
+    sets = list(frame_sets(fast))
+    reports = held_reports(start, samples, sets)
+    if reports != case.block.process(samples):
+        raise SystemExit(f"{case.name}: the fast framing's reports differ from the model's own")
+    hidden = [(chain, bank) for chain in range(CHAINS) for bank in range(4)
+              if held_reports(start, samples, sets, (chain, bank)) == reports]
+    if hidden:
+        raise SystemExit(f"{case.name}: no report shows lost write-backs of chain and bank {hidden}")
+    case.expect(3, reports, REQUIRED, model_latencies(fast, ratio=ratio))
     case.samples_main = count
-    case.params[0:2] = [pause_at, count]
-    return case, require_flags(case, scores=False)
+    case.params[0:4] = [pause_at, count, fast, FAST_CYCLES]
+    return case, require_flags(case, scores=False) + f", lost write-backs of all {4 * CHAINS} banks seen"
 
 
 # Shadowed writes. A write in window 1 (between the first bins of frame sets A and B) is first
@@ -746,8 +838,7 @@ def write_common(content):
     folder = CASES / "common"
     folder.mkdir(parents=True, exist_ok=True)
     for name, table in (("ltf", content.ltf), ("tone", content.tone)):
-        words = [(int(q) & 0xFFFF) << 16 | (int(i) & 0xFFFF) for i, q in table]
-        write_hex(folder / f"{name}.hex", words, 8)
+        write_waveform(folder / f"{name}.hex", table)
 
 
 BUILDS = (workload, gaps, backpressure, registers, resets, min_resets, sweep_fifo, sweep_handshake,
