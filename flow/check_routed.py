@@ -7,6 +7,7 @@ import sys
 from collections import defaultdict
 
 from check_floorplan import Report, check_layers, check_pins, check_taps, read_def, read_lefs, read_settings
+from check_scan_shift import read_chains
 from check_utilisation import utilisation
 
 CHECK = "check_routed"
@@ -112,24 +113,6 @@ def net_name(text):
     return text.strip().lstrip("\\")
 
 
-def read_chains(path):
-    chains = {}
-    current = None
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            if not line.strip() or line.startswith("#"):
-                continue
-            header = re.match(r"chain (\d+) (\S+) (\d+)\s*$", line)
-            if header:
-                current = int(header.group(1))
-                chains[current] = (header.group(2), int(header.group(3)), [])
-            elif line.startswith("  ") and current is not None and len(line.split()) == 1:
-                chains[current][2].append(line.strip())
-            else:
-                raise ValueError(f"{path}:{number} is not a chain line: {line.strip()[:60]}")
-    return chains
-
-
 # CHECKS
 def check_macros_kept(report, floorplan, routed, classes):
     def macros(design):
@@ -205,9 +188,7 @@ def check_chains(report, netlist, chains, settings):
     buffered = 0
     broken = defaultdict(list)
     lengths = defaultdict(list)
-    for index, (clock, length, flops) in sorted(chains.items()):
-        if len(flops) != length:
-            report.fail(f"chain {index} lists {len(flops)} flops under a length of {length}")
+    for index, (clock, flops) in sorted(chains.items()):
         if domains.get(index) != clock:
             report.fail(f"chain {index} is on {clock} in the list, on {domains.get(index)} in the settings")
         lengths[clock].append(len(flops))

@@ -12,9 +12,11 @@ CHAINS = 10
 
 
 def read_chains(path):
-    """{index: (clock, [flop names])} from the chain list that stitching writes."""
+    """{index: (clock, [flop names])} from the chain list that stitching writes. A list that cannot be
+    read, has a line of another form, repeats a chain, lists other flops than its lengths give or holds
+    other chains than 0 to CHAINS - 1 raises ValueError."""
     if not os.path.isfile(path):
-        raise simulation.CannotRun(f"no chain list at {path}")
+        raise ValueError(f"no chain list at {path}")
     chains = {}
     current = None
     with open(path) as handle:
@@ -24,16 +26,18 @@ def read_chains(path):
             header = re.match(r"chain (\d+) (\S+) (\d+)\s*$", line)
             if header:
                 current = int(header.group(1))
+                if current in chains:
+                    raise ValueError(f"{path}:{number} repeats chain {current}")
                 chains[current] = (header.group(2), [], int(header.group(3)))
             elif line.startswith("  ") and current is not None and len(line.split()) == 1:
                 chains[current][1].append(line.strip())
             else:
-                raise simulation.CannotRun(f"{path}:{number} is not a chain line: {line.strip()[:60]}")
+                raise ValueError(f"{path}:{number} is not a chain line: {line.strip()[:60]}")
     for index, (clock, flops, length) in chains.items():
         if len(flops) != length:
-            raise simulation.CannotRun(f"chain {index} in {path} lists {len(flops)} flops under a length of {length}")
+            raise ValueError(f"chain {index} in {path} lists {len(flops)} flops under a length of {length}")
     if sorted(chains) != list(range(CHAINS)):
-        raise simulation.CannotRun(f"{path} holds chains {sorted(chains)}, not 0 to {CHAINS - 1}")
+        raise ValueError(f"{path} holds chains {sorted(chains)}, not 0 to {CHAINS - 1}")
     return {index: (clock, flops) for index, (clock, flops, _) in chains.items()}
 
 
@@ -80,7 +84,7 @@ def main():
         plusargs.append(f"+extra={max(lengths.values())}")
         output = simulation.simulate(args.simulator, files, "scan_shift_tb", args.threads, plusargs, args.timeout,
                                      args.work, "scan_shift")
-    except simulation.CannotRun as error:
+    except (simulation.CannotRun, OSError, ValueError) as error:
         simulation.stop(CHECK, str(error))
 
     # RESULTS

@@ -32,7 +32,7 @@ STAMP_ownclock  := flow/clock_report.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_S
 STAMP_owninsert := flow/check_insertion.py flow/check_floorplan.py tests/cases/insertion
 STAMP_ownhold   := flow/sram_hold_report.py flow/check_insertion.py tests/cases/insertion
 STAMP_ownrouted := flow/check_routed.py flow/check_floorplan.py flow/check_utilisation.py flow/settings.tcl \
-                   tests/cases/floorplan
+                   flow/check_scan_shift.py flow/simulation.py tests/cases/floorplan tests/cases/routed
 
 .PHONY: own-checks check-scan-shift check-reset-x check-vt-share check-utilisation check-insertion \
         check-sram-hold check-routed
@@ -162,7 +162,8 @@ $(OWN_DIR)/sram_hold.txt: $(OWN_WORK)/clock_func.txt $(OWN_WORK)/clock_shift.txt
 
 # ROUTED LAYOUT
 # The small bad layout has a signal wire on M8 and must fail on that fault alone. With a netlist that feeds
-# the flop of chain 5 from scan_in[4], chain 5 must also come out open.
+# the flop of chain 5 from scan_in[4], chain 5 must also come out open. The chain list is read as the scan
+# shift check reads it, so a list whose chain 5 is one flop short of its length cannot be judged.
 ROUTED     = $(PYTHON) flow/check_routed.py --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef
 ROUTED_BAD = $(ROUTED) --floorplan tests/cases/floorplan/routed_m8.def --routed tests/cases/floorplan/routed_m8.def \
   --chains tests/cases/floorplan/routed_m8_chains.txt
@@ -179,5 +180,9 @@ $(OWN_DIR)/routed.txt: $(OWN_FLOORPLAN_DEF) $(OWN_ROUTED_DEF) $(OWN_NETLIST) $(O
 	$(ROUTED_BAD) --netlist tests/cases/floorplan/routed_chain_break.v > $(OWN_WORK)/routed_bad_chain.log; \
 	  status=$$?; grep "^FAIL chain" $(OWN_WORK)/routed_bad_chain.log; test $$status -eq 1 \
 	  && grep -q "^FAIL chain 5: scan_in\[5\] reaches nothing" $(OWN_WORK)/routed_bad_chain.log
+	$(ROUTED_BAD) --netlist tests/cases/floorplan/routed_m8.v --chains tests/cases/routed/chains_short.txt \
+	  > $(OWN_WORK)/routed_bad_list.log; status=$$?; tail -1 $(OWN_WORK)/routed_bad_list.log; test $$status -eq 2 \
+	  && tail -1 $(OWN_WORK)/routed_bad_list.log | grep -q "chain 5 in .* lists 1 flops under a length of 2"
 	{ tail -1 $(OWN_WORK)/routed.log; echo "bad case: $$(tail -1 $(OWN_WORK)/routed_bad.log)"; \
-	  echo "bad chain: $$(grep '^FAIL chain 5' $(OWN_WORK)/routed_bad_chain.log)"; } > $@
+	  echo "bad chain: $$(grep '^FAIL chain 5' $(OWN_WORK)/routed_bad_chain.log)"; \
+	  echo "bad list: $$(tail -1 $(OWN_WORK)/routed_bad_list.log)"; } > $@

@@ -1,19 +1,16 @@
 #!/usr/bin/env python3
 import re
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "flow"))
+from check_scan_shift import read_chains  # noqa: E402
 
 # The middle flop of one chain takes its scan input from the net that feeds the flop before it, so the chain
 # loses a stage. It comes out one shift early and with the opposite polarity.
 source, chain_list, target, chain = sys.argv[1], sys.argv[2], sys.argv[3], int(sys.argv[4])
 
-flops = []
-inside = False
-with open(chain_list) as handle:
-    for line in handle:
-        if line.startswith("chain "):
-            inside = int(line.split()[1]) == chain
-        elif inside and line.startswith("  "):
-            flops.append(line.strip())
+flops = read_chains(chain_list)[chain][1]
 if len(flops) < 3:
     sys.exit(f"{chain_list}: chain {chain} has {len(flops)} flops")
 before, middle = flops[len(flops) // 2 - 1], flops[len(flops) // 2]
