@@ -155,7 +155,11 @@ are covered by a named bench run or layout run. Bench runs are named as in
        until the set's last bin and then hands it to the score pipeline.
      - ``test=case_shadow``, ``test=registers``, the model's test of writes
        between frame sets, and the shared-units unit bench
-       (``tests/unit/run_shared.sh``), which fails on the old decision unit
+       (``tests/unit/run_shared.sh``), which fails on the old decision unit.
+       The writes of ``test=case_shadow`` are performed in the cycle before
+       a set's first bin, in the cycle of that bin and in the cycle after
+       the previous set's last score, so the run fails on a design that
+       takes its settings one cycle early or late.
    * - R16
      - A core reset comes between the two halves of a reference-table write
        while the requester holds the upper half's request. The RTL keeps the

@@ -1562,29 +1562,43 @@ module lorikeet_cca_tb;
     finish_run();
   endtask
 
-  // A write is taken at the first clk_reg edge after reg_req rises and reaches the core's
-  // registers about four core cycles later, through the bridge's synchroniser. One low phase
-  // of clk_reg is stretched so that its next rising edge falls exactly then. The port is idle
-  // meanwhile, and the register clock is asynchronous to the others anyway.
-  task automatic reg_write_at(input real target, input int addr, input logic [31:0] data);
-    real         wanted;
+  // A write is taken at the clk_reg edge given here. One low phase of clk_reg is stretched so that its next
+  // rising edge falls exactly then. The port is idle meanwhile, and the register clock is asynchronous to the
+  // others anyway.
+  task automatic reg_write_taken(input real taken, input int addr, input logic [31:0] data);
     real         base;
     logic [31:0] rdata;
     bit          acked;
-    wanted = target - 4.0 * core_period;
-    base = reg_phase + reg_period * ($floor((wanted - reg_phase) / reg_period) - 1.0);
+    base = reg_phase + reg_period * ($floor((taken - reg_phase) / reg_period) - 1.0);
     if (base < $realtime) begin
-      fail($sformatf("write of 0x%03h meant for %0.1f ns issued late", addr, target));
+      fail($sformatf("write of 0x%03h meant for %0.1f ns issued late", addr, taken));
     end else begin
       #(base + 0.1 - $realtime);
-      reg_stretch = wanted - (base + reg_period);
-      #(wanted - 2.0 - $realtime);
+      reg_stretch = taken - (base + reg_period);
+      #(taken - 2.0 - $realtime);
     end
     reg_access(1, addr, data, rdata, acked, 1, 1);
     if (!acked) begin
       fail($sformatf("write of 0x%03h not acknowledged", addr));
     end
   endtask
+
+  // A write reaches the core's registers about four core cycles after it is taken, through the bridge's
+  // synchroniser.
+  task automatic reg_write_at(input real target, input int addr, input logic [31:0] data);
+    reg_write_taken(target - 4.0 * core_period, addr, data);
+  endtask
+
+  // A write taken half way through a core cycle passes the two flops of the bridge's synchroniser at the
+  // next two core edges, and the bridge's request register then performs it in the cycle that starts at
+  // the third. cycle is the core edge that starts the cycle in which the write is to be performed.
+  task automatic reg_write_in(input real cycle, input int addr, input logic [31:0] data);
+    reg_write_taken(cycle - 2.5 * core_period, addr, data);
+  endtask
+
+  function automatic real core_edge_after(input real t);
+    return core_phase + core_period * ($floor((t - core_phase) / core_period) + 1.0);
+  endfunction
 
   // TEST: A FRAME SET THAT WAITS FOR A CUT AND IS THE LAST BEFORE THE STREAM STOPS
   task automatic test_case_flush_cut();
@@ -1696,7 +1710,7 @@ module lorikeet_cca_tb;
     smp_mode = SMP_IDLE;
     wait_reports(10000.0);
     first = exp_count - reports_of_epoch(3);
-    span = int'((report_time[exp_count - 2] - report_time[first]) / core_period + 0.5);
+    span = int'((report_time[exp_count - 2] - report_time[first]) / core_period);
     if (span < (exp_count - 2 - first) * fast_cycles - 8 || span > (exp_count - 2 - first) * fast_cycles + 8) begin
       fail($sformatf("reports %0d to %0d of the fast framing span %0d core cycles, not %0d a frame set",
                      first, exp_count - 2, span, fast_cycles));
@@ -1706,16 +1720,28 @@ module lorikeet_cca_tb;
   endtask
 
   // TEST: SHADOWED WRITES AROUND THE FIRST BIN OF A FRAME SET
-  // Each write of the plan names a frame set A and a window in the life of A and the set B
-  // after it. The windows are placed from the latency of the newest report: A's last bin
-  // comes LAST_BIN_TO_SCORES + SCORES_TO_REPORT cycles before its report, B's first bin one
-  // cycle after A's last bin, and B's first bin 256 sample periods after A's.
+  // Each write of the plan names a frame set A, the set B after it and a window, and is performed in one
+  // core cycle: window 1 in the cycle before B's first bin, so that B takes it, window 2 in the cycle of
+  // that first bin and window 3 in the cycle after A's last score, so that only the set after B takes
+  // them. A design that takes a setting one cycle early or late then changes a report. The cycles follow
+  // from the design's latencies. A sample taken at a clk_smp edge is written into the sample FIFO at the
+  // next one, and the first core edge after that starts cycle 0 of the FIFO's synchroniser. The core
+  // reads the sample in cycle 2 and takes it in cycle 3, which makes its set ready, and the set starts in
+  // cycle 4. The first word's lower sample reaches the FFT 5 cycles after the start, the last sample 1023
+  // cycles later, and the first bin leaves the FFT 20 cycles after that. A set's report is taken
+  // LAST_SCORE_CYCLES after the edge that ends its last score. The sample clock runs at exactly 4.5 core
+  // periods here, so every set keeps the same phase and its report follows the one before by 1152 cycles.
+  localparam int FIRST_BIN_CYCLES  = 4 + 5 + 1023 + 20;
+  localparam int LAST_SCORE_CYCLES = 9;
+  localparam int SET_CYCLES        = 1152;
+
   task automatic test_case_shadow();
     int samples;
     int writes;
     samples = plan_mem[2];
     writes  = plan_mem[PARAM_BASE + 0];
 
+    set_smp_period(4.5 * core_period);
     power_on(100.0, 100.0, 100.0);
     clear_table();
     load_table();
@@ -1723,33 +1749,44 @@ module lorikeet_cca_tb;
     start_framing();
     for (int i = 0; i < writes; i++) begin
       logic [31:0] item;
-      int          last;
-      real         ends;
+      int          set;
+      int          earlier;
+      real         ready;
       real         b_first;
-      real         target;
+      real         cycle;
       item = plan_mem[LIST_BASE + 2 * i];
-      last = 256 * item[15:0] + 1023;
-      wait_sample(last);
-      if (latest_cycles == 0) begin
-        fail("no report latency known before the first shadowed write");
-      end
-      ends = sample_time[smp_epoch % MAX_EPOCHS][last >> 8];
-      b_first = ends + (latest_cycles - LAST_BIN_TO_SCORES - SCORES_TO_REPORT + 1) * core_period;
+      set  = item[15:0];
+      wait_sample(256 * set + 1023);
+      ready = sample_time[smp_epoch % MAX_EPOCHS][set + 3] + 64.0 * smp_period;
+      b_first = core_edge_after(ready + smp_period) + FIRST_BIN_CYCLES * core_period;
       case (item[31:28])
-        1:       target = b_first - 128.0 * smp_period;
-        2:       target = b_first + (LAST_BIN_TO_SCORES - 1) / 2.0 * core_period;
-        default: target = ends + (latest_cycles - SCORES_TO_REPORT / 2) * core_period;
+        1:       cycle = b_first - core_period;
+        2:       cycle = b_first;
+        default: begin
+          find_report(smp_epoch, (set - 1) >> 1, (set - 1) & 1, earlier);
+          wait_for_report(earlier, 10000.0);
+          cycle = report_time[earlier] + (SET_CYCLES - LAST_SCORE_CYCLES) * core_period;
+        end
       endcase
       if (verbose) begin
         $display("write %0d: 0x%03h = 0x%08h in window %0d of set %0d, %0.0f cycles from B's first bin",
-                 i, item[27:16], plan_mem[LIST_BASE + 2 * i + 1], item[31:28], item[15:0],
-                 (target - b_first) / core_period);
+                 i, item[27:16], plan_mem[LIST_BASE + 2 * i + 1], item[31:28], set,
+                 (cycle - b_first) / core_period);
       end
-      reg_write_at(target, item[27:16], plan_mem[LIST_BASE + 2 * i + 1]);
+      reg_write_in(cycle, item[27:16], plan_mem[LIST_BASE + 2 * i + 1]);
     end
     wait_sample(samples - 1);
     smp_mode = SMP_IDLE;
     wait_reports(10000.0);
+
+    // The windows rest on every set keeping the same phase.
+    for (int i = 1; i + 1 < exp_count; i++) begin
+      int spacing;
+      spacing = int'((report_time[i] - report_time[i - 1]) / core_period);
+      if (spacing != SET_CYCLES) begin
+        fail($sformatf("report %0d came %0d cycles after report %0d, not %0d", i, spacing, i - 1, SET_CYCLES));
+      end
+    end
     check_counters(received, 0, 0, 0, "after the shadowed writes");
   endtask
 
