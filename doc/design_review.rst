@@ -143,7 +143,15 @@ are covered by a named bench run or layout run. Bench runs are named as in
      - ``test=case_flush_cut``, ``test_cut_then_stream_stops`` in the
        model's tests, and the front-end unit bench
        (``tests/unit/run_frontend.sh``), which checks that the dummy frame
-       starts after 320 idle cycles
+       starts after 320 idle cycles. The run's pauses cross the point where
+       the set first waits for a cut in whole sample periods, and then in
+       steps of half a core cycle from the last whole pause before it. Over
+       every pause from 40 to 46 sample periods in half core cycles, at
+       both phases of the sample clock, the model's scheduler gives at most
+       2158 cycles, for 42 periods and 3.5 cycles, against 2157 for 43
+       periods (``python3 tests/gen_cases.py case_flush_cut``). In the RTL
+       the set first waits at 42 periods and 4 cycles, and the run's worst
+       is 2132 cycles, at 43 periods.
    * - R15
      - ``PRE_THRESH`` is written after frame set N+1's first bin has left the
        FFT and before frame set N's first score. Set N's power update and

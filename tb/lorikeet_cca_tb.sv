@@ -117,6 +117,7 @@ module lorikeet_cca_tb;
   real smp_phase;
   real reg_phase;
   real reg_stretch;    // ns added once to the next low phase of clk_reg
+  real smp_stretch;    // and of clk_smp
 
   // RANDOM NUMBERS
   // Each process draws from its own generator, so the order in which a simulator runs
@@ -244,6 +245,11 @@ module lorikeet_cca_tb;
       #(next_edge - $realtime);
       clk_smp = ~clk_smp;
       next_edge = next_edge + smp_period / 2.0;
+      if (!clk_smp && smp_stretch > 0.0) begin
+        next_edge = next_edge + smp_stretch;
+        smp_phase = smp_phase + smp_stretch;
+        smp_stretch = 0.0;
+      end
     end
   endtask
 
@@ -276,6 +282,7 @@ module lorikeet_cca_tb;
   int          gap_count;
   int          pause_at;
   int          pause_length;
+  real         pause_stretch;   // ns added to the pause through clk_smp
   bit          restart_pending;
   real         restart_time;
   int          restart_edges;
@@ -320,6 +327,7 @@ module lorikeet_cca_tb;
         if (gap_left == 0 && smp_n == pause_at) begin
           gap_left = pause_length;
           pause_at = -1;
+          smp_stretch = pause_stretch;
         end
         if (gap_left > 0) begin
           gap_left--;
@@ -1605,13 +1613,17 @@ module lorikeet_cca_tb;
     int  pause_sample;
     int  stop;
     int  reach;
+    int  steps;
     int  critical;
+    int  base;
     int  shortest;
     int  longest;
+    int  latency [0:63];
     real lead;
     pause_sample = plan_mem[PARAM_BASE + 1];
     stop         = plan_mem[PARAM_BASE + 2];
     reach        = plan_mem[PARAM_BASE + 3];
+    steps        = plan_mem[PARAM_BASE + 4];
     if (plan_mem[PARAM_BASE + 0] != FLUSH_IDLE) begin
       fail($sformatf("the case files assume a flush after %0d idle cycles, the bench %0d",
                      plan_mem[PARAM_BASE + 0], FLUSH_IDLE));
@@ -1619,9 +1631,12 @@ module lorikeet_cca_tb;
 
     // Frame set (0, 1) is ready 256 sample periods after (0, 0) and so lead ns after the
     // 1024 reads of (0, 0) end. The dummy frame starts FLUSH_IDLE cycles after them. The
-    // pauses step across that point by one sample period, which is 4.5 core cycles.
+    // pauses step across that point by one sample period, which is 4.5 core cycles. Then
+    // the last pause before the set first waits for a cut is lengthened by steps of half a
+    // core cycle, through a longer period of clk_smp, up to the next whole period.
     lead = 256.0 * smp_period - 1024.0 * core_period;
     critical = int'($ceil(((FLUSH_IDLE + 1) * core_period - lead) / smp_period));
+    base = -1;
     shortest = 0;
     longest = 0;
 
@@ -1629,29 +1644,44 @@ module lorikeet_cca_tb;
     clear_table();
     load_table();
     apply_setup();
-    for (int epoch = 0; epoch <= 2 * reach; epoch++) begin
+    for (int epoch = 0; epoch <= 2 * reach + steps; epoch++) begin
       int index;
       if (epoch > 0) begin
         reg_write_checked(A_CTRL, 32'h0);
         apply_setup();
       end
       pause_at = pause_sample;
-      pause_length = critical - reach + epoch;
+      if (epoch <= 2 * reach) begin
+        pause_length = critical - reach + epoch;
+        pause_stretch = 0.0;
+      end else begin
+        if (base < 0) begin
+          fail("no whole pause made the set wait for a cut");
+          finish_run();
+        end
+        pause_length = base;
+        pause_stretch = (epoch - 2 * reach) * core_period / 2.0;
+      end
       start_framing();
       wait_sample(stop - 1);
       smp_mode = SMP_IDLE;
       find_report(epoch, 0, 1, index);
       wait_for_report(index, 10000.0);
-      $display("case_flush_cut: pause of %0d sample periods before sample %0d, set (0, 1) reported after %0d cycles",
-               pause_length, pause_sample, report_cycles[index]);
-      if (epoch == 0 || report_cycles[index] < shortest) begin
-        shortest = report_cycles[index];
+      latency[epoch] = report_cycles[index];
+      $display("case_flush_cut: pause of %0d sample periods and %0.1f core cycles before sample %0d, set (0, 1) reported after %0d cycles",
+               pause_length, pause_stretch / core_period, pause_sample, latency[epoch]);
+      if (epoch > 0 && epoch <= 2 * reach && base < 0 && latency[epoch] - latency[epoch - 1] >= 256) begin
+        base = pause_length - 1;
       end
-      if (report_cycles[index] > longest) begin
-        longest = report_cycles[index];
+      if (epoch == 0 || latency[epoch] < shortest) begin
+        shortest = latency[epoch];
+      end
+      if (latency[epoch] > longest) begin
+        longest = latency[epoch];
       end
     end
     wait_reports(10000.0);
+    $display("case_flush_cut: latency of set (0, 1) from %0d to %0d cycles", shortest, longest);
 
     // A set that waits for the cut loses most of the dummy frame's first half.
     if (longest - shortest < 256) begin
@@ -2042,6 +2072,7 @@ module lorikeet_cca_tb;
     gap_count = 0;
     pause_at = -1;
     pause_length = 0;
+    pause_stretch = 0.0;
     restart_pending = 0;
     restart_time = 0.0;
     restart_edges = 0;
@@ -2106,6 +2137,7 @@ module lorikeet_cca_tb;
     smp_phase  = 0.05 + rand_unit() * (smp_period - 0.1);
     reg_phase  = 0.05 + rand_unit() * (reg_period - 0.1);
     reg_stretch = 0.0;
+    smp_stretch = 0.0;
     $display("test %s seed %0d: periods %0.5f %0.5f %0.5f ns, phases %0.3f %0.3f %0.3f ns",
              test_name, seed, core_period, smp_period, reg_period, core_phase, smp_phase, reg_phase);
 

@@ -519,18 +519,29 @@ def critical_pause(flush_idle, ratio=4.5):
     return math.ceil((flush_idle + 1 - (256 * ratio - POINTS)) / ratio)
 
 
+def flush_cut_latency(stop, pause_at, delay, phase):
+    """Model latency of set (0, 1) when the samples from pause_at on come delay core cycles late, with the
+    sample clock phase in core cycles."""
+    writes = [math.floor(4.5 * n + phase + (delay if n >= pause_at else 0)) + scheduler.PORT_TO_WRITE
+              for n in range(stop)]
+    event = scheduler.simulate(writes).frames()[(0, 1)]
+    return scheduler.latency(event, writes)
+
+
 def case_flush_cut(content):
     case = Case("case_flush_cut", 0x1009, content)
     case.env = envelope(case.rng, quiet_hops=0)
     stop = POINTS + 256
     pause_at = 256 + 831
     reach = 3
+    steps = 8                                      # half core cycles in a sample period, less one
     case.configure(scored_setup(case, case.samples(0, stop)))
 
-    # One framing per pause, with CTRL.enable falling and rising between them.
+    # One framing per pause, with CTRL.enable falling and rising between them: the whole sample periods
+    # of the window, then the bench's steps of half a core cycle up to the first pause that waits for a cut.
     critical = critical_pause(scheduler.FLUSH_IDLE)
     pauses = list(range(critical - reach, critical + reach + 1))
-    for epoch in range(len(pauses)):
+    for epoch in range(len(pauses) + steps):
         if epoch > 0:
             case.block.write_reg(CTRL, 0)
             case.start()
@@ -548,10 +559,23 @@ def case_flush_cut(content):
         seen.append((pause, into if dummies[0].cut else None, latencies[(0, 1)]))
     if not any(into is not None and 0 < into <= 5 for _, into, _ in seen):
         raise SystemExit(f"{case.name}: no pause in the window meets the cut early: {seen}")
+
+    # Every pause of the window at half a core cycle, which is as fine as the write cycles of the samples
+    # can tell apart, at both phases of the sample clock. The slowest must lie in the bench's fine steps.
+    sweep = {(delay / 2, phase / 2): flush_cut_latency(stop, pause_at, delay / 2, phase / 2)
+             for delay in range(9 * pauses[0], 9 * pauses[-1] + 1) for phase in range(2)}
+    worst = max(sweep.values())
+    delay, phase = min(key for key, latency in sweep.items() if latency == worst)
+    base = max(pause for pause, into, _ in seen if into is None)
+    if not 4.5 * base < delay < 4.5 * base + steps / 2 + 0.5:
+        raise SystemExit(f"{case.name}: the slowest pause, {delay} core cycles, lies outside the fine steps")
     case.samples_main = stop
-    case.params[0:4] = [scheduler.FLUSH_IDLE, pause_at, stop, reach]
+    case.params[0:5] = [scheduler.FLUSH_IDLE, pause_at, stop, reach, steps]
     summary = ", ".join(f"{pause}: {latency}" for pause, _, latency in seen)
-    return case, f"model latency of set (0, 1) by pause {summary}"
+    whole = int(delay // 4.5)
+    return case, (f"model latency of set (0, 1) by pause {summary}; at half a core cycle the slowest is "
+                  f"{worst} cycles, with a pause of {whole} sample periods and {delay - 4.5 * whole} cycles "
+                  f"at phase {phase}")
 
 
 # Write-backs held by pauses. The power unit reads a bin's state as the bin leaves the FFT and writes it
