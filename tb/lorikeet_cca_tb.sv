@@ -20,8 +20,6 @@ module lorikeet_cca_tb;
   localparam int    LATENCY      = 1 << 10;
   localparam int    BOUND        = 1 << 11;  // latency against LATENCY_MAX alone
   localparam int    FLUSH_IDLE   = 320;      // idle core cycles before a dummy frame
-  localparam int    LAST_BIN_TO_SCORES = 80;
-  localparam int    SCORES_TO_REPORT   = 12;
   localparam real   ACCESS_MAX   = 300.0;    // ns, 60 ns and up to 240 ns of bank wait
   localparam real   ACK_DROP_MAX = 200.0;    // ns from reg_req low to reg_ack low
 
@@ -577,7 +575,6 @@ module lorikeet_cca_tb;
   int          worst_latency;
   int          latency_checked;
   int          worst_deviation;
-  int          latest_cycles;
   int          report_cycles [0:MAX_REPORTS-1];
   real         report_time [0:MAX_REPORTS-1];
   bit          verbose;
@@ -681,9 +678,6 @@ module lorikeet_cca_tb;
     took = $realtime - sample_time[epoch % MAX_EPOCHS][last >> 8];
     cycles = int'(took / core_period + 0.5);
     report_cycles[index] = cycles;
-    if (!header[59]) begin
-      latest_cycles = cycles;
-    end
     if ((meta_of(index) & (LATENCY | BOUND)) == 0 || header[59]) begin
       return;
     end
@@ -2099,7 +2093,6 @@ module lorikeet_cca_tb;
     worst_latency = 0;
     latency_checked = 0;
     worst_deviation = 0;
-    latest_cycles = 0;
     for (int i = 0; i < MAX_REPORTS; i++) begin
       report_cycles[i] = 0;
       report_time[i] = 0.0;
