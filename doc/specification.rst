@@ -429,7 +429,9 @@ each figure.
 The model was also run with a single gap of up to 760 samples placed from
 300 samples before a frame set's ready point to its last sample, and with the
 stream ending at one of 16 points up to two hops later. No frame set took more
-than 2157 cycles.
+than 2157 cycles. With the gap before the last frame set stepped by half a
+core cycle and both phases of the sample clock, the worst is 2158 cycles, at
+a gap of 42 sample periods and 3.5 core cycles.
 
 Memories
 --------
