@@ -138,7 +138,7 @@ are covered by a named bench run or layout run. Bench runs are named as in
        cycles after its last sample.
      - minor
      - The flush starts after 320 idle cycles in place of 512. The case now
-       takes 2157 cycles in the model and 2132 in the RTL, and the 128-cycle
+       takes 2157 cycles in the model and 2131 in the RTL, and the 128-cycle
        gap between frame sets still never starts a flush.
      - ``test=case_flush_cut``, ``test_cut_then_stream_stops`` in the
        model's tests, and the front-end unit bench
@@ -151,7 +151,7 @@ are covered by a named bench run or layout run. Bench runs are named as in
        2158 cycles, for 42 periods and 3.5 cycles, against 2157 for 43
        periods (``python3 tests/gen_cases.py case_flush_cut``). In the RTL
        the set first waits at 42 periods and 4 cycles, and the run's worst
-       is 2132 cycles, at 43 periods.
+       is 2131 cycles, at 43 periods.
    * - R15
      - ``PRE_THRESH`` is written after frame set N+1's first bin has left the
        FFT and before frame set N's first score. Set N's power update and

@@ -676,7 +676,8 @@ module lorikeet_cca_tb;
       return;
     end
     took = $realtime - sample_time[epoch % MAX_EPOCHS][last >> 8];
-    cycles = int'(took / core_period + 0.5);
+    // The int' cast of a real already rounds to the nearest cycle.
+    cycles = int'(took / core_period);
     report_cycles[index] = cycles;
     if ((meta_of(index) & (LATENCY | BOUND)) == 0 || header[59]) begin
       return;
