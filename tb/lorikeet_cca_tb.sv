@@ -881,6 +881,7 @@ module lorikeet_cca_tb;
     due = frame_sets_in(samples);
     $display("FIGURE frame_latency_cycles %0d", worst_latency);
     $display("FIGURE frames_lost %0d", due - received);
+    $display("workload: %0d frame sets measured, worst %0d cycles, %0d lost", latency_checked, worst_latency, due - received);
     $display("workload: latency within %0d core cycles of the model's scheduler", worst_deviation);
     if (latency_checked != due) begin
       fail($sformatf("latency measured on %0d of %0d frame sets", latency_checked, due));
