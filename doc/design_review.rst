@@ -195,3 +195,22 @@ are covered by a named bench run or layout run. Bench runs are named as in
        model now state it.
      - ``test=case_bad_first`` (underrun and sample-domain reset) and the
        model's bad-frame test
+   * - R18
+     - Found by sign-off's mutant run after the review. The correlator's
+       even-bin bank is requested for every real bin of a frame's first
+       half, not only for the odd output positions (``bin_q[9]`` stuck at 1
+       in ``bin_q[9] | bin_q[0]``, lane 1), and every bench run passes.
+     - none
+     - None needed. Output position ``2m`` then writes word ``m`` once more,
+       with its own bin over the even bin before it, and position ``2m+1``
+       writes the right word in the next bin. The word is first read by
+       position ``512+2m`` of the same frame, and a real frame always
+       leaves the FFT with all 1024 positions in order, so the extra write
+       is overwritten before any read. A core reset between the two
+       positions clears the frame, and the next frame writes the word again
+       before it reads it. The extra access also changes the read data that
+       the bank returns for that bin, but only bins of the second half add
+       terms to the sums, and their requests are unchanged.
+     - No top-level run can catch it, because no port or register depends
+       on the extra write or on the read data it returns. Only the bank's
+       own pins show it, until the next bin's write.
