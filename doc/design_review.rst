@@ -36,7 +36,12 @@ are covered by a named bench run or layout run. Bench runs are named as in
      - Each side's reset is synchronised into the other domain, both pointers
        stay at 0 while either is in reset, and a sample-side reset marks the
        frames in progress bad and restarts framing.
-     - ``test=resets``, ``test=min_resets``, ``test=sweep_fifo``
+     - ``test=resets``, ``test=min_resets``, ``test=sweep_fifo``. The last
+       two fail on a copy of the RTL in which the core reset does not reach
+       the control of lane 0's last FFT stage. That stage then keeps its
+       started flag and count across the reset and marks a frame start on
+       the stale samples that come before the first frame, so the reports
+       that follow carry the wrong headers.
    * - R3
      - The core acknowledges a read with data 0x123, then ``rst_core_n``
        clears the acknowledge and data registers. The register side has
