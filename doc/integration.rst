@@ -7,12 +7,12 @@ supply on M9 and its signal pins on M4 and M5. The behaviour at the ports
 is in the interface specification, and the block's own derivations are in
 the specification.
 
-Every figure names the run and the commit it comes from. F2 is the full
-sign-off run on the layout of ``fb189d0`` (RTL of ``649b18e``), R2 the layout
-of ``8c5a6f0``, "build ``7539b5b``" the layout rebuilt from that commit with
-the project's own checks on it, and V1 the trial of the hand-off views made
-from that layout. Each table has a run column, so that a later run's figures
-can replace it line by line. Figures that pass through the SRAM macros rest on
+Every figure names the run and the commit it comes from. F3 is the closure
+run, ``make signoff`` on a clean checkout of ``bccdf7e``, which ended
+``SIGNOFF PASS``: its sign-off report, its own checks and its views. The
+release run rebuilt a layout whose DEF and netlist are byte for byte those of
+F3 (``runs/README.rst``). R2 is an earlier layout, given for comparison. Each
+table has a run column. Figures that pass through the SRAM macros rest on
 typical-only views and are estimates.
 
 Outline and orientation
@@ -26,9 +26,9 @@ item         value                                         run, commit
 die          362.016 x 243.000 um, 1.49:1, wide east-west  fixed at ``649b18e``
 core         359.856 x 240.840 um, 1.08 um inside the die  fixed at ``649b18e``
              edge
-abstract     ``CLASS BLOCK``, origin at the lower left     build ``7539b5b``
+abstract     ``CLASS BLOCK``, origin at the lower left     F3, ``bccdf7e``
              corner, no ``SYMMETRY`` statement
-obstruction  M1 to M9 and the Vt layers over the whole     build ``7539b5b``
+obstruction  M1 to M9 and the Vt layers over the whole     F3, ``bccdf7e``
              outline, pins left open
 ===========  ============================================  ====================
 
@@ -53,29 +53,29 @@ from the lower left corner, in um.
 =====  =====  =============================  ==================  =================
 edge   layer  pins                           position (um)       run, commit
 =====  =====  =============================  ==================  =================
-west   M4     ``smp_data[63:0]`` (lane 0)    182.028 to 199.884  build ``7539b5b``
-west   M4     ``smp_valid``                  166.476             build ``7539b5b``
-west   M4     ``rst_smp_n``                  166.572             build ``7539b5b``
-west   M4     ``clk_smp``                    142.572             build ``7539b5b``
-west   M4     ``smp_data[127:64]`` (lane 1)  43.116 to 62.220    build ``7539b5b``
-east   M4     ``rpt_data[63:0]``             139.308 to 182.124  build ``7539b5b``
-east   M4     ``rpt_valid``                  160.620             build ``7539b5b``
-east   M4     ``rpt_last``                   160.716             build ``7539b5b``
-east   M4     ``rpt_ready``                  153.132             build ``7539b5b``
-north  M5     ``reg_wdata[31:0]``            227.244 to 237.324  build ``7539b5b``
-north  M5     ``reg_addr[11:0]``             227.340 to 233.484  build ``7539b5b``
-north  M5     ``rst_reg_n``                  228.204             build ``7539b5b``
-north  M5     ``reg_write``                  232.716             build ``7539b5b``
-north  M5     ``reg_req``                    233.100             build ``7539b5b``
-north  M5     ``clk_reg``                    236.652             build ``7539b5b``
-north  M5     ``reg_ack``                    242.700             build ``7539b5b``
-north  M5     ``reg_rdata[31:0]``            243.372 to 247.884  build ``7539b5b``
-south  M5     ``scan_in[9:0]``               20.268 to 335.724   build ``7539b5b``
-south  M5     ``scan_out[9:0]``              23.628 to 347.052   build ``7539b5b``
-south  M5     ``scan_mode``                  143.916             build ``7539b5b``
-south  M5     ``rst_core_n``                 176.748             build ``7539b5b``
-south  M5     ``clk_core``                   185.964             build ``7539b5b``
-south  M5     ``scan_en``                    191.820             build ``7539b5b``
+west   M4     ``smp_data[63:0]`` (lane 0)    182.028 to 199.884  F3, ``bccdf7e``
+west   M4     ``smp_valid``                  166.476             F3, ``bccdf7e``
+west   M4     ``rst_smp_n``                  166.572             F3, ``bccdf7e``
+west   M4     ``clk_smp``                    142.572             F3, ``bccdf7e``
+west   M4     ``smp_data[127:64]`` (lane 1)  43.116 to 62.220    F3, ``bccdf7e``
+east   M4     ``rpt_data[63:0]``             139.308 to 182.124  F3, ``bccdf7e``
+east   M4     ``rpt_valid``                  160.620             F3, ``bccdf7e``
+east   M4     ``rpt_last``                   160.716             F3, ``bccdf7e``
+east   M4     ``rpt_ready``                  153.132             F3, ``bccdf7e``
+north  M5     ``reg_wdata[31:0]``            227.244 to 237.324  F3, ``bccdf7e``
+north  M5     ``reg_addr[11:0]``             227.340 to 233.484  F3, ``bccdf7e``
+north  M5     ``rst_reg_n``                  228.204             F3, ``bccdf7e``
+north  M5     ``reg_write``                  232.716             F3, ``bccdf7e``
+north  M5     ``reg_req``                    233.100             F3, ``bccdf7e``
+north  M5     ``clk_reg``                    236.652             F3, ``bccdf7e``
+north  M5     ``reg_ack``                    242.700             F3, ``bccdf7e``
+north  M5     ``reg_rdata[31:0]``            243.372 to 247.884  F3, ``bccdf7e``
+south  M5     ``scan_in[9:0]``               20.268 to 335.724   F3, ``bccdf7e``
+south  M5     ``scan_out[9:0]``              23.628 to 347.052   F3, ``bccdf7e``
+south  M5     ``scan_mode``                  143.916             F3, ``bccdf7e``
+south  M5     ``rst_core_n``                 176.748             F3, ``bccdf7e``
+south  M5     ``clk_core``                   185.964             F3, ``bccdf7e``
+south  M5     ``scan_en``                    191.820             F3, ``bccdf7e``
 =====  =====  =============================  ==================  =================
 
 Keep-out
@@ -102,8 +102,8 @@ M4 supply bars of every macro.
 ===  ======  ======  ===========================  =================
 net  straps  width   strap centres, x in R0 (um)  run, commit
 ===  ======  ======  ===========================  =================
-VDD  33      1.6 um  8.48 + 10.8k, k = 0 to 32    build ``7539b5b``
-VSS  34      1.6 um  3.08 + 10.8k, k = 0 to 33    build ``7539b5b``
+VDD  33      1.6 um  8.48 + 10.8k, k = 0 to 32    F3, ``bccdf7e``
+VSS  34      1.6 um  3.08 + 10.8k, k = 0 to 33    F3, ``bccdf7e``
 ===  ======  ======  ===========================  =================
 
 Every strap runs from y = 1.071 to 241.929 um. M9 is the kit's top routing
@@ -116,18 +116,18 @@ assume that each of them is supplied.
 ===============================================  ==============  ===============
 figure                                           value           run, commit
 ===============================================  ==============  ===============
-power in the sustained workload, typical corner  383.0 mW        F2, ``fb189d0``
-of which macros                                  255.6 mW        F2, ``fb189d0``
-of which registers                               77.7 mW         F2, ``fb189d0``
-of which clock tree                              27.8 mW         F2, ``fb189d0``
-of which other logic                             21.9 mW         F2, ``fb189d0``
-leakage, within the above                        6.3 mW          F2, ``fb189d0``
-static IR drop on VDD (limit 3%)                 2.67%, 18.7 mV  F2, ``fb189d0``
-static IR drop on VSS (limit 3%)                 2.61%, 18.3 mV  F2, ``fb189d0``
+power in the sustained workload, typical corner  382.6 mW        F3, ``fb189d0``
+of which macros                                  255.6 mW        F3, ``fb189d0``
+of which registers                               77.8 mW         F3, ``fb189d0``
+of which clock tree                              27.9 mW         F3, ``fb189d0``
+of which other logic                             21.3 mW         F3, ``fb189d0``
+leakage, within the above                        6.3 mW          F3, ``fb189d0``
+static IR drop on VDD (limit 3%)                 2.67%, 18.7 mV  F3, ``fb189d0``
+static IR drop on VSS (limit 3%)                 2.61%, 18.3 mV  F3, ``fb189d0``
 ===============================================  ==============  ===============
 
 The macros' power is what their Liberty views give at the workload's
-activity (207.6 mW in F2) plus the power the project assumes for each macro:
+activity (207.6 mW in F3) plus the power the project assumes for each macro:
 1.2 mW for a 256x64 and 0.6 mW for a smaller one, 48.0 mW for the 36 and 8
 macros. The worst drop on both rails lies at the FFT's 32x46 delay memories
 in the centre macro row. The analysis takes every M9 strap as an ideal
@@ -144,13 +144,13 @@ balancing. Each enters at its own pin and has its own tree.
 ============  =========  =============================================  =================
 clock         period     pin and root                                   run, commit
 ============  =========  =============================================  =================
-``clk_core``  694.44 ps  south pin at x = 185.964 um, one trunk to two  build ``7539b5b``
+``clk_core``  694.44 ps  south pin at x = 185.964 um, one trunk to two  F3, ``bccdf7e``
                          root buffers at the die centre (181.4, 122.0
                          um), one for the registers and one for the 44
                          macros
-``clk_smp``   3.125 ns   west pin at y = 142.572 um, root buffer at     build ``7539b5b``
+``clk_smp``   3.125 ns   west pin at y = 142.572 um, root buffer at     F3, ``bccdf7e``
                          (30.0, 144.7 um)
-``clk_reg``   10 ns      north pin at x = 236.652 um, root buffer at    build ``7539b5b``
+``clk_reg``   10 ns      north pin at x = 236.652 um, root buffer at    F3, ``bccdf7e``
                          (236.6, 234.4 um)
 ============  =========  =============================================  =================
 
@@ -162,32 +162,31 @@ same figures.
 ============  ======  =============  ============  =================
 clock         corner  smallest (ps)  largest (ps)  run, commit
 ============  ======  =============  ============  =================
-``clk_core``  slow    162.6          353.8         build ``7539b5b``
-``clk_core``  fast    105.1          223.8         build ``7539b5b``
-``clk_smp``   slow    111.4          135.8         build ``7539b5b``
-``clk_smp``   fast    68.9           86.8          build ``7539b5b``
-``clk_reg``   slow    69.3           82.8          build ``7539b5b``
-``clk_reg``   fast    45.2           53.7          build ``7539b5b``
+``clk_core``  slow    162.6          353.8         F3, ``bccdf7e``
+``clk_core``  fast    105.1          223.8         F3, ``bccdf7e``
+``clk_smp``   slow    111.4          135.8         F3, ``bccdf7e``
+``clk_smp``   fast    68.9           86.8          F3, ``bccdf7e``
+``clk_reg``   slow    69.3           82.8          F3, ``bccdf7e``
+``clk_reg``   fast    45.2           53.7          F3, ``bccdf7e``
 ============  ======  =============  ============  =================
 
-R2 had 351.5 ps at most on ``clk_core``. The macros take their clock 55.4 ps
-or more ahead of the registers that feed them at the fast corner (build
-``7539b5b``), which widens the spread. For balancing with the front end and
+R2 had 351.5 ps   F3 layout
+or more ahead of the registers that feed them at the fast corner (F3), which widens the spread. For balancing with the front end and
 the MAC only the port registers matter, and they sit close to the mean
 arrival of their clock's registers.
 
 ============  ======  =================  ==========================  ===============
 clock         corner  mean arrival (ps)  port registers within (ps)  run, commit
 ============  ======  =================  ==========================  ===============
-``clk_core``  SS      310.7              5.1                         F2, ``fb189d0``
-``clk_core``  TT      236.0              5.7                         F2, ``fb189d0``
-``clk_core``  FF      197.2              6.3                         F2, ``fb189d0``
-``clk_smp``   SS      127.0              2.9                         F2, ``fb189d0``
-``clk_smp``   TT      97.1               3.8                         F2, ``fb189d0``
-``clk_smp``   FF      81.3               4.7                         F2, ``fb189d0``
-``clk_reg``   SS      92.9               0.8                         F2, ``fb189d0``
-``clk_reg``   TT      71.7               0.6                         F2, ``fb189d0``
-``clk_reg``   FF      61.2               0.9                         F2, ``fb189d0``
+``clk_core``  SS      323.3              6.6                         F3, ``bccdf7e``
+``clk_core``  TT      244.4              6.8                         F3, ``bccdf7e``
+``clk_core``  FF      203.1              7.9                         F3, ``bccdf7e``
+``clk_smp``   SS      124.1              3.0                         F3, ``bccdf7e``
+``clk_smp``   TT      94.1               3.3                         F3, ``bccdf7e``
+``clk_smp``   FF      78.6               3.5                         F3, ``bccdf7e``
+``clk_reg``   SS      77.3               0.7                         F3, ``bccdf7e``
+``clk_reg``   TT      59.7               0.7                         F3, ``bccdf7e``
+``clk_reg``   FF      50.6               0.7                         F3, ``bccdf7e``
 ============  ======  =================  ==========================  ===============
 
 The top tree should therefore reach the block's ``clk_core`` pin earlier by
@@ -228,26 +227,30 @@ among the views stand alone: each budget counts from a table of reference
 arrivals by corner, and a session reads the file with ``lorikeet_cca_corner``
 set to ``slow``, ``typical`` or ``fast``, one corner at a time. Against the
 sign-off constraints their input slacks are equal and their output slacks up
-to 35.11 ps lower (V1). The reference arrivals, early and late:
+to 35.11 ps lower (F3, as in the trial of the views, ``runs/v1_handoff_views.rst``). The reference arrivals, early and late:
 
 ============  =================  =================  =================  ===============
 clock         slow (ps)          typical (ps)       fast (ps)          run, commit
 ============  =================  =================  =================  ===============
-``clk_core``  297.561 / 345.261  225.554 / 260.073  187.443 / 215.455  V1, ``7539b5b``
-``clk_smp``   114.126 / 132.720  86.564 / 100.289   72.318 / 83.348    V1, ``7539b5b``
-``clk_reg``   69.876 / 82.160    54.049 / 62.941    45.820 / 53.050    V1, ``7539b5b``
+``clk_core``  297.561 / 345.261  225.554 / 260.073  187.443 / 215.455  F3, ``bccdf7e``
+``clk_smp``   114.126 / 132.720  86.564 / 100.289   72.318 / 83.348    F3, ``bccdf7e``
+``clk_reg``   69.876 / 82.160    54.049 / 62.941    45.820 / 53.050    F3, ``bccdf7e``
 ============  =================  =================  =================  ===============
 
 ========================================  ===========  ===============
 figure                                    value        run, commit
 ========================================  ===========  ===============
-worst output setup slack, func, SS        +128.2 ps    F2, ``fb189d0``
-worst output hold slack, func, FF         +44.9 ps     F2, ``fb189d0``
-worst setup slack of the block, func, SS  +21.2 ps     F2, ``fb189d0``
-worst hold slack of the block, FF         +4.9 ps      F2, ``fb189d0``
-setup slack of the ``clk_smp`` paths      over 1.3 ns  F2, ``fb189d0``
-setup slack of the ``clk_reg`` paths      over 4.4 ns  F2, ``fb189d0``
+worst output setup slack, func, SS        +109.8 ps    F3 views, router
+worst output hold slack, func, FF         +30.6 ps     F3 views, router
+worst setup slack of the block, func, SS  +24.9 ps     F3, ``bccdf7e``
+worst hold slack of the block, FF         +4.5 ps      F3, ``bccdf7e``
+setup slack of the ``clk_smp`` paths      over 1.3 ns  F3, final stage
+setup slack of the ``clk_reg`` paths      over 4.4 ns  F3, final stage
 ========================================  ===========  ===============
+
+The output slacks come from the router's timing of F3's layout with the
+functional constraints, which the view sessions write per port; sign-off
+reports the block's worst paths, not each port's.
 
 Resets
 ------
@@ -282,10 +285,10 @@ every chain through the routed netlist with its length and polarity.
 ======  ============  ==============  ===================================  =================
 chain   clock         flops           pins                                 run, commit
 ======  ============  ==============  ===================================  =================
-0 to 7  ``clk_core``  4,392 or 4,393  ``scan_in[7:0]``, ``scan_out[7:0]``  build ``7539b5b``
-8       ``clk_smp``   1,175           ``scan_in[8]``, ``scan_out[8]``      build ``7539b5b``
-9       ``clk_reg``   83              ``scan_in[9]``, ``scan_out[9]``      build ``7539b5b``
-all                   36,399                                               build ``7539b5b``
+0 to 7  ``clk_core``  4,392 or 4,393  ``scan_in[7:0]``, ``scan_out[7:0]``  F3, ``bccdf7e``
+8       ``clk_smp``   1,175           ``scan_in[8]``, ``scan_out[8]``      F3, ``bccdf7e``
+9       ``clk_reg``   83              ``scan_in[9]``, ``scan_out[9]``      F3, ``bccdf7e``
+all                   36,399                                               F3, ``bccdf7e``
 ======  ============  ==============  ===================================  =================
 
 Shift runs at 100 MHz on all three clock pins, in phase, with ``scan_en`` and
@@ -295,9 +298,9 @@ high. ``scan_mode`` is static for the whole test and low in function.
 =====================  ================================================  =================
 figure                 value                                             run, commit
 =====================  ================================================  =================
-``scan_en`` tree       2,114 buffers in 3 levels, at most 32 loads each  build ``7539b5b``
-shift setup slack, SS  +407.7 ps                                         F2, ``fb189d0``
-shift hold slack, FF   +4.9 ps                                           F2, ``fb189d0``
+``scan_en`` tree       2,114 buffers in 3 levels, at most 32 loads each  F3, ``bccdf7e``
+shift setup slack, SS  +423.9 ps                                         F3, ``bccdf7e``
+shift hold slack, FF   +4.5 ps                                            F3, ``bccdf7e``
 =====================  ================================================  =================
 
 Views
@@ -313,9 +316,9 @@ view                          content
 ``lorikeet_cca.def``          routed layout
 ``lorikeet_cca.v``            routed netlist
 ``lorikeet_cca.spef``         extracted wires, one extraction for every corner
-``lorikeet_cca_slow.lib``     timing model, 0.63 V, 100 C (V1)
-``lorikeet_cca_typical.lib``  timing model, 0.70 V, 25 C (V1)
-``lorikeet_cca_fast.lib``     timing model, 0.77 V, 0 C (V1)
+``lorikeet_cca_slow.lib``     timing model, 0.63 V, 100 C (F3)
+``lorikeet_cca_typical.lib``  timing model, 0.70 V, 25 C (F3)
+``lorikeet_cca_fast.lib``     timing model, 0.77 V, 0 C (F3)
 ``lorikeet_cca_func.sdc``     stand-alone constraints of the functional mode
 ``lorikeet_cca_shift.sdc``    stand-alone constraints of the shift mode
 ``lorikeet_cca_macros.txt``   macro masters, counts, outlines and the digests of their
@@ -361,16 +364,17 @@ must constrain them itself.
   top and in the block settles before the first shift or capture edge, and
   hold ``scan_mode`` by case analysis in each mode.
 
-The delays inside the block at the slow corner come from a timing run of the
-routed layout's DEF and SPEF with the layout's constraints:
+The delays inside the block at the slow corner come from a single timing
+session on F3's layout (its DEF and SPEF with the layout's constraints),
+outside the flow; its script is not part of the repository:
 
 =========================================  ========  =================
 path                                       delay     run, commit
 =========================================  ========  =================
-``rst_core_n`` to its synchroniser         58.8 ps   build ``7539b5b``
-``rst_smp_n`` to its synchroniser          33.2 ps   build ``7539b5b``
-``rst_reg_n`` to its synchroniser          51.5 ps   build ``7539b5b``
-``scan_en`` to the latest scan-enable pin  747.4 ps  build ``7539b5b``
+``rst_core_n`` to its synchroniser         58.8 ps   F3 layout
+``rst_smp_n`` to its synchroniser          33.2 ps   F3 layout
+``rst_reg_n`` to its synchroniser          51.5 ps   F3, ``bccdf7e``
+``scan_en`` to the latest scan-enable pin  747.4 ps  F3 layout
 =========================================  ========  =================
 
 Rebuilding the views
@@ -385,4 +389,4 @@ sign-off command and the team's tools (``tools/``):
   ``-o``, as the views' make include says.
 * ``make signoff`` rebuilds every result from synthesis to GDS, runs the
   project's own checks and the views, and then the full sign-off with its
-  record. F2 took 7,234 s and at most 37.9 GB on the sign-off machine.
+  record. In F3 the sign-off command took 7,571 s and the machine at most 35.0 GB.
