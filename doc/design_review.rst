@@ -219,3 +219,23 @@ are covered by a named bench run or layout run. Bench runs are named as in
      - No top-level run can catch it, because no port or register depends
        on the extra write or on the read data it returns. Only the bank's
        own pins show it, until the next bin's write.
+   * - R19
+     - Found by the crossings report of sign-off run F2, after RTL freeze.
+       Synthesis merged each reset synchroniser's scan-mode bypass
+       (``scan_mode ? ~rst_n : ~sync``) into the gates behind it, for the
+       core pin into one gate with a consensus term. Case analysis of
+       ``scan_mode`` = 0 could then not close the path, so the core and
+       register reset pins seemed to reach every flop of their domains and
+       the other domains' reset synchronisers, and could only be listed as
+       not verified.
+     - serious
+     - The bypass is a module of its own behind the synchroniser's wrapper,
+       whose pin and synchroniser terms end on kept wires. The pin's term is
+       one AND gate with ``scan_mode``, constant in functional mode. All
+       three pins are ``reset`` crossings into their own synchronisers, and
+       the functional constraints lost their 10 ns bound from every reset
+       pin.
+     - Sign-off run F3 (crossings 10 of 10, three reset pins verified),
+       ``test=resets`` (ends with all three resets through the bypass in scan
+       mode), ``test=min_resets``, the four-state reset check and the scan
+       shift check
