@@ -128,3 +128,30 @@ whole run            35:17        11 (10 to 13)
 The "before" column is the measured end time of each step in the rehearsal
 of ``8c5a6f0``. A whole rehearsal with 8 jobs on an idle machine has not been
 run, so the expected column is unconfirmed.
+
+Rehearsal on the release candidate
+----------------------------------
+
+A rehearsal of ``.ci/run`` on a clean clone of ``98576a0``, with an empty
+HOME and a bare environment (only PATH and the kit's variables), on a machine
+with no other run going, measured: all eleven steps passed and ``make ci``
+took 12:36 (765 s with the package step).
+
+===================  ===========
+step                 passed at
+===================  ===========
+model-tests          0:10
+test-checks          0:53
+equivalence          3:16
+check-route          7:11
+picture              7:11
+equivalence-layout   8:54
+flow                 8:57
+own-checks           9:10
+check-release        9:31
+signoff-early        9:39
+signoff-function     12:36
+===================  ===========
+
+``signoff-function`` (lock, design, bench, mutants and coverage on 5 cores)
+now sets the length of CI; the layout and its checks end by 9:40.
