@@ -126,8 +126,8 @@ whole run            35:17        11 (10 to 13)
 ===================  ===========  ===========
 
 The "before" column is the measured end time of each step in the rehearsal
-of ``8c5a6f0``. A whole rehearsal with 8 jobs on an idle machine has not been
-run, so the expected column is unconfirmed.
+of ``8c5a6f0``. The expected column was written before a rehearsal with 8
+jobs on an idle machine; the one below took 12:36.
 
 Rehearsal on the release candidate
 ----------------------------------
