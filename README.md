@@ -15,70 +15,74 @@ The routed block, 362 x 243 um: the 256x64 SRAMs in blue and the 128x64,
 cells in grey, and the pins in red with the buses of each side
 (`make picture-small`). `runs/routed.png` shows the wires.
 
-The block is **not signed off**. It is routed to GDS, and the full sign-off
-run F2 on the frozen RTL ended `SIGNOFF FAIL` with 27 checks passed and one
-failed: crossings, for want of the `[[crossing]]` entries, which have since
-been added and pass on their own (`runs/f2_signoff.rst`). A whole run on the
-last layout, which adds one clock delay stage, has not been made yet; its
-slack, electrical and parasitics checks pass.
+## Release 1.0
 
-RTL freeze: commit `649b18e`. The outline in `doc/specification.rst`
-(Outline and floorplan) is derived from that commit's synthesised area. Later
-RTL changes need a reason from a report, a review or a failing test.
+Release 1.0 is commit `98576a0`. The block is **signed off**: the release run
+F4, `make signoff` on a clean checkout of that commit, ended `SIGNOFF PASS`
+with 28 checks passed and every own check passing
+(`runs/f4_release.rst`). The closure run F3 on `bccdf7e` passed as well
+(`runs/f3_closure.rst`). `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from the runs in `runs/` (see `runs/README.rst`), each at the
-commit named. F2 is the full sign-off run on the routed layout of `fb189d0`;
-"flow" figures are the final stage's own report on the same layout. The block
-is one flat level, so there is no hierarchy for flat timing to cover.
+Every figure comes from the release run F4 on `98576a0`, from sign-off's
+report or from the own checks that `make signoff` ran in the same clean
+checkout, unless the row names another run.
 
-| target | required | measured | run, commit |
+| target | required | measured | run |
 |---|---|---|---|
-| core clock | 1.44 GHz, setup at SS with 5% OCV | +21.2 ps worst setup slack (func, SS); +19.1 ps on the layout of 8c5a6f0 | F2, fb189d0; R2, 8c5a6f0 |
-| sample and register clocks | 320 MHz, 100 MHz | met with over 1.3 ns and 4.4 ns of slack (flow) | F2, fb189d0 |
-| hold | met at SS and FF | +4.9 ps worst (FF), +16.7 ps at SS; +5.8 ps (FF) on 8c5a6f0 | F2, fb189d0; R2, 8c5a6f0 |
-| SRAM clock lead (review R5) | at least 45 ps at FF | 46.9 to 87.6 ps; worst SRAM input hold +13.0 ps at FF | own check in CI, 8c5a6f0 |
-| core insertion delay | at most 380 ps, every mode and corner | 351.5 ps at most (slow corner, func and shift); 339.1 ps at fb189d0 | own check in CI, 8c5a6f0 |
-| modes | func, shift at 100 MHz | both met at SS, TT and FF; shift setup +407.7 ps | F2, fb189d0 |
-| power | none set | 383.0 mW in the sustained workload | F2, fb189d0 |
-| Vt | SLVT at most 32% of cells | 29.5% of 150,290 placed cells (24.7% of the synthesized netlist) | own check in CI, 8c5a6f0 |
-| outline | near 1.5:1, 56% starting utilisation | die 362.016 x 243.000 um (1.49:1), 55.8% at the floorplan; 60.4% after routing | own check in CI, 8c5a6f0 |
-| pins | samples west, report east, registers north | floorplan and routed checks pass | CI, 8c5a6f0 |
-| layers | signals M1 to M7, power M8 and M9 | routed check and sign-off routing pass | F2, fb189d0 |
-| static IR drop | 3% per rail | 2.67% on VDD, 2.61% on VSS | F2, fb189d0 |
-| routing | no overflow, no router marker, no open | no overflow, 0 markers, 0 unrouted nets | route check in CI, 8c5a6f0; F2 routing check, fb189d0 |
-| DRC and LVS | no class of error beyond a stock block's | pass: DRC with 173,648 markers in 15 rules that stock blocks break too; LVS traces metal to the cells' pins, since the kit has no LVS deck | F2, fb189d0 |
-| latency | flags within 2,200 core cycles | 1621 cycles, worst frame of the sustained workload; 2132 in the worst directed case | bench in F2, fb189d0 |
-| frames lost | 0 at the full input rate | 0 | bench in F2, fb189d0 |
-| coverage | 90% of lines and branches | 100% and 100% over both benches (main bench alone 99.8% and 99.7%) | coverage in sign-off, 9728b1d |
-| size | about 85,000 cells | 135,874 synthesized cells at `LANES` = 2 (pending) | synthesis, 649b18e |
-| release shapes | netlist, DEF and GDS use only release shapes | pass on the final netlist, DEF and GDS | release check in CI, 8c5a6f0 |
+| core clock | 1.44 GHz, setup at SS with 5% OCV | +24.9 ps worst setup slack (func, SS) | F4 sign-off |
+| sample and register clocks | 320 MHz, 100 MHz | met with over 1.3 ns and 4.4 ns of slack | F4 final stage |
+| hold | met at SS and FF, 8 ps uncertainty | +4.5 ps worst (FF), +19.1 ps at SS | F4 sign-off |
+| modes | func, shift at 100 MHz | both met at SS, TT and FF; shift setup +423.9 ps | F4 sign-off |
+| port budgets | samples 1.4 ns, report 350 ps, registers 4.5 ns | met; clocks check (port budgets, skew at port registers) passes | F4 sign-off |
+| core insertion delay | at most 380 ps, every mode | 353.8 ps at most (slow corner, func and shift) | F4 own check |
+| SRAM clock lead (review R5) | at least 45 ps at FF | 55.4 to 88.2 ps; worst SRAM input hold +20.1 ps at FF (estimate) | F4 own check |
+| Vt | SLVT at most 32% of cells | 29.5% of 145,960 placed cells | F4 own check |
+| outline | near 1.5:1, 56% starting utilisation | die 362.016 x 243.000 um (1.49:1, 87,970 um2, the locked goal), 55.4% at the floorplan, 60.0% routed | F4 sign-off and own check |
+| pins and layers | samples west, report east, registers north; signals M1 to M7 | floorplan and routed checks, sign-off routing pass | F4 |
+| static IR drop | 3% per rail | 2.67% on VDD, 2.61% on VSS (estimate) | F4 sign-off |
+| power | none set | 382.6 mW in the sustained workload (estimate) | F4 sign-off |
+| routing | no overflow, no router marker, no open | 0 overflow, 0 markers, 0 unrouted nets | F4 route check |
+| DRC and LVS | no class of error beyond a stock block's | pass; 173,854 markers in 15 rules that stock blocks break too; LVS traces metal to the cells' pins, since the kit has no LVS deck | F4 sign-off |
+| crossings | every crossing and reset pin verified | 10 of 10, all three reset pins as `reset` | F4 sign-off |
+| latency | flags within 2,200 core cycles | 1621 cycles, worst of 21 frame sets in the sustained workload; 2131 in the worst directed case (`case_flush_cut`) | F4 bench |
+| frames lost | 0 at the full input rate | 0 | F4 bench |
+| coverage | 90% of lines and branches | 100% and 100% over both benches; 99.8% and 99.7% by the main bench alone | F4 sign-off |
+| mutants | survivors get better tests | 96.7% (all) and 90.0% (control) caught; survivors listed below | F4 sign-off |
+| size | about 85,000 cells (estimate) | planned 132,045 cells by unit (specification, Size); measured 132,045 synthesized, 145,960 placed | `make unit-sizes` on 7539b5b; F4 |
+| release shapes | netlist, DEF and GDS use only release shapes | pass on the handed-over netlist, DEF and GDS | F4 `make views` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, macro list | built and checked by the view check | F4 `make views` |
+
+The SRAM macros have typical-only timing views, so every figure on a path
+through them, and the power and IR drop, are estimates; the SPEF and the
+three Liberty models rest on one extraction.
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the design review table
-(R1 to R17), the bit-exact reference model (`model/`), the RTL at
-`LANES` = 2 (frozen), the self-checking testbench with twelve runs and a
-coverage bench with two, memory release set-up and array-to-shape mapping,
-constraints for both modes, and the layout flow from synthesis to GDS:
-floorplan, power grid, scan insertion, placement, the designed clock tree,
-global and detailed routing, an ECO stage on the routed database, extraction,
-fill and the GDS merge. The project's own checks pass on the routed layout:
-scan shift through all ten chains, the four-state reset simulation,
-insertion delay, SRAM hold and lead, SLVT share, utilisation, the routed
-floorplan and scan check, the route check and the release-shape check.
+(R1 to R19), the bit-exact reference model (`model/`), the RTL at
+`LANES` = 2, the self-checking testbench with twelve runs and a coverage
+bench, the memory release set-up and array-to-shape mapping, constraints for
+both modes, the layout flow from synthesis to GDS, the own checks, the
+hand-off views with their view check, and the integration notes
+(`doc/integration.rst`). RTL freeze was `649b18e`; one change followed, the
+reset synchronisers' scan-mode bypass as a kept gate (`7539b5b`, reason in
+`runs/f3_closure.rst`). The outline is fixed at the freeze.
 
-Open, in `signoff/pending` with figures: the size, 135,874 synthesized cells against the
-planned 85,000 (the locked `cells = 170000` is twice the plan). Also open:
-a whole sign-off run on the last layout; the core and register reset pins'
-crossings are listed as `other` (they reach flops through the scan-mode
-bypass, which sign-off cannot close by case analysis), so sign-off prints
-them as not verified; the main bench alone covers 99.8% of lines and 99.7%
-of branches, and the two points it misses are reached only by the coverage
-bench; the surviving mutants of the power unit's write-back wait are caught
-by the unit bench only; and the SPEF and the three Liberty models rest on one
-extraction, with the SRAM paths estimates on typical-only views.
+`signoff/pending` holds no row. Open, and not blocking sign-off:
+
+- Surviving mutants: 22 (the core reset of lane 0's last FFT stage control), 106 (the power unit's write-back bank compare) and 110 (the correlator's even-bin request). Mutants 106 and 110 cannot show at the
+  ports (design review R10 and R18), and the unit bench stands in for 106. A
+  hand-planted copy of mutant 22 fails `min_resets` and `sweep_fifo`, but
+  sign-off's own mutant 22 passes them, which is not settled.
+- The stand-alone SDC of the views counts each port budget from a fixed
+  reference arrival per corner; its output slacks are up to 35 ps lower than
+  with sign-off's own constraints (`runs/v1_handoff_views.rst`).
+- The keep-out suggested around the block in `doc/integration.rst` has not
+  been tried at a top level.
+- `rtl` rests on random cycles for 986 of 113,076 compare points; `equiv`
+  and the equivalence of the routed netlist are full proofs.
 
 ## Using the repository
 
@@ -98,9 +102,11 @@ runs these steps side by side as far as their inputs allow, and
 
 `make signoff` rebuilds every result from a clean checkout to GDS and runs
 the full `signoff run` and the own checks; it runs outside CI. `make views`
-builds the hand-off views in `build/views/`: GDS, abstract LEF, Liberty for
-the slow, typical and fast corners, netlist, SPEF, both modes' SDC and the
-list of release macros. Other targets: `make synth`, `make place`,
+builds the hand-off views in `build/views/` from the routed database: GDS,
+abstract LEF, Liberty for the slow, typical and fast corners (one session
+each), netlist, DEF, SPEF, a stand-alone SDC for each mode and the list of
+release macros with their digests, and checks them against the layout.
+`doc/integration.rst` is written for the team that receives them. Other targets: `make synth`, `make place`,
 `make cts`, `make route`, `make gds`, `make picture`, `make picture-small`,
 `make own-checks`, and `tb/run.sh` for the bench alone.
 
