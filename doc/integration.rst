@@ -8,7 +8,7 @@ is in the interface specification, and the block's own derivations are in
 the specification.
 
 Every figure names the run and the commit it comes from. F3 is the closure
-run, ``make signoff`` on a clean checkout of ``bccdf7e``, which ended
+run, the steps of ``make signoff`` on a clean checkout of ``bccdf7e``, which ended
 ``SIGNOFF PASS``: its sign-off report, its own checks and its views. The
 release run rebuilt a layout whose DEF and netlist are byte for byte those of
 F3 (``runs/README.rst``). R2 is an earlier layout, given for comparison. Each

@@ -1,11 +1,14 @@
 F4: release run, SIGNOFF PASS
 =============================
 
-``make signoff`` on a clean clone of ``98576a0`` (release 1.0) with an empty
-``build/``: the prerequisites (GDS, floorplan and route checks, release
-check, own checks, views) ended without a failure in 1,155 s, and
-``signoff run signoff/lorikeet_cca.toml -j 6 --record`` took 6,348 s
-(1:45:48). At most 32.7 GB were in use on the machine (sampled every 10 s).
+The steps of ``make signoff`` on a clean clone of ``98576a0`` (release 1.0)
+with an empty ``build/``, as in F3: its prerequisites by
+``make -k gds check-floorplan check-route check-release own-checks views``
+(GDS, floorplan and route checks, release check, own checks, views), which
+ended without a failure in 1,155 s, then its sign-off command
+``signoff run signoff/lorikeet_cca.toml -j 6 --record``, which took 6,348 s
+(1:45:48). The sign-off command started once F3 and a CI rehearsal on the
+same commit had ended. At most 32.7 GB were in use on the machine (sampled every 10 s).
 The lock compared equal. Against F3 the commit adds bench and review work
 only, so the layout is the same: its ``final.def`` and ``final.v`` are byte
 for byte those of F3.

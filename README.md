@@ -18,7 +18,8 @@ cells in grey, and the pins in red with the buses of each side
 ## Release 1.0
 
 Release 1.0 is commit `98576a0`. The block is **signed off**: the release run
-F4, `make signoff` on a clean checkout of that commit, ended `SIGNOFF PASS`
+F4, the steps of `make signoff` on a clean checkout of that commit (its
+prerequisites with `make -k`, then its sign-off command), ended `SIGNOFF PASS`
 with 28 checks passed and every own check passing
 (`runs/f4_release.rst`). The closure run F3 on `bccdf7e` passed as well
 (`runs/f3_closure.rst`). `signoff/pending` is empty.
@@ -26,7 +27,7 @@ with 28 checks passed and every own check passing
 ## Targets and results
 
 Every figure comes from the release run F4 on `98576a0`, from sign-off's
-report or from the own checks that `make signoff` ran in the same clean
+report or from the own checks that ran before it in the same clean
 checkout, unless the row names another run.
 
 | target | required | measured | run |
@@ -72,7 +73,9 @@ reset synchronisers' scan-mode bypass as a kept gate (`7539b5b`, reason in
 
 `signoff/pending` holds no row. Open, and not blocking sign-off:
 
-- Surviving mutants: 22 (the core reset of lane 0's last FFT stage control), 106 (the power unit's write-back bank compare) and 110 (the correlator's even-bin request). Mutants 106 and 110 cannot show at the
+- Surviving mutants: 22 (the core reset of lane 0's last FFT stage
+  control), 106 (the power unit's write-back bank compare) and 110 (the
+  correlator's even-bin request). Mutants 106 and 110 cannot show at the
   ports (design review R10 and R18), and the unit bench stands in for 106. A
   hand-planted copy of mutant 22 fails `min_resets` and `sweep_fifo`, but
   sign-off's own mutant 22 passes them, which is not settled.
@@ -106,7 +109,8 @@ builds the hand-off views in `build/views/` from the routed database: GDS,
 abstract LEF, Liberty for the slow, typical and fast corners (one session
 each), netlist, DEF, SPEF, a stand-alone SDC for each mode and the list of
 release macros with their digests, and checks them against the layout.
-`doc/integration.rst` is written for the team that receives them. Other targets: `make synth`, `make place`,
+`doc/integration.rst` is written for the team that receives them. Other
+targets: `make synth`, `make place`,
 `make cts`, `make route`, `make gds`, `make picture`, `make picture-small`,
 `make own-checks`, and `tb/run.sh` for the bench alone.
 
