@@ -291,11 +291,11 @@ $(FLOW_OUT)/final.gds: $(STAMPS)/gds.sha
 	tail -1 $(FLOW_LOGS)/6_gds.log
 
 # ROUTED LAYOUT AGAINST THE PENDING LIST
-# Router markers of the last detailed route, unrouted nets and negative slack fail unless signoff/pending lists
+# Router markers of the last detailed route, unrouted nets and negative slack fail unless tb/pending lists
 # them. The check must also fail on the bad case in tests/cases.
-$(FLOW_OUT)/check_route.txt: $(FLOW_OUT)/6_final.odb flow/check_route.py signoff/pending
+$(FLOW_OUT)/check_route.txt: $(FLOW_OUT)/6_final.odb flow/check_route.py tb/pending
 	$(PYTHON) flow/check_route.py --drc $(FLOW_OUT)/5_eco_drc.rpt --route $(FLOW_OUT)/6_final_route.txt \
-	  --timing $(FLOW_OUT)/6_final_timing.rpt --pending signoff/pending | tee $@.tmp
+	  --timing $(FLOW_OUT)/6_final_timing.rpt --pending tb/pending | tee $@.tmp
 	$(PYTHON) flow/check_route.py --drc tests/cases/route_check/drc.rpt --route tests/cases/route_check/route.txt \
 	  --timing tests/cases/route_check/timing.rpt --pending tests/cases/route_check/pending \
 	  > $(FLOW_OUT)/check_route_bad.txt; status=$$?; tail -1 $(FLOW_OUT)/check_route_bad.txt; test $$status -eq 1

@@ -59,7 +59,7 @@ def worst_slacks(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Hold the routed layout to a clean route and met slack, "
-                                     "unless signoff/pending lists the miss.")
+                                     "unless tb/pending lists the miss.")
     parser.add_argument("--drc", required=True, help="the last detailed route's marker report")
     parser.add_argument("--route", required=True, help="the final stage's unrouted-net report")
     parser.add_argument("--timing", required=True, help="the final stage's timing report")
