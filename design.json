@@ -3,6 +3,7 @@
   "files": [
     "rtl/lkt_pkg.sv",
     "rtl/cdc_sync.sv",
+    "rtl/clock_gate.sv",
     "rtl/correlator.sv",
     "rtl/decision.sv",
     "rtl/fft.sv",

@@ -24,13 +24,25 @@ module sram_sp_256x64 (
     wdata_q <= wdata;
   end
 
+  // MACRO CLOCK GATE
+  // The macro takes an edge only in a cycle with ce_q high, where it acts anyway, so rd_raw holds its word
+  // as before. No flop sits behind the gate, so scan shift needs no test enable here.
+  logic macro_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ce_q),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
+
   // MACRO
   fakeram_256x64 u_macro (
     .rd_out  (rd_raw),
     .addr_in (addr_q),
     .we_in   (we_q),
     .wd_in   (wdata_q),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce_q)
   );
 

@@ -32,42 +32,62 @@ module sram_tp #(
     wdata_q <= wdata;
   end
 
+  // MACRO CLOCK GATES
+  // Each port takes an edge only in a cycle with its enable high, where it acts anyway, so rd_raw holds
+  // its word as before. No flop sits behind the gates, so scan shift needs no test enable here.
+  logic read_clk;
+  logic write_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (ren_q),
+    .test_enable (1'b0),
+    .gated_clk   (read_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (wen_q),
+    .test_enable (1'b0),
+    .gated_clk   (write_clk)
+  );
+
   // MACRO
   if (DEPTH == 128 && WIDTH == 64) begin : g_128x64
     fakeregfile_128x64 u_macro (
       .rdata_out (rd_raw),
       .raddr_in  (raddr_q),
       .ren_in    (ren_q),
-      .rclk      (clk),
+      .rclk      (read_clk),
       .waddr_in  (waddr_q),
       .wen_in    (wen_q),
       .wdata_in  (wdata_q),
       .wmask_in  ({WIDTH{1'b1}}),
-      .wclk      (clk)
+      .wclk      (write_clk)
     );
   end else if (DEPTH == 64 && WIDTH == 64) begin : g_64x64
     fakeregfile_64x64 u_macro (
       .rdata_out (rd_raw),
       .raddr_in  (raddr_q),
       .ren_in    (ren_q),
-      .rclk      (clk),
+      .rclk      (read_clk),
       .waddr_in  (waddr_q),
       .wen_in    (wen_q),
       .wdata_in  (wdata_q),
       .wmask_in  ({WIDTH{1'b1}}),
-      .wclk      (clk)
+      .wclk      (write_clk)
     );
   end else if (DEPTH == 32 && WIDTH == 46) begin : g_32x46
     fakeregfile_32x46 u_macro (
       .rdata_out (rd_raw),
       .raddr_in  (raddr_q),
       .ren_in    (ren_q),
-      .rclk      (clk),
+      .rclk      (read_clk),
       .waddr_in  (waddr_q),
       .wen_in    (wen_q),
       .wdata_in  (wdata_q),
       .wmask_in  ({WIDTH{1'b1}}),
-      .wclk      (clk)
+      .wclk      (write_clk)
     );
   end
 
