@@ -21,6 +21,7 @@ def main():
     parser.add_argument("--platform", required=True, help="release copy of the kit")
     parser.add_argument("--slvt-max", type=float, default=0.32, help="largest SLVT share of standard cells")
     parser.add_argument("--flops", default=r"DFFHQNx[123]_", help="flop masters that may appear")
+    parser.add_argument("--gates", default=r"ICGx4_ASAP7_75t_SL$", help="clock-gate masters that may appear")
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
 
@@ -58,6 +59,7 @@ def main():
     area = collections.Counter()
     macros = collections.Counter()
     flops = collections.Counter()
+    gates = collections.Counter()
     physical = 0
     for master, number in masters.items():
         data = lef.get(master, {"class": "", "width": 0.0, "height": 0.0})
@@ -74,7 +76,9 @@ def main():
         vt = next((flavour for suffix, flavour in VT_SUFFIX.items() if master.endswith(suffix)), "other")
         counts[vt] += number
         area["cells"] += size
-        if SEQUENTIAL.match(master):
+        if re.match(args.gates, master):
+            gates[master] += number
+        elif SEQUENTIAL.match(master):
             flops[master] += number
     cells = sum(counts.values())
     slvt_share = counts["SLVT"] / cells if cells else 0.0
@@ -94,6 +98,7 @@ def main():
         f"standard cells     {cells}",
         f"taps and fillers   {physical}",
         f"flops              {sum(flops.values())}",
+        f"clock gates        {sum(gates.values())}",
         f"LVT                {counts['LVT']} ({100 * counts['LVT'] / max(cells, 1):.1f}%)",
         f"SLVT               {counts['SLVT']} ({100 * slvt_share:.1f}%, at most {100 * args.slvt_max:.0f}%)",
         f"RVT                {counts['RVT']}",
@@ -117,6 +122,7 @@ def main():
             "macro_count": sum(macros.values()),
             "macro_area_um2": round(area["macros"], 1),
             "flop_masters": dict(flops),
+            "clock_gates": sum(gates.values()),
             "faults": faults,
         }, handle, indent=2)
     for fault in faults:

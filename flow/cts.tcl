@@ -55,17 +55,47 @@ foreach master $register_delay_masters {
   $delay_inst setPlacementStatus PLACED
 }
 set macro_net [root_buffer clk_core_macros $centre_x [expr {$centre_y + round(2 * 0.27 * $dbu)}]]
+
+# MACRO CLOCK GATES
+# Every macro clock pin hangs on a clock gate of its own. The gates join the macros' tree, and each is
+# moved to its macro's clock pin in the pin channel, where legalisation finds it a site.
+proc gated_macro_pin {iterm} {
+  set inst [$iterm getInst]
+  if {![string match $::macro_gate_pattern [[$inst getMaster] getName]]} {
+    return ""
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    return ""
+  }
+  foreach load [$gated getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      return $load
+    }
+  }
+  return ""
+}
+
 set macro_pins {}
+set gate_pins {}
 foreach iterm $sinks {
   $iterm disconnect
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  set pin [gated_macro_pin $iterm]
+  if {$pin ne ""} {
     $iterm connect $macro_net
-    lappend macro_pins $iterm
+    lappend gate_pins $iterm
+    lappend macro_pins $pin
+    lassign [$pin getAvgXY] found x y
+    set gate [$iterm getInst]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+    error "Clock: macro clock pin [$iterm getName /] has no clock gate of its own"
   } else {
     $iterm connect $delay_net
   }
 }
-puts "Clock: [llength $macro_pins] macro clock pins on their own tree"
+puts "Clock: [llength $macro_pins] macro clock pins behind [llength $gate_pins] gates on their own tree"
 
 # TREES
 # The registers' trees first. The macros' tree is built on its own afterwards, with clusters as wide as a
@@ -86,10 +116,11 @@ clock_tree_synthesis {*}$cts_args
 set_propagated_clock [all_clocks]
 
 # MACRO TREE
-# Two levels below the root buffer: a buffer in each macro pin channel, for the clock pins within reach of
-# it, and a buffer for each half of a macro row, at the middle of its channel buffers. A row half far from
-# the root gets a repeater half way, because wire delay does not shrink at the fast corner as buffer delay
-# does, and the lead is needed there.
+# Two levels below the root buffer: the clock gates in each macro pin channel, and a buffer for each half
+# of a macro row, at the middle of its channels, that feeds them. A row half far from the root gets a
+# repeater half way, because wire delay does not shrink at the fast corner as buffer delay does, and the
+# lead is needed there. The gates stand where release 1.0 had a buffer in each channel, so the tree keeps
+# its depth.
 proc place_buffer {master name input x y} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] ${name}_buffer]
   set net [odb::dbNet_create $::block $name]
@@ -113,7 +144,7 @@ proc centre {points} {
 }
 
 set channels {}
-foreach iterm $macro_pins {
+foreach iterm $gate_pins {
   lassign [$iterm getAvgXY] found x y
   set joined 0
   for {set index 0} {$index < [llength $channels]} {incr index} {
@@ -155,15 +186,17 @@ dict for {group entries} $groups {
   set group_net [place_buffer $macro_group_master clk_core_macros_$group $feed $gx $gy]
   foreach entry $entries {
     lassign $entry cx cy members
-    set channel_net [place_buffer $macro_channel_master clk_core_macros_channel_$index $group_net $cx $cy]
     foreach iterm $members {
       $iterm disconnect
-      $iterm connect $channel_net
+      $iterm connect $group_net
     }
     incr index
   }
 }
-puts "Clock: macro tree of [dict size $groups] row halves and $index channel buffers"
+foreach iterm $gate_pins {
+  set_dont_touch [get_cells [[$iterm getInst] getName]]
+}
+puts "Clock: macro tree of [dict size $groups] row halves over $index pin channels"
 estimate_parasitics -placement
 
 # PORT BUDGETS AFTER THE TREE

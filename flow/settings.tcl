@@ -116,7 +116,7 @@ set clock_max_slew 50               ;# ps at the slow corner, under the 60 ps li
 set sink_cluster_size 24
 set sink_cluster_diameter 40
 set macro_group_master BUFx16f_ASAP7_75t_SL
-set macro_channel_master BUFx12f_ASAP7_75t_SL
+set macro_gate_pattern ICG*         ;# the clock gate in front of each macro clock pin
 set register_delay_masters {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_channel_reach 20.0        ;# um; the clock pins of a facing pair are a channel apart
 set macro_repeat_length 100.0      ;# um from the root to a row half before it gets a repeater
