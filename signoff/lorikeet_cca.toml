@@ -14,6 +14,13 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# POWER
+# Release 1.1 gates every macro clock pin by its enable, and the workload's power must come down from the
+# 382.6 mW of release 1.0 (run F4) to this bound.
+[[goal]]
+figure = "power_mw"
+max = 290
+
 # MACROS
 # The kit's models OR a write into the old word or lack the two-port pins, so the project's own stand in.
 [[macro]]
