@@ -116,6 +116,138 @@ rises, samples in the next six ``clk_smp`` cycles may be accepted or dropped,
 and every later sample is accepted. The first accepted sample after any reset
 is sample 0 of the new framing.
 
+Clock gating
+------------
+
+Each SRAM and register-file clock pin is driven through a clock gate, so a
+macro takes a core clock edge only in a cycle in which it reads or writes. The
+gate is the wrapper ``clock_gate`` (``rtl/clock_gate.sv``, one module in its
+file like the SRAM and synchroniser wrappers) around the kit's integrated
+clock-gate cell ``ICGx4_ASAP7_75t_SL``. Its latch is open while ``clk`` is
+low, so ``enable`` is sampled before each rising edge and the gated clock
+cannot glitch. ``test_enable`` forces the clock through.
+
+There are 52 gates on the 44 macros. Each gate is enabled by the register that
+already drove its macro's enable pin in release 1.0. The chip-enable register
+``ce_q`` of a 256x64 bank loads ``req`` in every cycle, and a register file's
+``ren_q`` and ``wen_q`` load ``rd_req`` and ``wr_req``. The last column below
+is the share of the sustained workload's cycles in which each pin's port was
+accessed, from the activity of sign-off run F4 on release 1.0.
+
+======================  ====  =========  =========  =========================
+array and port          pins  clock pin  enable     accessed
+======================  ====  =========  =========  =========================
+input buffer            12    ``clk``    ``ce_q``   7.1 to 8.6%, mean 7.9%
+bin state               16    ``clk``    ``ce_q``   13.6 to 15.0%, mean 14.3%
+reference table         4     ``clk``    ``ce_q``   16.4%
+correlator even bins    2     ``clk``    ``ce_q``   45.0%
+FFT delay 512           2     ``clk``    ``ce_q``   62.8%
+FFT delay 256, read     2     ``rclk``   ``ren_q``  62.8%
+FFT delay 256, write    2     ``wclk``   ``wen_q``  31.4%
+FFT delay 128, read     2     ``rclk``   ``ren_q``  62.8%
+FFT delay 128, write    2     ``wclk``   ``wen_q``  31.4%
+FFT delay 64, read      2     ``rclk``   ``ren_q``  62.8%
+FFT delay 64, write     2     ``wclk``   ``wen_q``  62.8%
+FFT delay 32, read      2     ``rclk``   ``ren_q``  62.8%
+FFT delay 32, write     2     ``wclk``   ``wen_q``  62.8%
+total                   52
+======================  ====  =========  =========  =========================
+
+The FFT memories are accessed in 62.8% of the workload's cycles, below the 89%
+of steady streaming (2048 of 2304 cycles), because the workload also contains
+reset and start-up time.
+
+A macro acts only at an edge at which its enable pin is high. The gate
+therefore removes only edges at which the macro did nothing, and the macro's
+pins otherwise see what they saw before. No logic is added but the gates,
+and the cycle behaviour of the ports is unchanged.
+
+While a macro's clock is stopped its output holds the last word it read (after
+a write, the old word of the written address, as before). The wrapper's
+read-data register ``rdata`` stays on the free clock and reloads that same
+word, so read data is valid in cycle ``t+3`` of a read request in cycle ``t``,
+as before, however long the macro's clock then stays stopped. No unit reads
+``rdata`` in any other cycle.
+
+Registers are not gated in release 1.1. All registers take the register
+tree, whose insertion delay at the slow corner was 353.8 ps at most in run F4
+against the limit of 380 ps. A gate there would add a stage (about 25 ps at
+the slow corner) and a subtree of its own, and the tree builder balances gated
+branches only coarsely against free ones. A group of ``N`` flops, each with
+clock-pin power ``p_ff`` and closed for a fraction ``c`` of cycles, pays for
+one gate of clock-pin power ``p_gate`` when ``N * p_ff * c > p_gate``. The
+record "Power analysis of release 1.0" derives the values in its section on
+register groups and lists the largest groups with their possible saving.
+
+Clock tree. The macros have a shallow tree apart from the registers' tree. It
+starts at a root buffer at the die centre, which feeds a buffer for each half
+of a macro row, with a repeater half way for a row half far from the root. In
+release 1.0 the row-half buffer fed one buffer in each pin channel, which fed
+the channel's clock pins. Each gate now takes the place of that channel
+buffer. It is placed in the pin channel at its macro's clock pin and fed by
+the row-half buffer, so the macro tree keeps its depth. The register tree and
+its insertion delay do not change.
+
+The enable register is clocked by the register tree, which lags the gate's
+clock input by the SRAM clock lead plus the gate's delay. The enable's
+setup to the gate thus has most of a period (about 694 ps less the lead, the
+gate's delay, the register's clock-to-output delay and the wire), and its hold
+is positive by about the lead. The clock checks are taken through the gates:
+
+===============  ==================================  ==========================
+check            rule                                checked by
+===============  ==================================  ==========================
+SRAM clock lead  at least 45 ps at the fast corner   the project's SRAM lead
+                 from each macro clock pin, behind   check
+                 its gate, to the mean clock of the
+                 registers that drive the macro
+                 (design review, R5)
+insertion delay  at most 380 ps at each macro pin,   the project's insertion
+                 through its gate                    check
+gating check     setup and hold of ``enable`` at     sign-off's ``slack`` check
+                 each gate, at every corner
+===============  ==================================  ==========================
+
+Test. ``test_enable`` is tied low at every macro gate. No flop lies behind a
+gate, so scan shift clocks every flop whatever the enables do. In capture
+(``scan_en`` low, ``scan_mode`` high) the gates use their functional enables.
+In shift the enable registers are scan flops and take shifted data, so the
+macros take random edges with random enables. This disturbs only the SRAM
+contents, as in release 1.0, and those are never reset and never part of a
+chain.
+
+Reset. No register is behind a gate, so every synchronous reset acts at its
+edge as before. ``ce_q``, ``ren_q`` and ``wen_q`` have no reset of their own.
+They load ``req``, ``rd_req`` and ``wr_req`` in every cycle, and those are low
+while the unit is in reset. Each enable is therefore low from the second core
+edge of a reset on, and its gate passes no later edge until a request. The
+gate's latch starts unknown and becomes known in the first low phase of
+``clk`` with a known enable. The four-state reset check runs the netlist from
+an unknown state and requires that no control output is unknown after reset.
+
+Expected saving. For each group the saving is the clock-pin Liberty power of
+its macros times the share of cycles with the gate closed. A 256x64 bank
+takes 3.88 mW at its clock pin and a register file 7.76 mW, about 3.88 mW a
+port.
+
+=================================  ======  ===========
+group                              macros  saving (mW)
+=================================  ======  ===========
+input buffer                       12      42.9
+bin state                          16      53.2
+reference table                    4       13.0
+correlator even bins               2       4.3
+FFT delay 512                      2       2.9
+FFT register files, both ports     8       28.0
+total                              44      144
+=================================  ======  ===========
+
+The 52 gates take well under 1 mW themselves. The sustained workload would
+then need about 239 mW, against 382.6 mW in run F4 and the target of 290 mW.
+These figures are estimates, because they rest on the SRAMs' typical-only
+Liberty power and on the workload's activity in F4. The release run measures
+the power.
+
 Sample format and framing
 -------------------------
 
