@@ -142,9 +142,9 @@ $(OWN_DIR)/insertion.txt: $(OWN_WORK)/clock_func.txt $(OWN_WORK)/clock_shift.txt
 	{ cat $(OWN_WORK)/insertion.log; echo "bad case: $$(tail -1 $(OWN_WORK)/insertion_bad.log)"; } > $@
 
 # SRAM HOLD
-# A report for the run record that fails on negative hold slack alone. The bad case gives the channel buffer
-# of the macro clock pin with the least lead at the fast corner the kit's weakest buffer, so that the macro
-# takes its clock after the registers that feed it.
+# A report for the run record that fails on negative hold slack alone. The bad case gives the buffer that
+# feeds the clock gate of the macro clock pin with the least lead at the fast corner the kit's weakest buffer,
+# so that the macro takes its clock after the registers that feed it.
 SRAM_HOLD = $(PYTHON) flow/sram_hold_report.py
 
 $(OWN_DIR)/sram_hold.txt: $(OWN_WORK)/clock_func.txt $(OWN_WORK)/clock_shift.txt $(STAMPS)/ownclock.sha \

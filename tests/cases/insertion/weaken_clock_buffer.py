@@ -43,6 +43,13 @@ def main():
     connections = net_of(source, instance, pin)
     if connections is None:
         sys.exit(f"weaken_clock_buffer: no net reaches {sink} in {source}")
+    # A macro clock pin behind a clock gate: weaken the buffer that feeds the gate.
+    gates = [name for name, port in connections if port == "GCLK"]
+    if len(gates) == 1:
+        sink = f"{gates[0]}/CLK"
+        connections = net_of(source, gates[0], "CLK")
+        if connections is None:
+            sys.exit(f"weaken_clock_buffer: no net reaches {sink} in {source}")
     drivers = [name for name, port in connections if port == "Y"]
     if len(drivers) != 1:
         sys.exit(f"weaken_clock_buffer: the net of {sink} has {len(drivers)} buffer outputs")

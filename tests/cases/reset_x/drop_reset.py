@@ -77,8 +77,9 @@ levels = {}
 def net_level(net, released):
     if net == reset_port:
         return released
-    if net == "scan_mode":
-        return False
+    base, inverted = root(net)
+    if base == "scan_mode":
+        return inverted
     if net in levels:
         return levels[net][released]
     driver = drivers.get(net)
