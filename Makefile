@@ -156,9 +156,29 @@ SIGNOFF_JOBS ?= 6
 .PHONY: signoff
 signoff: gds check-floorplan check-route check-release own-checks views
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --record
+	$(MAKE) --no-print-directory check-gates
 
 signoff-early: place
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(EARLY_CORES) --early $(FLOW_OUT)/3_place.def --out $(BUILD)/signoff/early
+
+# CLOCK GATES
+# Every macro clock pin of sign-off's workload must take no more edges than its enable allows. It reads the
+# last whole sign-off run, so it comes after signoff. The bad case, an excerpt of a sign-off run of the gated
+# design made by tests/cases/gates/free_running.py, runs one fakeram_256x64 clock and one fakeregfile_64x64
+# write clock free.
+GATES_RUN   := $(BUILD)/signoff/$(DESIGN)
+CHECK_GATES  = $(PYTHON) flow/power_groups.py --check-gates
+
+.PHONY: check-gates
+check-gates:
+	mkdir -p $(CHECKS_DIR)
+	$(CHECK_GATES) --activity $(GATES_RUN)/activity/activity.tcl --instances $(GATES_RUN)/power/instances.tsv \
+	  | tee $(CHECKS_DIR)/gates.log
+	$(CHECK_GATES) --activity tests/cases/gates/activity.tcl --instances tests/cases/gates/instances.tsv \
+	  > $(CHECKS_DIR)/gates_bad.log; status=$$?; tail -1 $(CHECKS_DIR)/gates_bad.log; \
+	  test $$status -eq 1 && grep -q "^gates: fail, 2 of 3 macro clock pins" $(CHECKS_DIR)/gates_bad.log
+	{ tail -1 $(CHECKS_DIR)/gates.log; echo "bad case: $$(tail -1 $(CHECKS_DIR)/gates_bad.log)"; } \
+	  > $(CHECKS_DIR)/gates.txt
 
 # One make runs every step, so that a result that two steps need is built once. Each step's output is
 # printed whole when it ends, and the time since the start when it has passed.

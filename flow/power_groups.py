@@ -17,6 +17,12 @@ CLOCK_SLEW_PS = 20.0  # reproduces the idle flops' power in sign-off within 1%
 ASSUMED_MACRO_MW = {"fakeram_256x64": 1.2}
 ASSUMED_SMALL_MACRO_MW = 0.6
 MACRO_ENABLE = {"clk": "ce_in", "rclk": "ren_in", "wclk": "wen_in"}
+MACRO_CLOCKS = {"fakeram": ("clk",), "fakeregfile": ("rclk", "wclk")}
+KIT_CELL = re.compile(r"_ASAP7_75t_\w+$")
+# A one-cycle offset between an enable and its gated edges moves one edge per workload window, which is
+# under 1% of the core clock's edges for any window over 100 cycles, while a gate stuck open adds the
+# enable's low fraction of them.
+GATE_TOLERANCE = 0.01
 LANE_UNITS = ("u_ibuf", "u_fft", "u_power", "u_corr")
 SHARED_UNITS = ("u_reftab", "u_decide", "u_rptq", "u_regs", "u_bridge", "u_fifo", "u_sched")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC|ICG)")
@@ -349,6 +355,66 @@ def fraction(value):
     return f"{value:.3f}"
 
 
+# GATE CHECK
+
+def check_gates(instances, activity):
+    """Lines of the report and the count of macro clock pins with more edges than their enable allows."""
+    expected = {}
+    kinds = collections.defaultdict(list)
+    for instance, cell, *_ in instances:
+        if KIT_CELL.search(cell):
+            continue
+        family = cell.split("_", 1)[0]
+        if family not in MACRO_CLOCKS:
+            raise InputError(f"instance {instance} is of {cell}, neither a kit cell nor a known macro")
+        for clock in MACRO_CLOCKS[family]:
+            expected[f"{instance}.{clock}"] = (instance, cell, clock)
+    if not expected:
+        raise InputError("no macro in the instances")
+
+    found = {name for name in activity if name.rpartition(".")[2] in MACRO_ENABLE}
+    missing = sorted(set(expected) - found)
+    extra = sorted(found - set(expected))
+    if missing or extra:
+        raise InputError(f"{len(found)} macro clock pins in the activity against {len(expected)} expected from the "
+                         f"instances, " + (f"missing {missing[0]}" if missing else f"unexpected {extra[0]}"))
+
+    core_edges = activity[CORE_CLOCK][0] / 2
+    if core_edges <= 0:
+        raise InputError(f"{CORE_CLOCK} does not toggle")
+    tolerance = GATE_TOLERANCE * core_edges
+    for name, (instance, cell, clock) in sorted(expected.items()):
+        enable = f"{instance}.{MACRO_ENABLE[clock]}"
+        if enable not in activity:
+            raise InputError(f"no activity for {enable}")
+        rate, _ = activity[name]
+        _, high = activity[enable]
+        if rate < 0 or not 0 <= high <= 1:
+            raise InputError(f"activity of {name} or {enable} is out of range")
+        if (1 - high) * core_edges <= tolerance:
+            raise InputError(f"{enable} is high {high:.6f} of the time, so a gate stuck open would pass")
+        kinds[cell].append((instance, clock, rate / 2, core_edges * high))
+
+    lines = []
+    failed = 0
+    for cell in sorted(kinds):
+        pins = kinds[cell]
+        over = [pin for pin in pins if pin[2] > pin[3] + tolerance]
+        failed += len(over)
+        worst = max(pins, key=lambda pin: pin[2] - pin[3])
+        clocks = " and ".join(sorted({pin[1] for pin in pins}))
+        lines.append(f"{cell}: {len(pins) - len(over)} of {len(pins)} {clocks} pins within their enabled edges, "
+                     f"largest excess {(worst[2] - worst[3]) / 1e6:+.3f} M edges/s "
+                     f"({short_macro(worst[0])} {worst[1]})")
+        for instance, clock, edges, enabled in over:
+            lines.append(f"  over: {instance}.{clock} {edges / 1e6:.3f} M edges/s, enabled {enabled / 1e6:.3f} M")
+    total = len(expected)
+    lines.append(f"gates: {'fail' if failed else 'pass'}, {failed if failed else total} of {total} macro clock pins "
+                 + ("take more edges than their enable allows" if failed else "within their enabled edges")
+                 + f" ({CORE_CLOCK} {core_edges / 1e6:.1f} M edges/s, tolerance {tolerance / 1e6:.2f} M edges/s)")
+    return lines, failed
+
+
 def short_macro(instance):
     return re.sub(r"\.u_macro$", "", re.sub(r"^g_lane\[(\d+)\]\.u_lane\.", r"lane \1 ", instance)).replace("u_bank", "").rstrip(".").replace("..", ".")
 
@@ -359,11 +425,27 @@ def main():
     parser.add_argument("--instances", required=True, help="sign-off power/instances.tsv")
     parser.add_argument("--activity", required=True, help="sign-off activity/activity.tcl")
     parser.add_argument("--power-script", help="sign-off power/power.tcl, for the libraries (default: next to --instances)")
-    parser.add_argument("--report", required=True, help="sign-off report.json, to check the totals against")
+    parser.add_argument("--report", help="sign-off report.json, to check the totals against")
     parser.add_argument("--netlist", help="routed netlist, to give unnamed cells a unit")
     parser.add_argument("--top", type=int, default=30, help="register groups to list")
     parser.add_argument("--out", help="reStructuredText file (default: standard output)")
+    parser.add_argument("--check-gates", action="store_true",
+                        help="only check that each macro clock pin takes no more edges than its enable allows")
     args = parser.parse_args()
+
+    if args.check_gates:
+        try:
+            lines, failed = check_gates(read_instances(args.instances), read_activity(args.activity))
+        except InputError as error:
+            print(f"gates: fail, {error}")
+            sys.exit(1)
+        except OSError as error:
+            print(f"gates: fail, cannot read {error}")
+            sys.exit(1)
+        print("\n".join(lines))
+        sys.exit(1 if failed else 0)
+    if not args.report:
+        parser.error("--report is needed for the breakdown")
 
     try:
         instances = read_instances(args.instances)
