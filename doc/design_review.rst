@@ -239,3 +239,54 @@ are covered by a named bench run or layout run. Bench runs are named as in
        ``test=resets`` (ends with all three resets through the bypass in scan
        mode), ``test=min_resets``, the four-state reset check and the scan
        shift check
+
+Clock gating of release 1.1
+---------------------------
+
+The clock gating plan of release 1.1 (the specification's section on clock
+gating) was reviewed in the same way by one reviewer who had no part in it
+and was given only the requirements and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - A gate that stays open, for example with its test enable tied high or
+       its enable replaced by 1, gives the same cycle behaviour at every port,
+       so every bench run, the scan shift check and the four-state reset check
+       still pass. Only the power shows it, and one open gate of 52 is about
+       3.9 mW of 290.
+     - serious
+     - The bench is locked, so the check reads sign-off's own workload
+       activity instead. Each macro clock pin may rise at most in the cycles
+       in which its macro's enable pin is high.
+     - ``make check-gates`` after sign-off, which fails on release 1.0's free
+       clocks (all 52 pins) and on a small bad case in ``tests/cases/gates``.
+       Sign-off's ``goals`` check (``power_mw`` at most 290).
+   * - R21
+     - The accessed shares of run F4 include reset and start-up time, in
+       which the FFT memories are idle (62.8% against 89% in steady
+       streaming). In steady streaming the saving is about 120 mW rather than
+       144 mW, and the margin to 290 mW about 27 mW rather than 51 mW.
+     - minor
+     - The target is the power that sign-off measures over its workload, as
+       in release 1.0, so the comparison keeps the same window. The power
+       analysis record states the window, and the plan calls its saving an
+       estimate.
+     - Run W1 (power analysis of release 1.0) and the release run of 1.1
+   * - R22
+     - The plan's setup budget for the gate's enable left out the gate's own
+       setup (about 40 to 50 ps at the slow corner), the 20.8 ps uncertainty
+       and the derate on the unshared trees, and gave the hold margin as the
+       lead alone.
+     - minor
+     - The budget in the specification now has every term. No violation
+       follows from it.
+     - Sign-off's ``slack`` check, which judges the gating checks in both
+       modes at every corner

@@ -189,10 +189,16 @@ the row-half buffer, so the macro tree keeps its depth. The register tree and
 its insertion delay do not change.
 
 The enable register is clocked by the register tree, which lags the gate's
-clock input by the SRAM clock lead plus the gate's delay. The enable's
-setup to the gate thus has most of a period (about 694 ps less the lead, the
-gate's delay, the register's clock-to-output delay and the wire), and its hold
-is positive by about the lead. The clock checks are taken through the gates:
+clock input by the SRAM clock lead plus the gate's delay. The enable's setup
+to the gate is the period (694.4 ps) less the lead and the gate's delay, the
+register's clock-to-output delay and the wire, the gate's own setup (about 40
+to 50 ps at the slow corner for usual slews), the 20.8 ps uncertainty and the
+5% derate on the two trees below the root buffer that they share. That leaves
+a few hundred picoseconds. The enable's hold margin is the lead plus the
+gate's delay and the register's clock-to-output delay, less the gate's hold
+time (negative in the kit's view), the 8 ps uncertainty and the derate on the
+unshared trees, so it stays positive even with no lead. The clock checks are
+taken through the gates:
 
 ===============  ==================================  ==========================
 check            rule                                checked by
