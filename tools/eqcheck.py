@@ -29,9 +29,16 @@ def fail(message):
 
 # The copy has the removed outputs as inner wires, and lacks the cells that no library holds and that have
 # no pins; it returns how many of those were left out, by cell.
-def copy_netlist(source, target, top, removed_ports, known_cells):
+def copy_netlist(source, target, top, removed_ports, known_cells, gate_cell=None, gate_list=None):
     with open(source) as handle:
         text = handle.read()
+
+    # GATES
+    if gate_cell:
+        text, lines = open_gates(text, gate_cell)
+        with open(gate_list, "w") as handle:
+            handle.write("gate macro macro_cell clock_pin clock enable_pins\n")
+            handle.writelines(line + "\n" for line in lines)
 
     # PORTS
     header = re.search(r"\bmodule\s+" + re.escape(top) + r"\s*\((.*?)\)\s*;", text, re.S)
@@ -68,6 +75,53 @@ def copy_netlist(source, target, top, removed_ports, known_cells):
     return dropped
 
 
+# A gate of this kind is taken out of the copy and its macro clock pin tied to the free clock, since eqcheck
+# compares a macro clock pin as a plain signal and reads no clock gate before it as an enable. Each gate must
+# have its test pin tied low and its enable on a pin of the macro that it clocks, so the macro's own enable
+# pin, which the check compares, carries exactly the gate's enable. Returns one line for each gate.
+def open_gates(text, cell):
+    instance = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\((.*?)\n\s*\);\n", re.M | re.S)
+    pin = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+    header = re.search(r"\bmodule\s+\w+\s*\((.*?)\)\s*;", text, re.S)
+    ports = {name.strip() for name in header.group(1).split(",")}
+    gates = []
+    readers = {}
+    tied_low = set()
+    for match in instance.finditer(text, header.end()):
+        kind, name, pins = match.group(1), match.group(2).strip(), dict(pin.findall(match.group(3)))
+        if kind == cell:
+            gates.append((match.span(), name, pins))
+            continue
+        if kind.startswith("TIELO"):
+            tied_low.update(pins.values())
+        for key, net in pins.items():
+            readers.setdefault(net, []).append((kind, name, key, pins))
+    if not gates:
+        fail(f"the netlist has no {cell}")
+
+    lines = []
+    assigns = []
+    for span, name, pins in gates:
+        clock, enable, test, gated = (pins.get(key) for key in ("CLK", "ENA", "SE", "GCLK"))
+        if clock not in ports:
+            fail(f"{name}: clock {clock} is not an input of the top")
+        if test not in tied_low:
+            fail(f"{name}: test pin on {test}, not tied low")
+        if len(readers.get(gated, [])) != 1:
+            fail(f"{name}: gated clock {gated} reaches {len(readers.get(gated, []))} pins, not one macro clock pin")
+        macro_cell, macro, clock_pin, macro_pins = readers[gated][0]
+        enable_pins = [key for key, net in macro_pins.items() if net == enable]
+        if not enable_pins:
+            fail(f"{name}: enable {enable} is on no pin of {macro}")
+        assigns.append(f"  assign {gated} = {clock};\n")
+        lines.append(f"{name} {macro} {macro_cell} {clock_pin} {clock} {' '.join(enable_pins)}")
+
+    for (first, last), _, _ in reversed(gates):
+        text = text[:first] + text[last:]
+    end = text.rindex("endmodule")
+    return text[:end] + "".join(assigns) + text[end:], lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="Prove a netlist equal to the RTL with eqcheck.")
     parser.add_argument("--top", required=True)
@@ -84,6 +138,10 @@ def main():
     parser.add_argument("--constant", nargs="*", default=[], metavar="PORT=VALUE", help="inputs held in both designs")
     parser.add_argument("--remove-port", nargs="*", default=[], metavar="PORT",
                         help="outputs taken off the reference and the copy of the netlist")
+    parser.add_argument("--clock-gates", choices=("as_cells", "as_enables"),
+                        help="how eqcheck reads a library clock gate of the netlist that the reference lacks")
+    parser.add_argument("--open-gates", metavar="CELL",
+                        help="clock gates before macro clock pins, taken out of the copy with the clock tied through")
     parser.add_argument("--out", required=True)
     parser.add_argument("sources", nargs="+")
     args = parser.parse_args()
@@ -132,7 +190,13 @@ def main():
 
     # NETLIST
     netlist = os.path.join(out, "net", os.path.basename(args.netlist))
-    dropped = copy_netlist(args.netlist, netlist, args.top, args.remove_port, liberty_cells(libraries))
+    gate_list = os.path.join(out, "opened_gates.txt")
+    dropped = copy_netlist(args.netlist, netlist, args.top, args.remove_port, liberty_cells(libraries),
+                           args.open_gates, gate_list)
+    if args.open_gates:
+        with open(gate_list) as handle:
+            count = sum(1 for line in handle) - 1
+        print(f"eqcheck: {count} gates {args.open_gates} taken out, each clock tied through, see {gate_list}")
     if dropped:
         listing = ", ".join(f"{count} {cell}" for cell, count in sorted(dropped.items()))
         print(f"eqcheck: left out {sum(dropped.values())} cells with no library and no pins: {listing}")
@@ -158,6 +222,8 @@ def main():
             handle.write(f"constants: {{{', '.join(f'{name}: {value}' for name, value in constants.items())}}}\n")
         # Several clocks: glitches and crossings are left to the crossing check of sign-off.
         handle.write("control_rule: off\n")
+        if args.clock_gates:
+            handle.write(f"clock_gates: {args.clock_gates}\n")
         if args.stages:
             handle.write("hints: ['stages']\n")
         handle.write(f"budget_wall_s: {args.wall}\n")

@@ -63,3 +63,33 @@ $(EQUIV_LAYOUT_DIR)/bad.txt: $(LAYOUT_NETLIST) $(STAMPS)/equivalence.sha tests/c
 	  test $$status -eq 1 && grep -q '"verdict":"NOT-EQUIVALENT"' $(EQUIV_LAYOUT_DIR)/bad/report.json
 	grep -o '"why":"[^"]*"' $(EQUIV_LAYOUT_DIR)/bad/report.json > $@
 	cat $@
+
+# EQUIVALENCE WITH RELEASE 1.0
+# The reference is the RTL of release 1.0, taken from git, so the check needs no second work tree.
+# eqcheck compares a macro clock pin as a plain signal, so the gate before each one would differ from the
+# free clock of release 1.0. The copy of the netlist therefore lacks the gates, with each clock tied
+# through, and the script first checks that every gate has its test pin tied low and its enable on the
+# macro's own enable pin, which the check then compares.
+GATE_CELL      := ICGx4_ASAP7_75t_SL
+BASE_RELEASE   := 98576a0
+BASE_RTL_DIR   := $(abspath $(BUILD)/base_rtl)
+EQUIV_BASE_DIR := $(abspath $(BUILD)/equivalence_base)
+BASE_RTL_FILES  = $(addprefix $(BASE_RTL_DIR)/,$(shell $(PYTHON) -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BASE_RTL_DIR)/design.json))
+
+.PHONY: equivalence-base
+equivalence-base: $(EQUIV_BASE_DIR)/passed
+
+STAMP_base     := tools/tools.mk
+
+$(BASE_RTL_DIR)/design.json: $(STAMPS)/base.sha
+	rm -rf $(BASE_RTL_DIR)
+	mkdir -p $(BASE_RTL_DIR)
+	git archive $(BASE_RELEASE) design.json rtl | tar -x -C $(BASE_RTL_DIR)
+
+$(EQUIV_BASE_DIR)/passed: $(NETLIST) $(BASE_RTL_DIR)/design.json $(STAMPS)/equivalence.sha
+	rm -f $@
+	$(PYTHON) $(EQUIV_SCRIPT) --top $(DESIGN) --netlist $(NETLIST) --stages $(SYNTH_DIR)/stages \
+	  --platform $(PLATFORM_DIR) --vt $(VT_LIST) --lanes $(LANES) --clocks $(CLOCKS) --resets $(RESETS) \
+	  --open-gates $(GATE_CELL) --threads $(THREADS) --wall 5400 --out $(EQUIV_BASE_DIR) $(BASE_RTL_FILES)
+	touch $@
