@@ -20,6 +20,7 @@ R2     8c5a6f0     GDS              +19.1       0           +5.8   0         0  
 V1     7539b5b     hand-off views   +15.3       0           +3.4   0         0      trial views, layout of 7539b5b
 F3     bccdf7e     full sign-off    +24.9       0           +4.5   0         pass   145,960 cells placed, PASS
 F4     98576a0     release run      +24.9       0           +4.5   0         pass   145,960 cells placed, PASS
+G1     89ee236     GDS              +21.7       0           +3.7   0         0      149,039 cells, gated macro clocks
 =====  ==========  ===============  ==========  ==========  =====  ========  =====  ============================
 
 Synthesis slack is the netlist timing of ``make timing`` (ideal clocks, no
@@ -32,6 +33,14 @@ deck for F1 to F4. Overflow is global routing's count of gcell edges over
 capacity without free tracks.
 R2's slack is sign-off's ``--only slack,clocks,electrical,parasitics`` run on
 that layout; the final stage's own report read +17.1 ps.
+
+G1's slack is sign-off's partial run on its routed layout.
+
+Records that are not layout runs: ``w1_power_analysis.rst`` (W1, the power of
+release 1.0 by kind, unit, macro and register group, from a rerun of F4's
+power check), ``m22_mutant.rst`` (M22, why sign-off's mutant 22 of F4
+survives) and ``e1_rtl_compare.rst`` (E1, release 1.1's netlist against
+release 1.0's RTL by equivalence checking).
 
 ``ci_time.rst`` records where CI's time went and the change to side-by-side
 steps; it is not a layout run.
