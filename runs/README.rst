@@ -15,7 +15,7 @@ P2     2af8729     placement        -13.1       -52.4       n/a    n/a       n/a
 C1     9223db1     GDS              +16.6       0           +6.9   0         0      clock tree record
 R1     84472c6     detailed route   not read    not read    n/a    0         411    first route
 F1     002aa27     full sign-off    +21.3       0           +4.9   0         pass   151,700 cells placed
-F2     fb189d0     full sign-off    +21.2       0           +4.9  0         pass   150,287 cells placed
+F2     fb189d0     full sign-off    +21.2       0           +4.9   0         pass   150,287 cells placed
 R2     8c5a6f0     GDS              +19.1       0           +5.8   0         0      third clock delay stage
 V1     7539b5b     hand-off views   +15.3       0           +3.4   0         0      trial views, layout of 7539b5b
 F3     bccdf7e     full sign-off    +24.9       0           +4.5   0         pass   145,960 cells placed, PASS
