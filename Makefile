@@ -215,9 +215,9 @@ OPENROAD       ?= openroad
 FLOW_LOGS      := $(FLOW_OUT)/logs
 FLOW_TIME      := /usr/bin/time -v -o
 
-STAMP_floorplan := flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl $(NETLIST) $(PLATFORM_DIR).manifest
+STAMP_floorplan := flow/settings.tcl flow/pins.tsv flow/floorplan.tcl flow/scan_swap.tcl $(NETLIST) $(PLATFORM_DIR).manifest
 STAMP_pdn       := flow/settings.tcl flow/pdn.tcl $(FLOW_OUT)/1_floorplan.def
-STAMP_place     := flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(FLOW_SDC) \
+STAMP_place     := flow/settings.tcl flow/pins.tsv flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(FLOW_SDC) \
                    $(FLOW_OUT)/2_pdn.def
 STAMP_fpcheck   := flow/check_floorplan.py flow/settings.tcl tests/cases/floorplan
 STAMP_route     := flow/settings.tcl flow/route.tcl $(FUNC_SDC) $(FLOW_SDC) $(FLOW_OUT)/4_cts.def

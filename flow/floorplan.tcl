@@ -336,7 +336,7 @@ set_io_pin_constraint -pin_names [ports_matching {clk_core rst_core_n}] \
   -region [span bottom [expr {$centre_x - $clock_pin_span / 2}] [expr {$centre_x + $clock_pin_span / 2}]]
 set_io_pin_constraint -pin_names [ports_matching {scan_*}] -region bottom:*
 
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance $pin_corner_avoidance
+place_fixed_pins
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -22,7 +22,7 @@ write_db $out_dir/3_1_global_skip_io.odb
 
 # SCAN CHAINS
 source [file dirname [info script]]/scan_stitch.tcl
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance $pin_corner_avoidance
+place_fixed_pins
 write_db $out_dir/3_2_scan.odb
 
 # PORT BUFFERS

@@ -76,6 +76,33 @@ set pin_ver_layer M5
 set pin_corner_avoidance 3.0
 set clock_pin_span 10.0         ;# clk_core and rst_core_n sit within this span around the south centre
 
+set flow_dir [file dirname [file normalize [info script]]]
+
+# Release 1.1 keeps every signal pin where release 1.0 placed it, so the chip's floorplan and the
+# integration notes' pin table stay true. pins.tsv lists them; a pin missing from it stops the stage.
+proc place_fixed_pins {} {
+  set table [open [file join $::flow_dir pins.tsv]]
+  set listed {}
+  foreach line [split [read $table] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign [split $line "\t"] name layer x y width height
+    if {[get_ports -quiet $name] eq ""} {
+      error "Pins: $name of pins.tsv is no port of the design"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+    lappend listed $name
+  }
+  close $table
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [$bterm getName] ni $listed} {
+      error "Pins: port [$bterm getName] has no place in pins.tsv"
+    }
+  }
+  puts "Pins: [llength $listed] signal pins at their fixed places"
+}
+
 # POWER GRID
 set rail_width 0.018
 set m5_width 0.12
