@@ -7,13 +7,13 @@ supply on M9 and its signal pins on M4 and M5. The behaviour at the ports
 is in the interface specification, and the block's own derivations are in
 the specification.
 
-Every figure names the run and the commit it comes from. F3 is the closure
-run, the steps of ``make signoff`` on a clean checkout of ``bccdf7e``, which ended
-``SIGNOFF PASS``: its sign-off report, its own checks and its views. The
-release run rebuilt a layout whose DEF and netlist are byte for byte those of
-F3 (``runs/README.rst``). R2 is an earlier layout, given for comparison. Each
-table has a run column. Figures that pass through the SRAM macros rest on
-typical-only views and are estimates.
+Every figure names the run and the commit it comes from. F5 is the sign-off
+run of release 1.1, the steps of ``make signoff`` on a clean checkout of
+``ff0f977``: its sign-off report, its own checks and its views. F3 and F4 are
+the sign-off runs of release 1.0 (``bccdf7e`` and ``98576a0``), whose DEF and
+netlist are byte for byte the same. Their figures stay where a comparison
+with release 1.0 matters. Each table has a run column. Figures that pass
+through the SRAM macros rest on typical-only views and are estimates.
 
 Outline and orientation
 -----------------------
@@ -26,9 +26,9 @@ item         value                                         run, commit
 die          362.016 x 243.000 um, 1.49:1, wide east-west  fixed at ``649b18e``
 core         359.856 x 240.840 um, 1.08 um inside the die  fixed at ``649b18e``
              edge
-abstract     ``CLASS BLOCK``, origin at the lower left     F3, ``bccdf7e``
+abstract     ``CLASS BLOCK``, origin at the lower left     F5, ``ff0f977``
              corner, no ``SYMMETRY`` statement
-obstruction  M1 to M9 and the Vt layers over the whole     F3, ``bccdf7e``
+obstruction  M1 to M9 and the Vt layers over the whole     F5, ``ff0f977``
              outline, pins left open
 ===========  ============================================  ====================
 
@@ -44,11 +44,11 @@ Pins
 
 Signal pins are 0.024 um wide and 0.084 um deep, on the M4 tracks of the
 west and east edges and the M5 tracks of the north and south edges (0.048 um
-pitch, 0.012 um offset), and at least two tracks apart. The floorplan fixes
-each group's edge and span, and pin placement puts the pins inside it. The
-same outline and port list have given the same positions in every layout so
-far, but the delivered LEF is the reference. Positions are along the edge
-from the lower left corner, in um.
+pitch, 0.012 um offset), and at least two tracks apart. The floorplan of
+release 1.1 places every signal pin where release 1.0 had it. Release 1.1
+keeps every pin of F3, supply straps included, at the same place and with the
+same shape, which was checked on F5's DEF. The delivered LEF is the
+reference. Positions are along the edge from the lower left corner, in um.
 
 =====  =====  =============================  ==================  =================
 edge   layer  pins                           position (um)       run, commit
@@ -113,27 +113,31 @@ block where it is mirrored) and are fed from the top grid beyond the north
 and south edges. All 67 straps must be joined, because the figures below
 assume that each of them is supplied.
 
-===============================================  ==============  ===============
-figure                                           value           run, commit
-===============================================  ==============  ===============
-power in the sustained workload, typical corner  382.6 mW        F3, ``fb189d0``
-of which macros                                  255.6 mW        F3, ``fb189d0``
-of which registers                               77.8 mW         F3, ``fb189d0``
-of which clock tree                              27.9 mW         F3, ``fb189d0``
-of which other logic                             21.3 mW         F3, ``fb189d0``
-leakage, within the above                        6.3 mW          F3, ``fb189d0``
-static IR drop on VDD (limit 3%)                 2.67%, 18.7 mV  F3, ``fb189d0``
-static IR drop on VSS (limit 3%)                 2.61%, 18.3 mV  F3, ``fb189d0``
-===============================================  ==============  ===============
+===============================================  ==============  ==============  =================
+figure                                           release 1.1     release 1.0     run, commit
+===============================================  ==============  ==============  =================
+power in the sustained workload, typical corner  238.2 mW        382.6 mW        F5, ``ff0f977``
+of which macros                                  111.6 mW        255.6 mW        F5, ``ff0f977``
+of which registers                               77.7 mW         77.8 mW         F5, ``ff0f977``
+of which clock tree                              27.3 mW         27.9 mW         F5, ``ff0f977``
+of which other logic                             21.6 mW         21.3 mW         F5, ``ff0f977``
+leakage, within the above                        6.3 mW          6.3 mW          F5, ``ff0f977``
+static IR drop on VDD (limit 3%)                 1.77%, 12.4 mV  2.67%, 18.7 mV  F5, ``ff0f977``
+static IR drop on VSS (limit 3%)                 1.72%, 12.1 mV  2.61%, 18.3 mV  F5, ``ff0f977``
+===============================================  ==============  ==============  =================
 
-The macros' power is what their Liberty views give at the workload's
-activity (207.6 mW in F3) plus the power the project assumes for each macro:
-1.2 mW for a 256x64 and 0.6 mW for a smaller one, 48.0 mW for the 36 and 8
-macros. The worst drop on both rails lies at the FFT's 32x46 delay memories
-in the centre macro row. The analysis takes every M9 strap as an ideal
-source, so the drop along the top's straps to the block comes on top of it,
-and the chip's budget must hold both. The average current is about 550 mA
-at 0.7 V.
+Release 1.0's figures are those of F3, which F4 repeated. Every macro clock
+pin is behind a clock gate in release 1.1, so a macro takes a clock edge only
+in a cycle in which it reads or writes, and most of the saving is on the
+macros. Their power is what their Liberty views give at the workload's
+activity (63.6 mW in F5, 207.6 mW in F3) plus the power the project assumes
+for each macro: 1.2 mW for a 256x64 and 0.6 mW for a smaller one, 48.0 mW
+for the 36 and 8 macros. The figures of power and IR drop are estimates,
+because the SRAMs' views are typical only. The worst drop on both rails lies
+at the FFT's 32x46 delay memories in the centre macro row. The analysis takes
+every M9 strap as an ideal source, so the drop along the top's straps to the
+block comes on top of it, and the chip's budget must hold both. The average
+current is about 340 mA at 0.7 V.
 
 Clocks
 ------
@@ -144,15 +148,21 @@ balancing. Each enters at its own pin and has its own tree.
 ============  =========  =============================================  =================
 clock         period     pin and root                                   run, commit
 ============  =========  =============================================  =================
-``clk_core``  694.44 ps  south pin at x = 185.964 um, one trunk to two  F3, ``bccdf7e``
-                         root buffers at the die centre (181.4, 122.0
+``clk_core``  694.44 ps  south pin at x = 185.964 um, one trunk to two  F5, ``ff0f977``
+                         root buffers at the die centre (181.8, 121.9
                          um), one for the registers and one for the 44
                          macros
-``clk_smp``   3.125 ns   west pin at y = 142.572 um, root buffer at     F3, ``bccdf7e``
-                         (30.0, 144.7 um)
-``clk_reg``   10 ns      north pin at x = 236.652 um, root buffer at    F3, ``bccdf7e``
-                         (236.6, 234.4 um)
+``clk_smp``   3.125 ns   west pin at y = 142.572 um, root buffer at     F5, ``ff0f977``
+                         (19.9, 145.7 um)
+``clk_reg``   10 ns      north pin at x = 236.652 um, root buffer at    F5, ``ff0f977``
+                         (238.0, 241.8 um)
 ============  =========  =============================================  =================
+
+Every macro clock pin is behind a clock gate in release 1.1 (the
+specification's section Clock gating). The macros' root buffer feeds a buffer for each half
+of a macro row, and each of the 52 gates sits in its macro's pin channel and
+drives that one clock pin. The registers are not gated, and their tree is
+built as in release 1.0.
 
 The insertion delay from each clock pin to the clock pins of its registers
 and macros comes from the project's own insertion check on extracted wires,
@@ -162,32 +172,40 @@ same figures.
 ============  ======  =============  ============  =================
 clock         corner  smallest (ps)  largest (ps)  run, commit
 ============  ======  =============  ============  =================
-``clk_core``  slow    162.6          353.8         F3, ``bccdf7e``
-``clk_core``  fast    105.1          223.8         F3, ``bccdf7e``
-``clk_smp``   slow    111.4          135.8         F3, ``bccdf7e``
-``clk_smp``   fast    68.9           86.8          F3, ``bccdf7e``
-``clk_reg``   slow    69.3           82.8          F3, ``bccdf7e``
-``clk_reg``   fast    45.2           53.7          F3, ``bccdf7e``
+``clk_core``  slow    190.1          350.5         F5, ``ff0f977``
+``clk_core``  fast    119.5          224.2         F5, ``ff0f977``
+``clk_smp``   slow    114.6          144.6         F5, ``ff0f977``
+``clk_smp``   fast    73.9           93.7          F5, ``ff0f977``
+``clk_reg``   slow    66.2           79.4          F5, ``ff0f977``
+``clk_reg``   fast    43.8           52.6          F5, ``ff0f977``
 ============  ======  =============  ============  =================
 
-R2 had 351.5 ps   F3 layout
-or more ahead of the registers that feed them at the fast corner (F3), which widens the spread. For balancing with the front end and
-the MAC only the port registers matter, and they sit close to the mean
-arrival of their clock's registers.
+Release 1.0 had 353.8 ps at most on ``clk_core`` (F3). The smallest
+``clk_core`` figures are those of the macro clock pins, which take their
+clock ahead of the registers that feed them. Through the gates this lead is
+50.6 to 72.8 ps at the fast corner and 90.6 to 115.1 ps at the slow corner
+over the 52 pins, by the project's own SRAM hold check on F5 (55.4 to
+88.2 ps at the fast corner in F4). The registers alone span 289.9 to
+350.5 ps at the slow corner. For balancing with the front end and the MAC
+only the port registers matter, and they sit close to the mean arrival of
+their clock's registers.
 
-============  ======  =================  ==========================  ===============
-clock         corner  mean arrival (ps)  port registers within (ps)  run, commit
-============  ======  =================  ==========================  ===============
-``clk_core``  SS      323.3              6.6                         F3, ``bccdf7e``
-``clk_core``  TT      244.4              6.8                         F3, ``bccdf7e``
-``clk_core``  FF      203.1              7.9                         F3, ``bccdf7e``
-``clk_smp``   SS      124.1              3.0                         F3, ``bccdf7e``
-``clk_smp``   TT      94.1               3.3                         F3, ``bccdf7e``
-``clk_smp``   FF      78.6               3.5                         F3, ``bccdf7e``
-``clk_reg``   SS      77.3               0.7                         F3, ``bccdf7e``
-``clk_reg``   TT      59.7               0.7                         F3, ``bccdf7e``
-``clk_reg``   FF      50.6               0.7                         F3, ``bccdf7e``
-============  ======  =================  ==========================  ===============
+============  ======  =================  ===============
+clock         corner  mean arrival (ps)  run, commit
+============  ======  =================  ===============
+``clk_core``  SS      323.9              F5, ``ff0f977``
+``clk_core``  TT      245.9              F5, ``ff0f977``
+``clk_core``  FF      205.2              F5, ``ff0f977``
+``clk_smp``   SS      132.3              F5, ``ff0f977``
+``clk_smp``   TT      101.4              F5, ``ff0f977``
+``clk_smp``   FF      85.2               F5, ``ff0f977``
+``clk_reg``   SS      73.0               F5, ``ff0f977``
+``clk_reg``   TT      56.9               F5, ``ff0f977``
+``clk_reg``   FF      48.6               F5, ``ff0f977``
+============  ======  =================  ===============
+
+The registers on port paths lie within 7.3 ps of their clock's mean arrival
+at every corner (sign-off's clocks check on F5, limit 30 ps).
 
 The top tree should therefore reach the block's ``clk_core`` pin earlier by
 about the mean arrival than the front end's and the MAC's registers on that
@@ -226,31 +244,34 @@ The functional ports keep their budgets in the shift mode. The constraints
 among the views stand alone: each budget counts from a table of reference
 arrivals by corner, and a session reads the file with ``lorikeet_cca_corner``
 set to ``slow``, ``typical`` or ``fast``, one corner at a time. Against the
-sign-off constraints their input slacks are equal and their output slacks up
-to 35.11 ps lower (F3, as in the trial of the views, ``runs/v1_handoff_views.rst``). The reference arrivals, early and late:
+sign-off constraints their input slacks are equal and their output slacks at
+most 40.16 ps lower, at the slow corner in both modes (F5, by the comparison
+that ``make views`` runs). The reference arrivals, early and late:
 
 ============  =================  =================  =================  ===============
 clock         slow (ps)          typical (ps)       fast (ps)          run, commit
 ============  =================  =================  =================  ===============
-``clk_core``  297.561 / 345.261  225.554 / 260.073  187.443 / 215.455  F3, ``bccdf7e``
-``clk_smp``   114.126 / 132.720  86.564 / 100.289   72.318 / 83.348    F3, ``bccdf7e``
-``clk_reg``   69.876 / 82.160    54.049 / 62.941    45.820 / 53.050    F3, ``bccdf7e``
+``clk_core``  294.959 / 342.782  224.290 / 259.070  187.274 / 215.362  F5, ``ff0f977``
+``clk_smp``   122.169 / 141.461  93.695 / 107.981   78.554 / 90.409    F5, ``ff0f977``
+``clk_reg``   66.872 / 78.679    52.290 / 60.967    44.746 / 51.797    F5, ``ff0f977``
 ============  =================  =================  =================  ===============
 
 ========================================  ===========  ===============
 figure                                    value        run, commit
 ========================================  ===========  ===============
-worst output setup slack, func, SS        +109.8 ps    F3 views, router
-worst output hold slack, func, FF         +30.6 ps     F3 views, router
-worst setup slack of the block, func, SS  +24.9 ps     F3, ``bccdf7e``
-worst hold slack of the block, FF         +4.5 ps      F3, ``bccdf7e``
-setup slack of the ``clk_smp`` paths      over 1.3 ns  F3, final stage
-setup slack of the ``clk_reg`` paths      over 4.4 ns  F3, final stage
+worst output setup slack, func, SS        +117.0 ps    F5, ``ff0f977``
+worst output hold slack, func, FF         +31.4 ps     F5, ``ff0f977``
+worst setup slack of the block, func, SS  +26.8 ps     F5, ``ff0f977``
+worst hold slack of the block, FF         +3.5 ps      F5, ``ff0f977``
+setup slack of the ``clk_smp`` paths      over 1.2 ns  F5, final stage
+setup slack of the ``clk_reg`` paths      over 4.4 ns  F5, final stage
 ========================================  ===========  ===============
 
-The output slacks come from the router's timing of F3's layout with the
-functional constraints, which the view sessions write per port; sign-off
-reports the block's worst paths, not each port's.
+The output slacks come from the router's timing of F5's layout with the
+functional constraints, which the view sessions write for each port.
+Sign-off reports only the block's worst paths. The slacks of the ``clk_smp``
+and ``clk_reg`` paths are from the final stage's own timing of F5's layout
+at the slow corner.
 
 Resets
 ------
@@ -285,10 +306,10 @@ every chain through the routed netlist with its length and polarity.
 ======  ============  ==============  ===================================  =================
 chain   clock         flops           pins                                 run, commit
 ======  ============  ==============  ===================================  =================
-0 to 7  ``clk_core``  4,392 or 4,393  ``scan_in[7:0]``, ``scan_out[7:0]``  F3, ``bccdf7e``
-8       ``clk_smp``   1,175           ``scan_in[8]``, ``scan_out[8]``      F3, ``bccdf7e``
-9       ``clk_reg``   83              ``scan_in[9]``, ``scan_out[9]``      F3, ``bccdf7e``
-all                   36,399                                               F3, ``bccdf7e``
+0 to 7  ``clk_core``  4,392 or 4,393  ``scan_in[7:0]``, ``scan_out[7:0]``  F5, ``ff0f977``
+8       ``clk_smp``   1,175           ``scan_in[8]``, ``scan_out[8]``      F5, ``ff0f977``
+9       ``clk_reg``   83              ``scan_in[9]``, ``scan_out[9]``      F5, ``ff0f977``
+all                   36,399                                               F5, ``ff0f977``
 ======  ============  ==============  ===================================  =================
 
 Shift runs at 100 MHz on all three clock pins, in phase, with ``scan_en`` and
@@ -298,9 +319,9 @@ high. ``scan_mode`` is static for the whole test and low in function.
 =====================  ================================================  =================
 figure                 value                                             run, commit
 =====================  ================================================  =================
-``scan_en`` tree       2,114 buffers in 3 levels, at most 32 loads each  F3, ``bccdf7e``
-shift setup slack, SS  +423.9 ps                                         F3, ``bccdf7e``
-shift hold slack, FF   +4.5 ps                                            F3, ``bccdf7e``
+``scan_en`` tree       2,114 buffers in 3 levels, at most 32 loads each  F5, ``ff0f977``
+shift setup slack, SS  +473.7 ps                                         F5, ``ff0f977``
+shift hold slack, FF   +3.5 ps                                            F5, ``ff0f977``
 =====================  ================================================  =================
 
 Views
@@ -316,15 +337,19 @@ view                          content
 ``lorikeet_cca.def``          routed layout
 ``lorikeet_cca.v``            routed netlist
 ``lorikeet_cca.spef``         extracted wires, one extraction for every corner
-``lorikeet_cca_slow.lib``     timing model, 0.63 V, 100 C (F3)
-``lorikeet_cca_typical.lib``  timing model, 0.70 V, 25 C (F3)
-``lorikeet_cca_fast.lib``     timing model, 0.77 V, 0 C (F3)
+``lorikeet_cca_slow.lib``     timing model, 0.63 V, 100 C (F5)
+``lorikeet_cca_typical.lib``  timing model, 0.70 V, 25 C (F5)
+``lorikeet_cca_fast.lib``     timing model, 0.77 V, 0 C (F5)
 ``lorikeet_cca_func.sdc``     stand-alone constraints of the functional mode
 ``lorikeet_cca_shift.sdc``    stand-alone constraints of the shift mode
 ``lorikeet_cca_macros.txt``   macro masters, counts, outlines and the digests of their
                               release views
 ``lorikeet_cca.sha256``       digests of all of the above
 ============================  ========================================================
+
+In F5 the view check passed on all 11 views. The macro list names 36
+``fakeram_256x64``, 2 ``fakeregfile_128x64``, 2 ``fakeregfile_32x46`` and 4
+``fakeregfile_64x64``, and no withdrawn shape.
 
 These limits hold for the views and make the figures that rest on them
 estimates:
@@ -389,4 +414,5 @@ sign-off command and the team's tools (``tools/``):
   ``-o``, as the views' make include says.
 * ``make signoff`` rebuilds every result from synthesis to GDS, runs the
   project's own checks and the views, and then the full sign-off with its
-  record. In F3 the sign-off command took 7,571 s and the machine at most 35.0 GB.
+  record. In F5 it took 2 h 44 min on a shared machine, and its largest
+  process held 19.8 GB.
