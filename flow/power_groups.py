@@ -28,7 +28,7 @@ SHARED_UNITS = ("u_reftab", "u_decide", "u_rptq", "u_regs", "u_bridge", "u_fifo"
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC|ICG)")
 BUFFER = re.compile(r"^(BUF|INV|CKINV|HB)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-KINDS = ("macros", "flip-flops", "clock buffers and inverters", "other logic")
+KINDS = ("macros", "flip-flops", "clock gates", "clock buffers and inverters", "other logic")
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 
@@ -491,6 +491,8 @@ def build(args, instances, activity, liberty, report):
             kinds[instance] = "physical"
         elif any(group["kind"] == "memory" for group in liberty[cell]["groups"]):
             kinds[instance] = "macros"
+        elif cell.startswith("ICG"):
+            kinds[instance] = "clock gates"
         elif SEQUENTIAL.match(cell):
             kinds[instance] = "flip-flops"
         elif BUFFER.match(cell) and f"{instance}.A" in activity and activity[f"{instance}.A"][0] in clock_rates:
@@ -527,8 +529,9 @@ def build(args, instances, activity, liberty, report):
             assumed += ASSUMED_MACRO_MW.get(cell, ASSUMED_SMALL_MACRO_MW) * 1e-3
         if kind != "physical":
             by_unit[units.get(instance) or "unattributed"][kind] += total
+    # Release 1.0 has no clock gates; every other kind must be there.
     for kind in KINDS:
-        if not sums[kind][0]:
+        if not sums[kind][0] and kind != "clock gates":
             raise InputError(f"{args.instances}: no instance of kind '{kind}'")
     liberty_total = sum(sums[kind][4] for kind in KINDS) + sums["physical"][4]
     design_total = liberty_total + assumed
@@ -580,7 +583,7 @@ def build(args, instances, activity, liberty, report):
         if name not in by_unit and name != "unattributed":
             continue
         rows.append([name] + [mw(by_unit[name][kind]) for kind in KINDS] + [mw(sum(by_unit[name].values()))])
-    out.append(table(["unit", "macros mW", "flip-flops mW", "clock mW", "other logic mW", "total mW"], rows,
+    out.append(table(["unit", "macros mW", "flip-flops mW", "clock gates mW", "clock mW", "other logic mW", "total mW"], rows,
                      "Liberty power by unit"))
     if attributed:
         out.append("Unnamed cells take the unit that most of their loads belong to, or their driver's if they "
