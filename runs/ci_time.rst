@@ -155,3 +155,11 @@ signoff-function     12:36
 
 ``signoff-function`` (lock, design, bench, mutants and coverage on 5 cores)
 now sets the length of CI; the layout and its checks end by 9:40.
+
+Release 1.1. A rehearsal of ``.ci/run`` on a clean clone of ``7e66bfb``
+(the gated RTL and layout, before the fixed pins) with an empty HOME passed
+all eleven steps in 15:16, the sign-off groups that need only the sources
+last. The machine was shared with a partial sign-off run and a helper's
+equivalence job. The later commits add the fixed pin table, the gate check
+after sign-off, the release 1.0 equivalence target (outside CI) and
+documents; no rehearsal was run on them.
