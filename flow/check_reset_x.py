@@ -61,16 +61,7 @@ def main():
             root = os.path.dirname(os.path.abspath(args.rtl))
             files = [os.path.join(root, path) for path in rtl]
             files += sorted(os.path.join(args.models, name) for name in os.listdir(args.models) if name.endswith(".sv"))
-
-            # Kit cells that the RTL instantiates, such as the clock gate, take the kit's models.
-            cells = set()
-            for path in files:
-                with open(path, errors="replace") as handle:
-                    cells.update(re.findall(r"\b(\w+_ASAP7_75t_[A-Z]+)\b", handle.read()))
-            if cells:
-                if not args.platform:
-                    raise simulation.CannotRun(f"the RTL instantiates kit cells ({', '.join(sorted(cells))}) and needs --platform")
-                files = simulation.cell_models(args.platform, cells, args.work) + files
+            files = simulation.rtl_cell_models(args.platform, files, args.work) + files
             subject = f"RTL of {args.rtl}"
         plusargs = [f"+{PLUSARG[name]}={value}" for name, value in sorted(lengths.items())]
         output = simulation.simulate(args.simulator, files + [args.bench], "reset_x_tb", args.threads, plusargs,

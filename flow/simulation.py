@@ -65,6 +65,19 @@ def cell_models(platform, masters, work):
     return files
 
 
+def rtl_cell_models(platform, paths, work):
+    """Kit models for the kit cells that RTL files instantiate, such as the clock gate; none if there are none."""
+    cells = set()
+    for path in paths:
+        with open(path, errors="replace") as handle:
+            cells.update(re.findall(r"\b(\w+_ASAP7_75t_[A-Z]+)\b", handle.read()))
+    if not cells:
+        return []
+    if not platform:
+        raise CannotRun(f"the RTL instantiates kit cells ({', '.join(sorted(cells))}) and needs --platform")
+    return cell_models(platform, cells, work)
+
+
 def design_files(netlist, platform, models, work):
     """Cell models, the netlist and the macro models, after a check that every master has a model."""
     masters = netlist_masters(netlist)

@@ -33,12 +33,9 @@ else
 
   # Kit cells that the RTL instantiates (the clock gate) take the kit's models, from the release copy of the
   # platform that make platform writes.
-  mapfile -t cells < <(grep -ohE '\b\w+_ASAP7_75t_[A-Z]+\b' rtl/*.sv | sort -u)
-  if [ ${#cells[@]} -gt 0 ]; then
-    mapfile -t models < <(python3 -c 'import sys; sys.path.insert(0, "flow"); import simulation; print("\n".join(simulation.cell_models(sys.argv[1], set(sys.argv[3:]), sys.argv[2])))' \
-      "${TB_PLATFORM:-build/platform/asap7}" "$out" "${cells[@]}") || { echo "tb/run.sh: no kit cell models" >&2; exit 1; }
-    design=("${models[@]}" "${design[@]}")
-  fi
+  mapfile -t models < <(python3 -c 'import sys; sys.path.insert(0, "flow"); import simulation; print("\n".join(simulation.rtl_cell_models(sys.argv[1], sys.argv[3:], sys.argv[2])))' \
+    "${TB_PLATFORM:-build/platform/asap7}" "$out" rtl/*.sv) || { echo "tb/run.sh: no kit cell models" >&2; exit 1; }
+  design=("${models[@]}" "${design[@]}")
 fi
 files=("${design[@]}" tb/*.sv)
 printf '%s\n' "${files[@]}" > "$out/files.f"
