@@ -7,11 +7,14 @@ supply on M9 and its signal pins on M4 and M5. The behaviour at the ports
 is in the interface specification, and the block's own derivations are in
 the specification.
 
-Every figure names the run and the commit it comes from. F5 is the sign-off
-run of release 1.1, the steps of ``make signoff`` on a clean checkout of
-``ff0f977``: its sign-off report, its own checks and its views. F3 and F4 are
-the sign-off runs of release 1.0 (``bccdf7e`` and ``98576a0``), whose DEF and
-netlist are byte for byte the same. Their figures stay where a comparison
+Every figure names the run and the commit it comes from. F5 is the first
+sign-off run of release 1.1, the steps of ``make signoff`` on a clean
+checkout of ``ff0f977``: its sign-off report, its own checks and its views.
+F6 repeated those steps on ``2112b18``, the release commit, and then the
+release run of the sign-off command, both ending ``SIGNOFF PASS`` with F5's
+figures, so the tables keep F5's name. F3 and F4 are the sign-off runs of
+release 1.0 (``bccdf7e`` and ``98576a0``), whose DEF and netlist are byte
+for byte the same. Their figures stay where a comparison
 with release 1.0 matters. Each table has a run column. Figures that pass
 through the SRAM macros rest on typical-only views and are estimates.
 
@@ -415,4 +418,4 @@ sign-off command and the team's tools (``tools/``):
 * ``make signoff`` rebuilds every result from synthesis to GDS, runs the
   project's own checks and the views, and then the full sign-off with its
   record. In F5 it took 2 h 44 min on a shared machine, and its largest
-  process held 19.8 GB.
+  process held 19.8 GB. In F6 it took 1 h 19 min on an idle one.

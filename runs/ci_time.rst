@@ -163,3 +163,7 @@ last. The machine was shared with a partial sign-off run and a helper's
 equivalence job. The later commits add the fixed pin table, the gate check
 after sign-off, the release 1.0 equivalence target (outside CI) and
 documents; no rehearsal was run on them.
+
+The landing of ``2112b18`` ran ``.ci/run`` on a clean checkout and passed in
+823 s (13:43). That is the figure the landing reported; its step times were
+not read.

@@ -24,7 +24,8 @@ commit byte for byte.
 ``signoff run --release`` on the same build was started after F5 with its
 own output folder. It had passed lock, size, design, placement, structure,
 grid and equiv when the session had to land, which ended it. Its verdict is
-not known.
+not known. Run F6 repeated this record on ``2112b18`` and ran the release run
+to its end (``SIGNOFF PASS``).
 
 Power before and after
 ----------------------

@@ -17,36 +17,39 @@ cells in grey, and the pins in red with the buses of each side
 
 ## Release 1.1
 
-Release 1.1 is commit `ff0f977`. It gates the clock of every SRAM and
+Release 1.1 is commit `2112b18`. It gates the clock of every SRAM and
 register-file clock pin by the bank's own enable register (52 gates on 44
 macros, the specification's section on clock gating), which brings the
 sustained workload from 382.6 mW to 238.2 mW against a target of 290 mW. The
 ports' cycle behaviour, the outline and every pin position are release
 1.0's.
 
-Run F5, `make signoff` itself on a clean checkout of `ff0f977` with an empty
+Run F6, `make signoff` itself on a clean checkout of `2112b18` with an empty
 `build/`, ended `SIGNOFF PASS` with 28 checks passed, every own check
-passing and the gate check passing for 52 of 52 pins (`runs/f5_release.rst`).
-`signoff run --release` on the same build was started and had passed its
-first seven checks when the session ended it, so its verdict is open.
-`tb/pending` is empty.
+passing and the gate check passing for 52 of 52 pins. `signoff run --release`
+on the same build then ended `SIGNOFF PASS` with 29 checks passed, the
+recorded figures compared equal (`runs/f6_release.rst`). F5 had given the
+same figures on `ff0f977`, whose later commits change only documents, a
+power report and the simulation scripts' search for the kit's cell models
+(`runs/f5_release.rst`). `tb/pending` is empty.
 
 Release 1.0 is commit `98576a0`, signed off in runs F3 and F4. To rebuild it,
 check out `98576a0` into an empty `build/` and run `make signoff`.
 
 ## Targets and results
 
-Every figure comes from F5 on `ff0f977`, from sign-off's report or from the
+Every figure comes from F6 on `2112b18`, from sign-off's report or from the
 own checks that ran in the same clean checkout, unless the row names another
-run. Release 1.0's figure (F4, `98576a0`) stands beside each.
+run. F5 on `ff0f977` gave the same figures. Release 1.0's figure (F4,
+`98576a0`) stands beside each.
 
-| target | required | release 1.1 (F5) | release 1.0 (F4) |
+| target | required | release 1.1 (F6) | release 1.0 (F4) |
 |---|---|---|---|
 | power | at most 290 mW in the sustained workload (goal of 1.1) | 238.2 mW (estimate) | 382.6 mW |
 | core clock | 1.44 GHz, setup at SS with 5% OCV | +26.8 ps worst setup slack (func, SS) | +24.9 ps |
 | sample and register clocks | 320 MHz, 100 MHz | met with over 1.2 ns and 4.4 ns of slack (final stage) | over 1.3 ns and 4.4 ns |
 | hold | met at SS and FF, 8 ps uncertainty | +3.5 ps worst (FF), +18.4 ps at SS | +4.5 ps, +19.1 ps |
-| clock gates | gating checks met at every corner | setup +200.6 ps (SS), hold +109.9 ps (FF); gate check 52 of 52 | no gates |
+| clock gates | gating checks met at every corner | setup +200.6 ps (SS), hold +109.9 ps (FF), read in F5; sign-off's slack check passes them in F6; gate check 52 of 52 | no gates |
 | modes | func, shift at 100 MHz | both met at SS, TT and FF; shift setup +473.7 ps | +423.9 ps |
 | port budgets | samples 1.4 ns, report 350 ps, registers 4.5 ns | met; port registers within 7.3 ps of the mean arrival | met |
 | core insertion delay | at most 380 ps, every mode, through the gates | 350.5 ps at most (slow corner, func and shift) | 353.8 ps |
@@ -76,11 +79,11 @@ R20 to R22), the gate wrapper and the gated SRAM wrappers, the tree through
 the gates, the own checks counted through the gates, the gate check on
 sign-off's activity, the comparison with release 1.0's RTL by equivalence
 (`make equivalence-base`, `runs/e1_rtl_compare.rst`), the answer on mutant
-22 (`runs/m22_mutant.rst`) and the integration notes from F5.
+22 (`runs/m22_mutant.rst`), the integration notes from F5, and both
+sign-off runs of the release in F6.
 
 Open, and not blocking sign-off:
 
-- `signoff run --release` on F5's build did not finish in the session.
 - Surviving mutants: 23 (release 1.0's 22, the core reset inverter), 106 and
   110. No permitted run can reach any of them: run M22 for 23, design review
   R10 and R18 for the others.
