@@ -33,9 +33,13 @@ else
 
   # Kit cells that the RTL instantiates (the clock gate) take the kit's models, from the release copy of the
   # platform that make platform writes.
-  mapfile -t models < <(python3 -c 'import sys; sys.path.insert(0, "flow"); import simulation; print("\n".join(simulation.rtl_cell_models(sys.argv[1], sys.argv[3:], sys.argv[2])))' \
+  # The status is taken before mapfile, which would hide a failed search.
+  models=$(python3 -c 'import sys; sys.path.insert(0, "flow"); import simulation; print("\n".join(simulation.rtl_cell_models(sys.argv[1], sys.argv[3:], sys.argv[2])))' \
     "${TB_PLATFORM:-build/platform/asap7}" "$out" rtl/*.sv) || { echo "tb/run.sh: no kit cell models" >&2; exit 1; }
-  design=("${models[@]}" "${design[@]}")
+  if [ -n "$models" ]; then
+    mapfile -t cells <<< "$models"
+    design=("${cells[@]}" "${design[@]}")
+  fi
 fi
 files=("${design[@]}" tb/*.sv)
 printf '%s\n' "${files[@]}" > "$out/files.f"
