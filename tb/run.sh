@@ -37,8 +37,8 @@ else
   models=$(python3 -c 'import sys; sys.path.insert(0, "flow"); import simulation; print("\n".join(simulation.rtl_cell_models(sys.argv[1], sys.argv[3:], sys.argv[2])))' \
     "${TB_PLATFORM:-build/platform/asap7}" "$out" rtl/*.sv) || { echo "tb/run.sh: no kit cell models" >&2; exit 1; }
   if [ -n "$models" ]; then
-    mapfile -t cells <<< "$models"
-    design=("${cells[@]}" "${design[@]}")
+    mapfile -t model_files <<< "$models"
+    design=("${model_files[@]}" "${design[@]}")
   fi
 fi
 files=("${design[@]}" tb/*.sv)
