@@ -346,7 +346,8 @@ $(FLOW_OUT)/$(DESIGN)_small.png: $(FLOW_OUT)/6_final.odb flow/picture_small.py
 	  || { tail -20 $(FLOW_LOGS)/picture_small.log; exit 1; }
 	tail -1 $(FLOW_LOGS)/picture_small.log
 
-# The check must also fail, with its verdict and not an error, on the bad layout in tests/cases.
+# The check must also fail, with its verdict and not an error, on the bad layouts in tests/cases. In
+# pin_off_span.def only smp_data[5] lies outside its span, and it must be the one pin that fails for it.
 $(FLOW_OUT)/check_floorplan.txt: $(FLOW_OUT)/3_place.odb $(STAMPS)/fpcheck.sha
 	$(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
 	  --floorplan $(FLOW_OUT)/1_1_floorplan.def --placed $(FLOW_OUT)/3_place.def | tee $@.tmp
@@ -354,6 +355,11 @@ $(FLOW_OUT)/check_floorplan.txt: $(FLOW_OUT)/3_place.odb $(STAMPS)/fpcheck.sha
 	  --floorplan tests/cases/floorplan/bad_placed.def --placed tests/cases/floorplan/bad_placed.def \
 	  > $(FLOW_OUT)/check_floorplan_bad.txt; status=$$?; tail -1 $(FLOW_OUT)/check_floorplan_bad.txt; \
 	  test $$status -eq 1
+	$(PYTHON) flow/check_floorplan.py --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef \
+	  --floorplan tests/cases/floorplan/pin_off_span.def --placed tests/cases/floorplan/pin_off_span.def \
+	  > $(FLOW_OUT)/check_floorplan_span.txt; status=$$?; \
+	  grep "outside its span" $(FLOW_OUT)/check_floorplan_span.txt; test $$status -eq 1 \
+	  && test "$$(grep "outside its span" $(FLOW_OUT)/check_floorplan_span.txt | cut -d' ' -f3)" = "smp_data[5]"
 	mv $@.tmp $@
 # The project's own checks judge the routed layout.
 OWN_DEF        := $(FLOW_OUT)/final.def

@@ -267,32 +267,67 @@ def check_macros(report, design, sizes, classes, settings):
         report.fail(f"{intruders} cells in all lie within the macro halos")
 
 
-PIN_SIDES = [
-    (("smp_*", "clk_smp", "rst_smp_n"), "west"),
-    (("rpt_*",), "east"),
-    (("reg_*", "clk_reg", "rst_reg_n"), "north"),
-    (("clk_core", "rst_core_n"), "south centre"),
-    (("scan_*",), "south"),
+# Lane 0's samples are smp_data[0] to smp_data[63], lane 1's the rest.
+PIN_GROUPS = [
+    ("lane 0", r"smp_valid|clk_smp|rst_smp_n"),
+    ("report", r"rpt_.*"),
+    ("registers", r"reg_.*|clk_reg|rst_reg_n"),
+    ("core clock", r"clk_core|rst_core_n"),
+    ("scan", r"scan_.*"),
 ]
 
 
-def expected_side(name):
-    for patterns, side in PIN_SIDES:
-        for pattern in patterns:
-            if re.fullmatch(pattern.replace("*", ".*"), name):
-                return side
+def pin_group(name):
+    sample = re.fullmatch(r"smp_data\[(\d+)\]", name)
+    if sample:
+        return "lane 0" if int(sample.group(1)) < 64 else "lane 1"
+    for group, pattern in PIN_GROUPS:
+        if re.fullmatch(pattern, name):
+            return group
     return None
 
 
-def check_pins(report, design, settings):
+# The bands are the logic between the outer macro rows and the centre row, whose macros are centred on
+# the core's middle. Every row is as tall as the tallest macro.
+def pin_spans(design, settings, ram):
+    dbu = design["dbu"]
+    x_low, _, x_high, _ = [value / dbu for value in design["die"]]
+    middle_x = (x_low + x_high) / 2
+    quarter = (x_high - x_low) / 4
+    clock = float(settings["clock_pin_span"]) / 2
+    spans = {}
+    if ram is not None:
+        core = core_box(design)
+        middle_y = (core[1] + core[3]) / 2
+        spans["lane 0"] = ("west", middle_y + ram / 2, core[3] - ram)
+        spans["lane 1"] = ("west", core[1] + ram, middle_y - ram / 2)
+        spans["report"] = ("east", core[1] + ram, core[3] - ram)
+    spans["registers"] = ("north", middle_x - quarter, middle_x + quarter)
+    spans["core clock"] = ("south", middle_x - clock, middle_x + clock)
+    spans["scan"] = ("south", x_low, x_high)
+    return spans
+
+
+# The routed check gives no LEF sizes, so it holds the sample and report pins to their edge alone. The
+# placed layout is held to their bands.
+def check_pins(report, design, settings, sizes=None, classes=None):
     dbu = design["dbu"]
     x_low, y_low, x_high, y_high = [value / dbu for value in design["die"]]
-    span = float(settings["clock_pin_span"])
+    ram = None
+    if sizes is not None:
+        heights = [sizes[component["master"]][1] for component in design["components"].values()
+                   if classes.get(component["master"], "").startswith("BLOCK")]
+        if not heights:
+            report.fail("no macro gives the height of the pin bands")
+            return
+        ram = max(heights)
+    spans = pin_spans(design, settings, ram)
+    sides = {"lane 0": "west", "lane 1": "west", "report": "east"}
     layers = {"west": settings["pin_hor_layer"], "east": settings["pin_hor_layer"],
               "north": settings["pin_ver_layer"], "south": settings["pin_ver_layer"]}
     for name, pin in sorted(design["pins"].items()):
-        side = expected_side(name)
-        if side is None:
+        group = pin_group(name)
+        if group is None:
             report.fail(f"port {name} has no side in the floorplan")
             continue
         if pin["x"] is None:
@@ -303,14 +338,18 @@ def check_pins(report, design, settings):
         edges = {"west": abs(x - x_low), "east": abs(x_high - x), "south": abs(y - y_low),
                  "north": abs(y_high - y)}
         actual = min(edges, key=edges.get)
-        wanted = side.split()[0]
+        wanted, low, high = spans.get(group, (sides.get(group), None, None))
+        along = y if wanted in ("west", "east") else x
         if actual != wanted:
             report.fail(f"port {name} is on the {actual} edge, not the {wanted}")
-        elif side == "south centre" and abs(x - (x_low + x_high) / 2) > span / 2:
-            report.fail(f"port {name} is {x - (x_low + x_high) / 2:+.1f} um from the south centre")
+        elif low is not None and not low - 0.0005 <= along <= high + 0.0005:
+            report.fail(f"port {name} lies at {along:.3f} um on the {wanted} edge, outside its span "
+                        f"({group}) of {low:.3f} to {high:.3f} um")
         if pin["layer"] != layers[actual]:
             report.fail(f"port {name} is on {pin['layer']}, not {layers[actual]}")
-    report.figure(f"{len(design['pins'])} signal ports checked for side and layer")
+    report.figure(f"{len(design['pins'])} signal ports checked for side, span and layer")
+    report.figure("pin spans: " + ", ".join(f"{group} {edge} {low:.3f}-{high:.3f} um"
+                                            for group, (edge, low, high) in spans.items()))
 
 
 def check_layers(report, design, settings):
@@ -554,7 +593,7 @@ def main():
             stop(f"no LEF for {', '.join(sorted(unknown))}")
         check_utilisation(report, floorplan, sizes, classes, settings)
         check_macros(report, placed, sizes, classes, settings)
-        check_pins(report, placed, settings)
+        check_pins(report, placed, settings, sizes, classes)
         check_layers(report, placed, settings)
         check_taps(report, placed, sizes, classes, settings)
         check_scan(report, placed, directions, settings)

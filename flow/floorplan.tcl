@@ -290,6 +290,8 @@ puts [format "Floorplan: outer channels %.3f um with gaps of %.3f um, centre cha
   $outer_channel $outer_gap $channel_width [expr {$spare / 2}]]
 
 # PINS
+# place_fixed_pins sets every pin, yet these regions must stay. The database keeps them, and global
+# placement ends differently without them. check_floorplan.py holds the placed pins to the same spans.
 set north_band [list [expr {$core_top - $ram_height}] [expr {$centre_y + $ram_height / 2}]]
 set south_band [list [expr {$centre_y - $ram_height / 2}] [expr {$core_bottom + $ram_height}]]
 set centre_x [expr {$die_width / 2}]

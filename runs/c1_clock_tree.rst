@@ -9,7 +9,7 @@ corner, because the SRAM views are typical only and keep their 50 ps hold at
 every corner.
 
 First tree. The tree builder took all 35,161 core sinks, macros included,
-from one root at the die centre. We then joined each macro clock pin to the
+from one root at the die centre. Each macro clock pin was then joined to the
 nearest tree net that arrived 75 ps before its registers. Several macros hung
 on one upper-level net with long wires, which slowed that branch by 150 ps:
 setup fell to -158 ps, hold to -168 ps, and hold repair put in 15,340

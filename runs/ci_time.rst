@@ -3,7 +3,7 @@ CI time
 
 ``make ci`` ran its eleven steps one after another. A rehearsal on a clean
 clone of ``8c5a6f0`` (``.ci/run`` with an empty HOME) took 35:17 against an
-aim of 30 minutes. We read where the time went from the file times in its
+aim of 30 minutes. Where the time went was read from the file times in its
 build folder and from ``build/flow/logs/*.time``.
 
 Where the time went
@@ -101,7 +101,7 @@ one, so ``check-release`` was not run.
 
 In that rehearsal the GDS merge waited for a job slot behind the own checks
 that had started while its stamp was hashed, and the layout stages ran at
-half their usual CPU share. We raised the job count from 6 to 8 after it,
+half their usual CPU share. The job count was raised from 6 to 8 after it,
 which is not measured.
 
 Expected times

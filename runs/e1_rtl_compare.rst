@@ -4,7 +4,7 @@ E1: release 1.1 against the RTL of release 1.0
 Release 1.1 puts a kit clock gate (``ICGx4_ASAP7_75t_SL`` behind
 ``rtl/clock_gate.sv``) before every SRAM and register-file clock pin, enabled
 by the wrapper's own ``ce_q``, ``ren_q`` or ``wen_q``. Nothing else in the RTL
-changed. We proved the synthesized netlist of ``8af7265`` against the RTL of
+changed. The synthesized netlist of ``8af7265`` was proved against the RTL of
 release 1.0 (``98576a0``) with the equivalence checker, macros compared at
 their pins, in mode ``replace`` as in ``make equivalence``. Both runs used 3
 threads on the netlist of 134,439 cells that ``make synth THREADS=3`` wrote in

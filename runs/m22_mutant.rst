@@ -8,8 +8,8 @@ F4 lists mutant 22 as a survivor::
 
 A copy of the RTL in which the core reset does not reach the control of lane
 0's last FFT stage fails ``min_resets`` and ``sweep_fifo`` (design review,
-R2). We repeated F4's runs of the mutant and compared its logic with that
-copy. The two are different faults. The mutant never touches that stage
+R2). F4's runs of the mutant were repeated, and its logic was compared with
+that copy. The two are different faults. The mutant never touches that stage
 control.
 
 What was run

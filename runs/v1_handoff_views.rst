@@ -16,7 +16,7 @@ must be made again once those are settled. Its port slacks were the same in an
 earlier run from the committed file.
 
 The layout was not rebuilt. Because every view depends on the layout's files,
-``make -n views`` lists all layout stages. We ran it with ``-o`` on
+``make -n views`` lists all layout stages. It was run with ``-o`` on
 ``6_final.odb``, ``final.spef``, ``final.gds``, ``final.v``, ``final.def``, the
 platform manifest and the memory map, and that dry run listed only view
 sessions. ``flow/views.mk`` gives the full command.

@@ -176,7 +176,7 @@ Gate break-even
 ---------------
 
 The gate's clock pin takes 1.031 fJ per cycle while open and 0.614 fJ while
-closed (TT SLVT Liberty, both edges, 20 ps slew). We take the larger, which
+closed (TT SLVT Liberty, both edges, 20 ps slew). The larger is taken, which
 gives ``p_gate`` = 1.49 uW at 1.44 GHz. The median ``SDFHx1_ASAP7_75t_L`` on
 the core clock takes ``p_ff`` = 1.71 uW at its clock pin. A group of ``N``
 flops closed for a fraction ``c`` of cycles pays for its gate when
@@ -222,7 +222,7 @@ What was checked and what was not
 
 The generator stops with a message, and prints nothing, on a missing file, a
 line it cannot parse, a missing section or pin activity, or a total that
-differs from the report's ``power_mw``. We ran it on five bad inputs:
+differs from the report's ``power_mw``. It was run on five bad inputs:
 
 * ``instances.tsv`` cut in the middle of line 200,001, which stops at
   ``instances.tsv:200001: cannot parse`` and the line's text;
