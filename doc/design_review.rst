@@ -290,3 +290,92 @@ and was given only the requirements and the specification.
        follows from it.
      - Sign-off's ``slack`` check, which judges the gating checks in both
        modes at every corner
+
+Release 1.2
+-----------
+
+The plan of release 1.2 (``STATUS`` write-one-to-clear, ``ID.REVISION`` and
+spare cells, made as an ECO on release 1.1's routed database) was reviewed in
+the same way by one reviewer, given only the requirements and the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R23
+     - After one overflow the sample side's toggle is 1. The driver clears
+       ``STATUS``, then ``rst_smp_n`` is pulsed. The write-side hold clears
+       the toggle, the core sees the edge and sets ``fifo_overflow``,
+       although no sample was dropped by a full FIFO. A core reset clears the
+       toggle the same way, and after a reset of the minimum length the edge
+       can reach the core after its reset has ended.
+     - serious
+     - The core ignores a toggle edge while ``wside_rst`` is high. The edge
+       arrives about four core cycles after ``wside_rst`` rises and before it
+       falls, and no real overflow can happen during the hold.
+     - ``test=registers`` (a reset of each side after a clear)
+   * - R24
+     - The ECO equation for ``local_rdata`` has no reset term.
+     - minor
+     - None needed. ``local_rdata`` has no reset in the RTL and loads on
+       every local access. The specification now says so.
+     - Sign-off's ``equiv`` and ``rtl`` checks
+   * - R25
+     - The detection of an overflow was given as two to three core cycles
+       after the ``clk_smp`` edge. It is one to three, so a bench that aims
+       at the same-cycle case from port timing alone can miss it.
+     - minor
+     - The interface specification gives one to three cycles. The bench
+       sweeps the clear against one dropped sample.
+     - ``test=registers``
+   * - R26
+     - A register-side reset during a ``STATUS`` write: the core may have
+       performed the clear before the reset reached it, but the table said
+       that the access is dropped.
+     - minor
+     - The row now says that the access is never acknowledged and may have
+       been performed.
+     - ``test=sweep_handshake`` (register reset in each cycle of an access,
+       not of a ``STATUS`` write)
+   * - R27
+     - A ``STATUS`` read and an overflow detected in the same core cycle had
+       no row in "Where requests meet".
+     - minor
+     - Row added: the read returns the old value and the bit is set.
+     - Not tested at that exact cycle
+   * - R28
+     - ``REVISION`` "is 1 from release 1.2 on" invites drivers to test for 1,
+       which a later revision would break.
+     - minor
+     - The interface specification says that a later revision counts it up
+       and that 1 or more means a clearing ``STATUS``.
+     - Text only
+   * - R29
+     - The spare-cell plan claimed a group within 12 um north-south of every
+       point of the logic bands, and the pin channels have no group.
+     - minor
+     - The specification gives the true figures (15 um east-west and 19 um
+       north-south in the bands, about 60 um to the far end of a pin
+       channel), and keeps the channels free for the SRAM registers.
+     - ECO stage report (places of the groups)
+   * - R30
+     - Using the spare flop in a later fix adds a clock sink and needs a scan
+       link, which a frozen clock tree and the scan checks reject.
+     - minor
+     - The specification says that such a fix lists both under its own
+       frozen exceptions.
+     - Text only
+   * - R31
+     - Decap cells taken out with the fillers could be lost, and an in-place
+       resize of a start cell passes every frozen item.
+     - minor
+     - The ECO stage brings back every filler and decap cell that no new
+       cell overlaps, by name and place. Sign-off's ``frozen`` check reports
+       cells resized, and the run record gives the figure.
+     - ECO stage report and sign-off's ``frozen`` figures

@@ -141,11 +141,11 @@ are read back as written and take effect as the specification says.
 ========  =================  ====  ===========  =============================================
 address   name               type  reset        fields
 ========  =================  ====  ===========  =============================================
-0x000     ``ID``             RO    0x4C4B_0002  bits 3:0 ``LANES``
+0x000     ``ID``             RO    0x4C4B_0102  bits 3:0 ``LANES``; bits 11:8 ``REVISION``
 0x001     ``CTRL``           RW    0            bit 0 ``enable``; bit 1 ``ref_clear`` (write 1 to
                                                 start, reads 1 until done)
-0x002     ``STATUS``         RO    0            bit 0 ``fifo_overflow`` (sticky, cleared by a
-                                                core reset)
+0x002     ``STATUS``         W1C   0            bit 0 ``fifo_overflow`` (sticky; write 1 to
+                                                clear; cleared by a core reset)
 0x003     ``AVG_CTRL``       RW    0x0006_0102  shadowed; bits 3:0 ``a``, 11:8 ``d``, 19:16 ``u``
 0x004     ``ENERGY_RATIO``   RW    0x0000_0020  shadowed; bits 7:0 ``R``, in units of 1/16
 0x005     ``PRE_THRESH``     RW    0x0001_0000  shadowed; 32-bit preamble threshold
@@ -159,6 +159,24 @@ address   name               type  reset        fields
 ========  =================  ====  ===========  =============================================
 
 The counters are 32 bits, wrap, and are cleared only by a core reset.
+
+``ID`` reads ``0x4C4B_0000`` with ``LANES`` in bits 3:0 and ``REVISION`` in
+bits 11:8. ``REVISION`` is 1 in release 1.2, the first release whose
+``STATUS`` clears by a write, and a later functional revision counts it up.
+Releases 1.0 and 1.1 read 0 there, so a driver takes ``REVISION`` of 1 or more
+as a ``STATUS`` that clears by a write. Bits 15:12 and 7:4 read 0.
+
+``STATUS.fifo_overflow`` is set when the core detects that the sample FIFO
+dropped a sample because it was full. Samples dropped while either side is in
+reset do not count. The sample side tells the core through a synchroniser, so
+the core detects an overflow one to three core cycles after the ``clk_smp``
+edge at which the sample was dropped. A write to ``STATUS`` with bit 0 set
+clears the bit in the core cycle in which the core performs the write. An
+overflow that the core detects in that same cycle leaves the bit set, and one
+detected later sets it again. A write with bit 0 clear changes nothing, and
+the other bits of ``STATUS`` ignore writes and read 0. A core reset clears the
+bit. Note that an overflow detected after a read of ``STATUS`` and before the
+cycle of the clearing write is cleared with it, unseen by that read.
 
 A write to the reference table with ``h`` = 0 loads the staging register. A
 write with ``h`` = 1 writes ``{reg_wdata, staging}`` into bin ``k``'s word. A
@@ -191,11 +209,22 @@ register access during a core reset                 it waits and is performed af
                                                     completes with its data; an upper-half table
                                                     write commits the lower half staged before
                                                     the reset
-register side reset during an access                the access is dropped and never acknowledged
+register side reset during an access                the access is never acknowledged; it may
+                                                    have been performed (a ``STATUS`` write may have
+                                                    cleared ``fifo_overflow``)
 ``reg_req`` high in the first cycle after           the access is performed once the register
 ``rst_reg_n`` rises                                 side leaves reset
 sample in the first cycle after ``rst_smp_n``       dropped
 rises
 report in progress at a core reset                  abandoned; ``rpt_valid`` falls within three
                                                     core cycles
+``STATUS`` clear and an overflow detected in the    ``fifo_overflow`` stays set
+same core cycle
+``STATUS`` read and an overflow detected in the     the read returns the old value; the bit is set
+same core cycle
+sample side reset or core reset after a ``STATUS``  ``fifo_overflow`` stays clear; the reset itself
+clear                                               is no overflow
+``STATUS`` clear during a core reset                the reset clears ``fifo_overflow``; the write
+                                                    waits, is performed after the reset and clears
+                                                    an overflow detected before its cycle
 ==================================================  ==============================================

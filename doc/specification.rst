@@ -759,6 +759,8 @@ Sample FIFO (``sample_fifo``)
   read, with ``r_data`` in the same cycle. The core reads whenever the FIFO is
   not empty. ``wside_rst`` is the write side's reset state seen in the core
   domain, and ``overflow`` is the sticky overflow bit in the core domain.
+  From release 1.2 on, ``overflow_clear`` in a cycle clears ``overflow``
+  unless an overflow is detected in the same cycle.
 
 Frame scheduler (``frame_sched``)
   ``wr_en``, ``wr_pos`` and ``wr_data`` follow each accepted sample by one
@@ -828,4 +830,133 @@ Register bridge (``reg_bridge``) and register block (``reg_block``)
   ``acc_rdata``. The register block forwards table addresses (``0x800`` and
   up) over the ``ta_*`` port and answers the rest in the cycle after the
   request. It pulses ``init_req`` when ``CTRL.enable`` rises and
-  ``clear_start`` when ``CTRL.ref_clear`` is written with 1.
+  ``clear_start`` when ``CTRL.ref_clear`` is written with 1. From release 1.2
+  on it drives ``overflow_clear`` in the cycle of ``acc_req`` for a write of
+  ``STATUS`` with bit 0 set, without a register, and reads ``ID.REVISION``
+  from four ``tie_cell`` instances.
+
+Release 1.2 functional ECO
+--------------------------
+
+Release 1.2 makes ``STATUS.fifo_overflow`` write-one-to-clear and adds
+``ID.REVISION`` (the interface specification gives both). It is made the way
+a closed block is changed: by an ECO on release 1.1's routed database, so
+that the closure of release 1.1 is not reopened. The RTL and the flow of
+release 1.1 stay as they are, and make rebuilds their database. The RTL change
+is ``eco/rtl.patch``, which make applies to a copy of ``rtl/``.
+
+RTL change
+~~~~~~~~~~
+
+* ``reg_block`` drives ``overflow_clear`` = ``acc_req & acc_write &
+  (acc_addr == 0x002) & acc_wdata[0]``, combinational, into ``sample_fifo``.
+  No flop is added, so the clock tree keeps its sinks. The path runs from the
+  bridge's access registers near the die centre to the overflow flop about
+  110 um away. The flow's own timing of the routed ECO gives it 121 ps of
+  setup slack at the slow corner, and 65 ps to the worst path through the new
+  logic, a read of ``ID`` through the old read multiplexer.
+* ``sample_fifo`` gives the overflow detection priority over the clear, and
+  the core reset priority over both.
+* A write-side hold (a reset of either side) clears the sample side's
+  overflow toggle, and the core would take that edge for an overflow. Release
+  1.1 hid it, because its bit was already set whenever the toggle was 1 and
+  only a core reset could clear it. With the clear, a sample-side reset after a
+  clear would set the bit. The core therefore ignores a toggle edge while
+  ``wside_rst`` (the hold seen in the core domain) is high. The toggle is
+  cleared one ``clk_smp`` cycle after the hold register rises, and both reach
+  the core through two-flop synchronisers, so the edge arrives about four core
+  cycles after ``wside_rst`` rises and before it falls. The write side drops
+  nothing while it holds, and after the hold the FIFO is empty, so no real
+  overflow is masked.
+* ``ID`` reads ``REVISION`` (1) in bits 11:8. Each bit comes from a
+  ``tie_cell`` instance that holds a tie-high and a tie-low cell side by side,
+  both kept through synthesis, with the output taken from the cell of the
+  bit's value. A later change in metal alone can move a bit to the other cell.
+
+Start database and what is frozen
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO starts from ``build/flow/6_final.odb``, which make rebuilds from the
+frozen RTL and scripts. Before the ECO runs, the DEF and GDS of that build
+must equal those of run F6, which signed off release 1.1, by the digests in
+``eco/start_digest.txt`` (the GDS without its date records). A rebuild that
+differs stops the ECO.
+
+Sign-off holds the result to the start in ports, clock tree (cells, places and
+sinks), placement (no start cell moved or removed), pin shapes, pin order and
+outline. Logic, wires and fill may change where the ECO needs it.
+
+Netlist edits
+~~~~~~~~~~~~~
+
+``flow/eco_function.tcl`` finds every register and net by query in the start
+database and puts a small gate network in front of the data pins of the
+changed registers. The old data net is kept and becomes one input of the new
+gate, so no start cell is removed. The flops have an inverted output only, so
+the access signals arrive inverted.
+
+* ``u_fifo.overflow``: release 1.1 has ``D_old = ~rst & (overflow |
+  event)``, where ``event`` is the XOR of the overflow synchroniser's output
+  and its follower. The new input is ``D = D_old & ((event & ~wside_rst) |
+  (overflow & ~clear))``, where ``clear`` decodes a write of ``STATUS`` with
+  bit 0 set.
+* ``u_regs.local_rdata[8+b]``, b = 0 to 3: ``D = D_old | (id_read & tie_b)``,
+  where ``id_read`` decodes a read of address 0x000 and ``tie_b`` is the
+  output of the tie cell of bit b. The register has no reset and loads on
+  every local access, and release 1.1 reads 0 in these bits of ``ID``, so
+  every other load is unchanged.
+
+This is 17 gates and the 8 tie cells, named ``eco_status_*``,
+``eco_revision_*`` and ``u_regs.g_revision[b].u_tie.u_high`` and ``u_low``
+as in the synthesis of the patched RTL.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+* Fillers and decap cells are taken out, and every start cell is locked.
+* Each new gate is set at the centre of the pins that it connects, each tie
+  cell beside its gate, and the spare groups at their grid points. The
+  detailed placer then moves only the new cells into free sites, at most
+  20 um.
+* Every filler and decap cell that no new cell overlaps comes back with its
+  name and place, and the gaps left are filled anew. About 640 of the 195,276
+  go, under the new cells.
+* The wires of the nets that the change touched are destroyed: the old data
+  nets, the access registers' and overflow synchroniser's outputs, which gain
+  loads, and the new nets. Global and detailed routing then route those nets
+  alone. No other wire is removed, although the router may move a neighbour
+  to clear a marker.
+* The stage reports the cells added, start cells moved and nets rerouted, and
+  the final stage of release 1.1 writes the views and timing reports.
+
+Spare cells
+~~~~~~~~~~~
+
+The routed block carries spare cells, so that a later fix can be made in metal
+alone.
+
+* A group holds two INVx2, two NAND2x1, two NOR2x1, one AOI22x1, one
+  OAI22x1, one XOR2x1, one BUFx4f and one SDFHx1, all LVT, and the tie-low
+  cell that ties their inputs. That mix builds a decode, an AND-OR term, a
+  comparison, a buffer and a register stage. The flop is a scan flop, as
+  every flop of the block is.
+* Groups lie on a grid of 30 um by 24.3 um over the core. A grid point that
+  lies within 8 um of a macro is left out, which drops the macro rows and the
+  pin channels, where the SRAM registers need the sites. The grid gives
+  52 groups, 624 cells and about 81 um2. The lane bands get two rows of
+  groups each, 18.8 um and 14.4 um from their edges, so any point of a band
+  lies within 15 um east-west and 19 um north-south of a group. A register
+  at the far end of a pin channel is up to about 60 um from the nearest
+  group.
+* Every input is tied low through the group's tie cell and every output is
+  open. The flop's clock, scan enable, scan input and data pins are tied
+  too, so it loads no clock tree, sits on no scan chain and never toggles.
+* A metal-only fix takes a group near the logic to change, cuts the tie wire
+  from the inputs that it needs, and wires them and the output in metal.
+  Base layers stay as they are. A fix that uses the spare flop also adds a
+  sink to a leaf of the register clock tree and, to keep the flop testable,
+  a link in a scan chain, so its own sign-off lists both under its frozen
+  exceptions. Where a fix needs more than the groups near it hold, it needs
+  new base layers.
+* The own checks give the SLVT share and the utilisation with and without the
+  spare cells.
