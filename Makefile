@@ -20,7 +20,13 @@ TIMING_DIR   := $(abspath $(BUILD)/synth/timing)
 EQUIV_DIR    := $(abspath $(BUILD)/equivalence)
 FLOW_OUT     := $(abspath $(BUILD)/flow)
 PLACED_NETLIST := $(FLOW_OUT)/3_place.v
-LAYOUT_NETLIST := $(FLOW_OUT)/final.v
+ECO_DIR      := $(abspath $(BUILD)/eco)
+ECO_SRC      := $(ECO_DIR)/src
+ECO_DESIGN   := $(ECO_SRC)/design.json
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST  := $(ECO_SYNTH_DIR)/$(DESIGN).v
+ECO_OUT      := $(ECO_DIR)/flow
+LAYOUT_NETLIST := $(ECO_OUT)/final.v
 EQUIV_LAYOUT_DIR := $(abspath $(BUILD)/equivalence_layout)
 CHECKS_DIR   := $(abspath $(BUILD)/checks)
 
@@ -35,8 +41,8 @@ PYTHON       := python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 
 # Release shapes are also checked in these layouts once the flow writes them.
-RELEASE_DEFS := $(FLOW_OUT)/final.def
-RELEASE_GDS  := $(FLOW_OUT)/final.gds
+RELEASE_DEFS := $(FLOW_OUT)/final.def $(ECO_OUT)/final.def
+RELEASE_GDS  := $(FLOW_OUT)/final.gds $(ECO_OUT)/final.gds
 
 SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -c
@@ -127,9 +133,9 @@ flow: synth timing
 # size to GDS with its checks, the early sign-off on the placed layout, equivalence and the own checks. Any
 # failure stops the run.
 SIGNOFF      := signoff
-SIGNOFF_CFG  := signoff/$(DESIGN).toml
+SIGNOFF_CFG  := signoff/$(DESIGN)_eco.toml
 CI_STEPS     := model-tests signoff-function test-checks flow picture check-release signoff-early check-route \
-                equivalence equivalence-layout own-checks
+                equivalence equivalence-layout equivalence-eco own-checks
 
 # The steps run side by side as far as their inputs allow. Every step's thread count is fixed, so that the
 # steps that overlap fill the 15 cores of the CI machine: 8 for the layout stages (about 5 busy), 4 for
@@ -145,7 +151,7 @@ CI_DONE        := $(addprefix ci-done-,$(CI_STEPS))
 model-tests:
 	$(PYTHON) -m pytest -q model/tests
 
-signoff-function:
+signoff-function: eco-rtl
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(FUNCTION_CORES) --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD)/signoff/function
 
@@ -154,7 +160,7 @@ signoff-function:
 SIGNOFF_JOBS ?= 6
 
 .PHONY: signoff
-signoff: gds check-floorplan check-route check-release own-checks views
+signoff: eco eco-synth equivalence-eco check-floorplan check-route check-release own-checks views
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --record
 	$(MAKE) --no-print-directory check-gates
 
@@ -246,9 +252,9 @@ route: $(FLOW_OUT)/5_route.odb
 eco: $(FLOW_OUT)/5_eco.odb
 final: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/final.gds
-picture: $(FLOW_OUT)/$(DESIGN).png
+picture: $(ECO_OUT)/$(DESIGN).png
 check-floorplan: $(FLOW_OUT)/check_floorplan.txt
-check-route: $(FLOW_OUT)/check_route.txt
+check-route: $(ECO_OUT)/check_route.txt
 flow: gds check-floorplan
 
 # The placement stage writes the DEF beside its database.
@@ -313,12 +319,12 @@ $(FLOW_OUT)/final.gds: $(STAMPS)/gds.sha
 # ROUTED LAYOUT AGAINST THE PENDING LIST
 # Router markers of the last detailed route, unrouted nets and negative slack fail unless tb/pending lists
 # them. The check must also fail on the bad case in tests/cases.
-$(FLOW_OUT)/check_route.txt: $(FLOW_OUT)/6_final.odb flow/check_route.py tb/pending
-	$(PYTHON) flow/check_route.py --drc $(FLOW_OUT)/5_eco_drc.rpt --route $(FLOW_OUT)/6_final_route.txt \
-	  --timing $(FLOW_OUT)/6_final_timing.rpt --pending tb/pending | tee $@.tmp
+$(ECO_OUT)/check_route.txt: $(ECO_OUT)/6_final.odb flow/check_route.py tb/pending
+	$(PYTHON) flow/check_route.py --drc $(ECO_OUT)/7_function_drc.rpt --route $(ECO_OUT)/6_final_route.txt \
+	  --timing $(ECO_OUT)/6_final_timing.rpt --pending tb/pending | tee $@.tmp
 	$(PYTHON) flow/check_route.py --drc tests/cases/route_check/drc.rpt --route tests/cases/route_check/route.txt \
 	  --timing tests/cases/route_check/timing.rpt --pending tests/cases/route_check/pending \
-	  > $(FLOW_OUT)/check_route_bad.txt; status=$$?; tail -1 $(FLOW_OUT)/check_route_bad.txt; test $$status -eq 1
+	  > $(ECO_OUT)/check_route_bad.txt; status=$$?; tail -1 $(ECO_OUT)/check_route_bad.txt; test $$status -eq 1
 	mv $@.tmp $@
 
 # PLACED NETLIST
@@ -328,8 +334,8 @@ $(PLACED_NETLIST): $(FLOW_OUT)/3_place.odb $(STAMPS)/netlist.sha
 	LAYOUT_DB=$(FLOW_OUT)/3_place.odb LAYOUT_NETLIST=$@ $(PNR_RUN) flow/write_netlist.tcl \
 	  > $(FLOW_LOGS)/3_place_netlist.log 2>&1 || { tail -20 $(FLOW_LOGS)/3_place_netlist.log; exit 1; }
 
-$(FLOW_OUT)/$(DESIGN).png: $(FLOW_OUT)/6_final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_OUT)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+$(ECO_OUT)/$(DESIGN).png: $(ECO_OUT)/6_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_OUT)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/picture.log; exit 1; }
 
@@ -338,10 +344,10 @@ $(FLOW_OUT)/$(DESIGN).png: $(FLOW_OUT)/6_final.odb flow/picture.tcl
 PICTURE_SMALL_WIDTH := 800
 
 .PHONY: picture-small
-picture-small: $(FLOW_OUT)/$(DESIGN)_small.png
+picture-small: $(ECO_OUT)/$(DESIGN)_small.png
 
-$(FLOW_OUT)/$(DESIGN)_small.png: $(FLOW_OUT)/6_final.odb flow/picture_small.py
-	$(KLAYOUT_PYTHON) flow/picture_small.py --def $(FLOW_OUT)/final.def $(addprefix --lef ,$(GDS_LEFS)) \
+$(ECO_OUT)/$(DESIGN)_small.png: $(ECO_OUT)/6_final.odb flow/picture_small.py
+	$(KLAYOUT_PYTHON) flow/picture_small.py --def $(ECO_OUT)/final.def $(addprefix --lef ,$(GDS_LEFS)) \
 	  --width $(PICTURE_SMALL_WIDTH) --out $@ > $(FLOW_LOGS)/picture_small.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/picture_small.log; exit 1; }
 	tail -1 $(FLOW_LOGS)/picture_small.log
@@ -361,8 +367,89 @@ $(FLOW_OUT)/check_floorplan.txt: $(FLOW_OUT)/3_place.odb $(STAMPS)/fpcheck.sha
 	  grep "outside its span" $(FLOW_OUT)/check_floorplan_span.txt; test $$status -eq 1 \
 	  && test "$$(grep "outside its span" $(FLOW_OUT)/check_floorplan_span.txt | cut -d' ' -f3)" = "smp_data[5]"
 	mv $@.tmp $@
-# The project's own checks judge the routed layout.
-OWN_DEF        := $(FLOW_OUT)/final.def
-OWN_ROUTED_DEF := $(FLOW_OUT)/final.def
+# ---------------------------------------------------------------------------------------------------------
+# FUNCTIONAL ECO
+# Release 1.2 changes two registers by an ECO on the routed database of release 1.1, which the stages above
+# rebuild from the frozen RTL and scripts. The RTL change is eco/rtl.patch, applied to a copy of rtl/. Its
+# synthesis is only the reference of the sign-off equivalence check; the layout takes the change from
+# flow/eco_function.tcl.
+ECO_RTL_LIST = $$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
+
+# eco/bench_plusargs.txt gives the bench the release whose registers it checks (+revision, which is 0 for
+# releases 1.0 and 1.1).
+STAMP_ecortl   := flow/eco_rtl.py eco/rtl.patch eco/bench_plusargs.txt design.json $(RTL_FILES)
+STAMP_ecostart := flow/layout_digest.py eco/start_digest.txt tests/cases/eco_start $(FLOW_OUT)/final.def \
+                  $(FLOW_OUT)/final.gds
+STAMP_ecostage := flow/settings.tcl flow/eco_function.tcl $(FLOW_SDC) $(FLOW_OUT)/final.def
+STAMP_ecofinal := flow/settings.tcl flow/final.tcl $(FLOW_SDC) $(ECO_OUT)/7_function.def
+STAMP_ecogds   := flow/gds_merge.py $(ECO_OUT)/final.def
+
+$(STAMPS)/ecostart.sha: $(FLOW_OUT)/final.gds
+$(STAMPS)/ecostage.sha: $(FLOW_OUT)/6_final.odb
+$(STAMPS)/ecofinal.sha: $(ECO_OUT)/7_function.odb
+$(STAMPS)/ecogds.sha: $(ECO_OUT)/6_final.odb
+
+.PHONY: eco-rtl eco-synth eco-start eco-stage eco
+eco-rtl: $(ECO_DESIGN)
+eco-synth: $(ECO_NETLIST)
+eco-start: $(ECO_DIR)/start.txt
+eco-stage: $(ECO_OUT)/7_function.odb
+eco: $(ECO_OUT)/final.gds $(ECO_OUT)/eco_paths.rpt
+flow: eco
+
+$(ECO_DESIGN): $(STAMPS)/ecortl.sha
+	$(PYTHON) flow/eco_rtl.py --design design.json --patch eco/rtl.patch --out $(ECO_SRC) \
+	  --bench-plusargs eco/bench_plusargs.txt
+
+# START DATABASE
+# The rebuilt layout of release 1.1 must equal run F6's by the digests of its DEF and GDS, or the ECO stops.
+# The bad case is the record with one digest changed.
+$(ECO_DIR)/start.txt: $(STAMPS)/ecostart.sha
+	mkdir -p $(ECO_DIR)
+	$(PYTHON) flow/layout_digest.py --def $(FLOW_OUT)/final.def --gds $(FLOW_OUT)/final.gds \
+	  --expect eco/start_digest.txt | tee $@.tmp
+	$(PYTHON) flow/layout_digest.py --def $(FLOW_OUT)/final.def --gds $(FLOW_OUT)/final.gds \
+	  --expect tests/cases/eco_start/other_digest.txt > $(ECO_DIR)/start_bad.txt; status=$$?; \
+	  tail -1 $(ECO_DIR)/start_bad.txt; test $$status -eq 1 && grep -q "^layout_digest: fail, the DEF differ" \
+	  $(ECO_DIR)/start_bad.txt
+	mv $@.tmp $@
+
+$(ECO_OUT)/7_function.def: $(ECO_OUT)/7_function.odb
+
+$(ECO_OUT)/7_function.odb: $(STAMPS)/ecostage.sha $(ECO_DIR)/start.txt
+	mkdir -p $(ECO_OUT)/logs
+	ECO_START=$(FLOW_OUT)/6_final.odb FLOW_OUT=$(ECO_OUT) SDC_FILE=$(FLOW_SDC) \
+	  $(FLOW_TIME) $(ECO_OUT)/logs/7_function.time $(PNR_RUN_THREADS) $(ROUTE_THREADS) flow/eco_function.tcl \
+	  > $(ECO_OUT)/logs/7_function.log 2>&1 || { tail -20 $(ECO_OUT)/logs/7_function.log; exit 1; }
+	grep -E "^ECO:" $(ECO_OUT)/logs/7_function.log
+	head -3 $(ECO_OUT)/7_function.txt
+
+$(ECO_OUT)/final.def $(ECO_OUT)/final.v $(ECO_OUT)/final.spef: $(ECO_OUT)/6_final.odb
+
+$(ECO_OUT)/6_final.odb: $(STAMPS)/ecofinal.sha
+	FINAL_FROM=7_function FLOW_OUT=$(ECO_OUT) SDC_FILE=$(FLOW_SDC) \
+	  $(FLOW_TIME) $(ECO_OUT)/logs/6_final.time $(PNR_RUN_THREADS) $(ROUTE_THREADS) flow/final.tcl \
+	  > $(ECO_OUT)/logs/6_final.log 2>&1 || { tail -20 $(ECO_OUT)/logs/6_final.log; exit 1; }
+	head -12 $(ECO_OUT)/6_final_timing.rpt
+
+# Worst setup and hold paths through the new gates, for the run record.
+$(ECO_OUT)/eco_paths.rpt: $(ECO_OUT)/6_final.odb flow/eco_paths.tcl
+	SDC_FILE=$(FLOW_SDC) FLOW_OUT=$(ECO_OUT) $(PNR_RUN) flow/eco_paths.tcl > $(ECO_OUT)/logs/eco_paths.log 2>&1 \
+	  || { tail -20 $(ECO_OUT)/logs/eco_paths.log; exit 1; }
+	grep -E "^ECO paths:" $(ECO_OUT)/logs/eco_paths.log
+
+$(ECO_OUT)/final.gds: $(STAMPS)/ecogds.sha
+	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $(ECO_OUT)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --empty 'fakeram_*' --empty 'fakeregfile_*' \
+	  --out $@.tmp > $(ECO_OUT)/logs/6_gds.log 2>&1 || { tail -20 $(ECO_OUT)/logs/6_gds.log; exit 1; }
+	mv $@.tmp $@
+	tail -1 $(ECO_OUT)/logs/6_gds.log
+
+# The project's own checks and the hand-off views judge the layout after the ECO.
+FINAL_OUT      := $(ECO_OUT)
+OWN_DEF        := $(ECO_OUT)/final.def
+OWN_ROUTED_DEF := $(ECO_OUT)/final.def
+OWN_SPEF       := $(ECO_OUT)/final.spef
+OWN_DESIGN     := $(ECO_DESIGN)
 include flow/checks.mk
 include flow/views.mk

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import fnmatch
 import json
 import re
 import sys
@@ -23,13 +24,15 @@ def main():
     parser.add_argument("--flops", default=r"DFFHQNx[123]_", help="flop masters that may appear")
     parser.add_argument("--gates", default=r"ICGx4_ASAP7_75t_SL$", help="clock-gate masters that may appear")
     parser.add_argument("--json", required=True)
+    parser.add_argument("--leave-out", help="instances of a layout left out of the count, by name pattern")
     args = parser.parse_args()
 
     lef = release.lef_macros(args.platform)
     masters = collections.Counter()
     if args.def_file:
         try:
-            masters.update(master for master, _ in release.def_components(args.def_file))
+            masters.update(master for master, name in release.def_components(args.def_file)
+                           if not (args.leave_out and fnmatch.fnmatchcase(name, args.leave_out)))
         except (OSError, ValueError) as error:
             sys.exit(f"cells: {error}")
     else:
@@ -49,6 +52,8 @@ def main():
                 else:
                     masters[master] += copies
     source = args.def_file or args.netlist
+    if args.leave_out:
+        source += f" without {args.leave_out}"
 
     # CLASSIFY
     faults = []

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import sys
 from collections import defaultdict
@@ -45,6 +46,7 @@ def main():
                         help="clock report of one mode, written by flow/clock_report.tcl")
     parser.add_argument("--clock", default="clk_core", help="the clock held to the limit")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--spares", help="spare flops, whose tied clock pins must have no clock arrival")
     args = parser.parse_args()
 
     def stop(message):
@@ -64,6 +66,7 @@ def main():
     # the largest is a late arrival and the smallest an early one.
     faults = []
     figures = {}
+    spares = set()
     parasitics = set()
     try:
         for mode, rows in tables.items():
@@ -72,9 +75,14 @@ def main():
             source = {(clock, corner): (float(early), float(late))
                       for clock, corner, _, early, late in rows["port"]}
             for corner, kind, name in rows["unclocked"]:
+                if args.spares and fnmatch.fnmatchcase(name.split("/")[0], args.spares):
+                    spares.add(name)
+                    continue
                 faults.append(f"{name} has no clock arrival ({mode}, {corner})")
             seen = defaultdict(set)
             for clock, corner, kind, name, early, late in rows["latency"]:
+                if args.spares and fnmatch.fnmatchcase(name.split("/")[0], args.spares):
+                    faults.append(f"spare flop pin {name} has a clock arrival ({mode}, {corner})")
                 start = source.get((clock, corner), (0.0, 0.0))
                 early = float(early) - start[0]
                 late = float(late) - start[1]
@@ -94,6 +102,8 @@ def main():
 
     # REPORT
     print(f"parasitics: {'; '.join(sorted(parasitics))}")
+    if args.spares:
+        print(f"spares: {len(spares)} clock pins of {args.spares} with no clock arrival, as tied")
     print(f"{'clock':<9} {'corner':<6} {'mode':<6} {'pins':>6} {'smallest':>9} {'largest':>9}  largest at")
     for (clock, corner, mode), (low, high, pins) in sorted(figures.items()):
         print(f"{clock:<9} {corner:<6} {mode:<6} {pins:>6} {low[0]:>9.1f} {high[0]:>9.1f}  {high[1]}")

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -51,6 +52,26 @@ def scan_flops(netlist, prefix):
     return names
 
 
+# Spare flops of an ECO: off every chain, with clock, data and both scan pins on tie-low nets. Returns the
+# spares and the names of those with a pin that is not tied.
+def spare_flops(netlist, prefix, pattern):
+    with open(netlist, errors="replace") as handle:
+        text = handle.read()
+    tied = set(re.findall(r"\bTIELO\w*\s+\S+\s*\(\s*\.L\(\s*(\\\S+ |[\w\[\]]+)\s*\)", text))
+    tied = {net.strip().lstrip("\\") for net in tied}
+    spares = set()
+    loose = []
+    for name, body in re.findall(r"\b" + prefix + r"\w*\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S):
+        name = name.lstrip("\\")
+        if not fnmatch.fnmatchcase(name, pattern):
+            continue
+        spares.add(name)
+        pins = {pin: net.strip().lstrip("\\") for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+        if any(pins.get(pin) not in tied for pin in ("CLK", "D", "SE", "SI")):
+            loose.append(name)
+    return spares, loose
+
+
 def main():
     parser = argparse.ArgumentParser(description="Shift a known stream through every scan chain of a gate netlist.")
     parser.add_argument("--netlist", required=True, help="placed or routed netlist")
@@ -61,6 +82,7 @@ def main():
     parser.add_argument("--simulator", required=True, help="hook that runs a bench in the four-state simulator")
     parser.add_argument("--work", required=True)
     parser.add_argument("--scan-prefix", default="SDFH", help="masters of the scan flops")
+    parser.add_argument("--spares", help="names of spare flops, which must be tied and on no chain")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds")
     args = parser.parse_args()
@@ -75,7 +97,8 @@ def main():
         listed = [flop for _, flops in chains.values() for flop in flops]
         present = scan_flops(args.netlist, args.scan_prefix)
         absent = [flop for flop in listed if flop not in present]
-        unlisted = present - set(listed)
+        spares, loose = spare_flops(args.netlist, args.scan_prefix, args.spares) if args.spares else (set(), [])
+        unlisted = present - set(listed) - spares
 
         # Every stage inverts, and each chain is flushed once more than its length so that every flop
         # passes known bits.
@@ -110,6 +133,14 @@ def main():
     if unlisted:
         misses.append(f"{len(unlisted)} scan flops of the netlist are on no listed chain, "
                       f"such as {sorted(unlisted)[0]}")
+    if loose:
+        misses.append(f"{len(loose)} spare flops have a clock, data or scan pin that no tie-low cell drives, "
+                      f"such as {sorted(loose)[0]}")
+    on_chain = spares & set(listed)
+    if on_chain:
+        misses.append(f"{len(on_chain)} spare flops are on a chain, such as {sorted(on_chain)[0]}")
+    if args.spares:
+        print(f"spares: {len(spares)} flops {args.spares} off the chains, {len(spares) - len(loose)} of them tied")
     for index in range(CHAINS):
         result = results[index]
         length = lengths[index]

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import glob
 import os
 import sys
@@ -15,9 +16,12 @@ def stop(message):
     sys.exit(2)
 
 
-def utilisation(path, sizes, classes):
+def utilisation(path, sizes, classes, leave_out=None):
     """Standard-cell and macro area over the core, without taps, fillers and decaps."""
     design = read_def(path)
+    if leave_out:
+        design["components"] = {name: component for name, component in design["components"].items()
+                                if not fnmatch.fnmatchcase(name, leave_out)}
     if not design["rows"] or not design["components"]:
         raise ValueError(f"{path} has no rows or no components")
     unknown = sorted({component["master"] for component in design["components"].values()
@@ -45,6 +49,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan, judged")
     parser.add_argument("--placed", help="DEF of the placed design, measured")
     parser.add_argument("--routed", help="DEF of the routed design, measured")
+    parser.add_argument("--leave-out", help="instances also measured without, in the routed design, by name pattern")
     args = parser.parse_args()
 
     for path in [args.settings, args.floorplan, args.placed, args.routed]:
@@ -62,6 +67,8 @@ def main():
         for stage, path in (("floorplan", args.floorplan), ("placed", args.placed), ("routed", args.routed)):
             if path:
                 figures[stage] = utilisation(path, sizes, classes)
+        if args.routed and args.leave_out:
+            figures[f"routed without {args.leave_out}"] = utilisation(args.routed, sizes, classes, args.leave_out)
     except (KeyError, ValueError, AttributeError, IndexError, ZeroDivisionError) as error:
         stop(f"cannot read the inputs ({type(error).__name__}: {error})")
 

@@ -17,6 +17,10 @@ OWN_DEF           ?= $(OWN_PLACED_DEF)
 # Extraction of the routed design, one corner. Left empty, the clock runs estimate wires from placement,
 # as for a DEF of the clock tree stage.
 OWN_SPEF          ?= $(FLOW_OUT)/final.spef
+OWN_DESIGN        ?= design.json
+
+# Spare cells of an ECO, measured apart in the SLVT share and the utilisation.
+OWN_SPARES        ?= spare_*
 
 # Written by the stages beside their databases.
 $(FLOW_OUT)/1_1_floorplan.def: $(FLOW_OUT)/1_floorplan.odb
@@ -25,7 +29,7 @@ $(FLOW_OUT)/scan_chains.txt: $(FLOW_OUT)/3_place.odb
 STAMP_ownsim    := flow/simulation.py $(SIM_HOOK) rtl/models
 STAMP_ownscan   := flow/check_scan_shift.py tb/scan_shift_tb.sv tests/cases/scan_shift
 STAMP_ownreset  := flow/check_reset_x.py tb/reset_x_tb.sv tests/cases/reset_x doc/specification.rst \
-                   design.json $(RTL_FILES)
+                   design.json $(RTL_FILES) eco/rtl.patch
 STAMP_ownvt     := flow/cell_report.py flow/release.py tests/cases/vt_share
 STAMP_ownutil   := flow/check_utilisation.py flow/check_floorplan.py flow/settings.tcl tests/cases/utilisation
 STAMP_ownclock  := flow/clock_report.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC)
@@ -51,7 +55,7 @@ check-routed: $(OWN_DIR)/routed.txt
 # The bad case takes one stage out of chain 5, which must come out one shift early and inverted.
 SCAN_SHIFT = $(PYTHON) flow/check_scan_shift.py --chains $(OWN_CHAINS) --platform $(PLATFORM_DIR) \
   --models rtl/models --bench tb/scan_shift_tb.sv --simulator $(SIM_HOOK) --threads $(OWN_THREADS) \
-  --timeout $(OWN_TIMEOUT)
+  --timeout $(OWN_TIMEOUT) --spares '$(OWN_SPARES)'
 
 $(OWN_DIR)/scan_shift.txt: $(OWN_NETLIST) $(OWN_CHAINS) $(PLATFORM_DIR).manifest $(STAMPS)/ownsim.sha \
                            $(STAMPS)/ownscan.sha
@@ -61,7 +65,13 @@ $(OWN_DIR)/scan_shift.txt: $(OWN_NETLIST) $(OWN_CHAINS) $(PLATFORM_DIR).manifest
 	$(SCAN_SHIFT) --netlist $(OWN_WORK)/scan_shift_bad.v --work $(OWN_WORK)/scan_shift_bad \
 	  > $(OWN_WORK)/scan_shift_bad.log; status=$$?; tail -1 $(OWN_WORK)/scan_shift_bad.log; \
 	  test $$status -eq 1 && tail -1 $(OWN_WORK)/scan_shift_bad.log | grep -q "^scan_shift: fail, .* on chain 5 "
-	{ tail -1 $(OWN_WORK)/scan_shift.log; echo "bad case: $$(tail -1 $(OWN_WORK)/scan_shift_bad.log)"; } > $@
+	$(PYTHON) tests/cases/scan_shift/loose_spare.py $(OWN_NETLIST) $(OWN_WORK)/scan_shift_spare.v spare_00_sdfhx1_0
+	$(SCAN_SHIFT) --netlist $(OWN_WORK)/scan_shift_spare.v --work $(OWN_WORK)/scan_shift_spare \
+	  > $(OWN_WORK)/scan_shift_spare.log; status=$$?; grep "spare flops have" $(OWN_WORK)/scan_shift_spare.log; \
+	  test $$status -eq 1 && grep -q "^FAIL 1 spare flops have a clock, data or scan pin" $(OWN_WORK)/scan_shift_spare.log
+	{ grep "^spares:" $(OWN_WORK)/scan_shift.log; tail -1 $(OWN_WORK)/scan_shift.log; \
+	  echo "bad case: $$(tail -1 $(OWN_WORK)/scan_shift_bad.log)"; \
+	  echo "bad spare: $$(grep 'spare flops have' $(OWN_WORK)/scan_shift_spare.log)"; } > $@
 
 # FOUR-STATE RESET
 # The netlist and the RTL both run from X. The bad case keeps the reset from the flop behind rpt_valid.
@@ -71,10 +81,11 @@ RESET_X = $(PYTHON) flow/check_reset_x.py --spec doc/specification.rst --platfor
   --models rtl/models --bench tb/reset_x_tb.sv --simulator $(SIM_HOOK) --threads $(OWN_THREADS) \
   --timeout $(OWN_TIMEOUT)
 
-$(OWN_DIR)/reset_x.txt: $(OWN_NETLIST) $(PLATFORM_DIR).manifest $(STAMPS)/ownsim.sha $(STAMPS)/ownreset.sha
+$(OWN_DIR)/reset_x.txt: $(OWN_NETLIST) $(OWN_DESIGN) $(PLATFORM_DIR).manifest $(STAMPS)/ownsim.sha \
+                        $(STAMPS)/ownreset.sha
 	mkdir -p $(OWN_WORK)
 	$(RESET_X) --netlist $(OWN_NETLIST) --work $(OWN_WORK)/reset_x | tee $(OWN_WORK)/reset_x.log
-	$(RESET_X) --rtl design.json --work $(OWN_WORK)/reset_x_rtl | tee $(OWN_WORK)/reset_x_rtl.log
+	$(RESET_X) --rtl $(OWN_DESIGN) --work $(OWN_WORK)/reset_x_rtl | tee $(OWN_WORK)/reset_x_rtl.log
 	$(PYTHON) tests/cases/reset_x/drop_reset.py $(OWN_NETLIST) $(OWN_WORK)/reset_x_bad.v rpt_valid rst_core_n \
 	  $(PLATFORM_DIR)/lib/NLDM
 	$(RESET_X) --netlist $(OWN_WORK)/reset_x_bad.v --work $(OWN_WORK)/reset_x_bad \
@@ -90,10 +101,13 @@ VT_SHARE = $(PYTHON) flow/cell_report.py --platform $(PLATFORM_DIR) --flops 'SDF
 $(OWN_DIR)/vt_share.txt: $(OWN_DEF) $(PLATFORM_DIR).manifest $(STAMPS)/ownvt.sha
 	mkdir -p $(OWN_WORK)
 	$(VT_SHARE) --def $(OWN_DEF) --json $(OWN_WORK)/vt_share.json | tee $(OWN_WORK)/vt_share.log
+	$(VT_SHARE) --def $(OWN_DEF) --leave-out '$(OWN_SPARES)' --json $(OWN_WORK)/vt_share_no_spares.json \
+	  > $(OWN_WORK)/vt_share_no_spares.log
 	$(VT_SHARE) --def tests/cases/vt_share/slvt_heavy.def --json $(OWN_WORK)/vt_share_bad.json \
 	  > $(OWN_WORK)/vt_share_bad.log; status=$$?; tail -1 $(OWN_WORK)/vt_share_bad.log; \
 	  test $$status -eq 1 && grep -q "^cells: SLVT is" $(OWN_WORK)/vt_share_bad.log
-	{ tail -1 $(OWN_WORK)/vt_share.log; echo "bad case: $$(tail -1 $(OWN_WORK)/vt_share_bad.log)"; } > $@
+	{ tail -1 $(OWN_WORK)/vt_share.log; tail -1 $(OWN_WORK)/vt_share_no_spares.log; \
+	  echo "bad case: $$(tail -1 $(OWN_WORK)/vt_share_bad.log)"; } > $@
 
 # UTILISATION
 # Only the floorplan is held to the target. The placed and routed figures are measurements.
@@ -103,7 +117,7 @@ $(OWN_DIR)/utilisation.txt: $(OWN_FLOORPLAN_DEF) $(OWN_PLACED_DEF) $(OWN_ROUTED_
                             $(STAMPS)/ownutil.sha
 	mkdir -p $(OWN_WORK)
 	$(UTILISATION) --floorplan $(OWN_FLOORPLAN_DEF) --placed $(OWN_PLACED_DEF) \
-	  $(addprefix --routed ,$(OWN_ROUTED_DEF)) | tee $(OWN_WORK)/utilisation.log
+	  $(addprefix --routed ,$(OWN_ROUTED_DEF)) --leave-out '$(OWN_SPARES)' | tee $(OWN_WORK)/utilisation.log
 	$(UTILISATION) --floorplan tests/cases/utilisation/sparse_floorplan.def > $(OWN_WORK)/utilisation_bad.log; \
 	  status=$$?; tail -1 $(OWN_WORK)/utilisation_bad.log; \
 	  test $$status -eq 1 && tail -1 $(OWN_WORK)/utilisation_bad.log | grep -q "^utilisation: fail, floorplan"
@@ -125,7 +139,7 @@ $(OWN_WORK)/clock_%.txt: $(OWN_ROUTED_DEF) $(OWN_SPEF) constraints/%.sdc $(PLATF
 # INSERTION DELAY
 # The bad case gives the clock buffer in front of the latest register the kit's weakest buffer, as a leaf
 # that lost its drive.
-INSERTION = $(PYTHON) flow/check_insertion.py --settings flow/settings.tcl
+INSERTION = $(PYTHON) flow/check_insertion.py --settings flow/settings.tcl --spares '$(OWN_SPARES)'
 
 $(OWN_DIR)/insertion.txt: $(OWN_WORK)/clock_func.txt $(OWN_WORK)/clock_shift.txt $(STAMPS)/ownclock.sha \
                           $(STAMPS)/owninsert.sha
@@ -139,7 +153,13 @@ $(OWN_DIR)/insertion.txt: $(OWN_WORK)/clock_func.txt $(OWN_WORK)/clock_shift.txt
 	$(INSERTION) --table func=$(OWN_WORK)/insertion_bad_func.txt > $(OWN_WORK)/insertion_bad.log; status=$$?; \
 	  tail -1 $(OWN_WORK)/insertion_bad.log; \
 	  test $$status -eq 1 && tail -1 $(OWN_WORK)/insertion_bad.log | grep -q "^insertion: fail, clk_core largest"
-	{ cat $(OWN_WORK)/insertion.log; echo "bad case: $$(tail -1 $(OWN_WORK)/insertion_bad.log)"; } > $@
+	sed '0,/^latency\tclk_core\tslow\tregister\t[^\t]*\//s//latency\tclk_core\tslow\tregister\tspare_99_sdfhx1_0\//' \
+	  $(OWN_WORK)/clock_func.txt > $(OWN_WORK)/insertion_spare_func.txt
+	$(INSERTION) --table func=$(OWN_WORK)/insertion_spare_func.txt > $(OWN_WORK)/insertion_spare.log; status=$$?; \
+	  grep "spare flop pin" $(OWN_WORK)/insertion_spare.log; test $$status -eq 1 \
+	  && grep -q "^FAIL spare flop pin spare_99_sdfhx1_0/CLK has a clock arrival" $(OWN_WORK)/insertion_spare.log
+	{ cat $(OWN_WORK)/insertion.log; echo "bad case: $$(tail -1 $(OWN_WORK)/insertion_bad.log)"; \
+	  echo "bad spare: $$(grep 'spare flop pin' $(OWN_WORK)/insertion_spare.log)"; } > $@
 
 # SRAM HOLD
 # A report for the run record that fails on negative hold slack alone. The bad case gives the buffer that

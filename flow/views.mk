@@ -11,8 +11,9 @@ VIEWS_WORK   := $(BUILD)/views_work
 VIEW_STAMPS  := $(VIEWS_WORK)/stamps
 VIEW_CORNERS := slow typical fast
 VIEW_MODES   := func shift
-VIEW_DB      := $(FLOW_OUT)/6_final.odb
-VIEW_SPEF    := $(FLOW_OUT)/final.spef
+FINAL_OUT    ?= $(FLOW_OUT)
+VIEW_DB      := $(FINAL_OUT)/6_final.odb
+VIEW_SPEF    := $(FINAL_OUT)/final.spef
 VIEW_SDC     := $(VIEWS_WORK)/func_no_driver.sdc
 
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN), .gds .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
@@ -30,9 +31,9 @@ STAMP_viewlib     := flow/settings.tcl flow/views.tcl $(PLATFORM_DIR).manifest $
 STAMP_viewbudgets := flow/settings.tcl flow/views.tcl $(PLATFORM_DIR).manifest $(VIEW_DB) $(VIEW_SPEF) \
                      $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc)
 STAMP_viewmodes   := flow/standalone_sdc.py
-STAMP_viewgds     := $(FLOW_OUT)/final.gds
-STAMP_viewnet     := $(FLOW_OUT)/final.v
-STAMP_viewdef     := $(FLOW_OUT)/final.def
+STAMP_viewgds     := $(FINAL_OUT)/final.gds
+STAMP_viewnet     := $(FINAL_OUT)/final.v
+STAMP_viewdef     := $(FINAL_OUT)/final.def
 STAMP_viewspef    := $(VIEW_SPEF)
 STAMP_viewmacros  := flow/macro_list.py flow/check_release.py flow/release.py $(RELEASE_DATA) \
                      $(BUILD)/memory_map.json rtl/models
@@ -46,9 +47,9 @@ $(VIEW_STAMPS)/%.sha: FORCE
 $(VIEW_STAMPS)/viewlef.sha: $(PLATFORM_DIR).manifest $(VIEW_DB)
 $(VIEW_STAMPS)/viewlib.sha: $(PLATFORM_DIR).manifest $(VIEW_DB) $(VIEW_SPEF)
 $(VIEW_STAMPS)/viewbudgets.sha: $(PLATFORM_DIR).manifest $(VIEW_DB) $(VIEW_SPEF)
-$(VIEW_STAMPS)/viewgds.sha: $(FLOW_OUT)/final.gds
-$(VIEW_STAMPS)/viewnet.sha: $(FLOW_OUT)/final.v
-$(VIEW_STAMPS)/viewdef.sha: $(FLOW_OUT)/final.def
+$(VIEW_STAMPS)/viewgds.sha: $(FINAL_OUT)/final.gds
+$(VIEW_STAMPS)/viewnet.sha: $(FINAL_OUT)/final.v
+$(VIEW_STAMPS)/viewdef.sha: $(FINAL_OUT)/final.def
 $(VIEW_STAMPS)/viewspef.sha: $(VIEW_SPEF)
 $(VIEW_STAMPS)/viewmacros.sha: $(PLATFORM_DIR).manifest $(BUILD)/memory_map.json
 
@@ -82,17 +83,17 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_STAMPS)/viewlef.sha
 # COPIES OF THE LAYOUT
 $(VIEWS_DIR)/$(DESIGN).gds: $(VIEW_STAMPS)/viewgds.sha
 	mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_OUT)/final.gds $@.tmp
+	cp $(FINAL_OUT)/final.gds $@.tmp
 	mv $@.tmp $@
 
 $(VIEWS_DIR)/$(DESIGN).v: $(VIEW_STAMPS)/viewnet.sha
 	mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_OUT)/final.v $@.tmp
+	cp $(FINAL_OUT)/final.v $@.tmp
 	mv $@.tmp $@
 
 $(VIEWS_DIR)/$(DESIGN).def: $(VIEW_STAMPS)/viewdef.sha
 	mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_OUT)/final.def $@.tmp
+	cp $(FINAL_OUT)/final.def $@.tmp
 	mv $@.tmp $@
 
 $(VIEWS_DIR)/$(DESIGN).spef: $(VIEW_STAMPS)/viewspef.sha
