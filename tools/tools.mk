@@ -25,6 +25,18 @@ $(NETLIST): $(PLATFORM_DIR).manifest $(STAMPS)/rtl.sha $(STAMPS)/synth.sha
 	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-6]|PROOF-001" $(SYNTH_DIR)/synth.log
 
+# SYNTHESIS OF THE ECO'S RTL
+# The reference of the sign-off equivalence check of release 1.2, with the script of release 1.1. The layout
+# takes the change from the ECO and not from this netlist.
+STAMP_ecosynth := tools/synth.tcl tools/tools.mk $(FUNC_SDC)
+
+$(ECO_NETLIST): $(PLATFORM_DIR).manifest $(ECO_DESIGN) $(STAMPS)/ecortl.sha $(STAMPS)/ecosynth.sha
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	mkdir -p $(ECO_SYNTH_DIR)
+	RTL_FILES="$(ECO_RTL_LIST)" SYNTH_DIR=$(ECO_SYNTH_DIR) SDC_FILE=$(FUNC_SDC) $(SYNTH_EXE) tools/synth.tcl \
+	  > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-6]|PROOF-001" $(ECO_SYNTH_DIR)/synth.log
+
 # TIMING OF THE NETLIST
 $(TIMING_DIR)/%/summary.txt: $(NETLIST) $(STAMPS)/timing.sha
 	rm -rf $(TIMING_DIR)/$*
@@ -41,24 +53,26 @@ $(EQUIV_DIR)/passed: $(NETLIST) $(STAMPS)/equivalence.sha
 	  --threads $(THREADS) --wall 5400 --out $(EQUIV_DIR) $(RTL_FILES)
 	touch $@
 
-# EQUIVALENCE OF THE PLACED NETLIST
-# Scan is held off and the scan outputs are taken off both designs. Taps are left out of the copy.
+# EQUIVALENCE OF THE LAYOUT'S NETLIST
+# The netlist after the ECO against the RTL of release 1.2, with the hints of release 1.1's synthesis, from
+# which the layout comes. Scan is held off and the scan outputs are taken off both designs. Taps are left out
+# of the copy.
 EQCHECK_LAYOUT = $(PYTHON) $(EQUIV_SCRIPT) --top $(DESIGN) --stages $(SYNTH_DIR)/stages \
   --platform $(PLATFORM_DIR) --vt $(VT_LIST) --lanes $(LANES) --clocks $(CLOCKS) --resets $(RESETS) \
   --constant $(SCAN_ENABLE)=0 --remove-port $(SCAN_OUTPUTS) --threads $(THREADS) --wall 3600
 
-$(EQUIV_LAYOUT_DIR)/passed: $(LAYOUT_NETLIST) $(STAMPS)/equivalence.sha
+$(EQUIV_LAYOUT_DIR)/passed: $(LAYOUT_NETLIST) $(ECO_DESIGN) $(STAMPS)/equivalence.sha
 	mkdir -p $(EQUIV_LAYOUT_DIR)
 	rm -f $@
-	$(EQCHECK_LAYOUT) --netlist $(LAYOUT_NETLIST) --out $(EQUIV_LAYOUT_DIR)/placed $(RTL_FILES)
+	$(EQCHECK_LAYOUT) --netlist $(LAYOUT_NETLIST) --out $(EQUIV_LAYOUT_DIR)/placed $(ECO_RTL_LIST)
 	touch $@
 
 # The bad case flips the driver of rpt_valid, which is low from reset, and must end in a difference that
 # eqcheck reports, never in an error or a time-out.
-$(EQUIV_LAYOUT_DIR)/bad.txt: $(LAYOUT_NETLIST) $(STAMPS)/equivalence.sha tests/cases/layout_netlist_bad.py
+$(EQUIV_LAYOUT_DIR)/bad.txt: $(LAYOUT_NETLIST) $(ECO_DESIGN) $(STAMPS)/equivalence.sha tests/cases/layout_netlist_bad.py
 	mkdir -p $(EQUIV_LAYOUT_DIR)
 	$(PYTHON) tests/cases/layout_netlist_bad.py $(LAYOUT_NETLIST) $(EQUIV_LAYOUT_DIR)/bad.v rpt_valid
-	$(EQCHECK_LAYOUT) --netlist $(EQUIV_LAYOUT_DIR)/bad.v --out $(EQUIV_LAYOUT_DIR)/bad $(RTL_FILES) \
+	$(EQCHECK_LAYOUT) --netlist $(EQUIV_LAYOUT_DIR)/bad.v --out $(EQUIV_LAYOUT_DIR)/bad $(ECO_RTL_LIST) \
 	  > $(EQUIV_LAYOUT_DIR)/bad.log 2>&1; status=$$?; grep -E "Verdict|^eqcheck:" $(EQUIV_LAYOUT_DIR)/bad.log; \
 	  test $$status -eq 1 && grep -q '"verdict":"NOT-EQUIVALENT"' $(EQUIV_LAYOUT_DIR)/bad/report.json
 	grep -o '"why":"[^"]*"' $(EQUIV_LAYOUT_DIR)/bad/report.json > $@
@@ -93,3 +107,33 @@ $(EQUIV_BASE_DIR)/passed: $(NETLIST) $(BASE_RTL_DIR)/design.json $(STAMPS)/equiv
 	  --platform $(PLATFORM_DIR) --vt $(VT_LIST) --lanes $(LANES) --clocks $(CLOCKS) --resets $(RESETS) \
 	  --open-gates $(GATE_CELL) --threads $(THREADS) --wall 5400 --out $(EQUIV_BASE_DIR) $(BASE_RTL_FILES)
 	touch $@
+
+# CHANGE CONFINED TO THE TWO REGISTERS
+# The netlist after the ECO must equal the RTL of release 1.1 once the changes are masked: the REVISION
+# tie-high cells give 0, as release 1.1 reads there; the STATUS clear (the RTL's overflow_clear) is held
+# low, as when no write of STATUS has bit 0 set; and the overflow flag takes a toggle edge during a write-side
+# hold again, as release 1.1 did. equivalence-eco-bad runs the unmasked netlist, which must differ; its
+# search is long, so it runs by hand and not in CI.
+EQUIV_ECO_DIR := $(abspath $(BUILD)/equivalence_eco)
+ECO_MASKS     := --hold-low eco_status_clear --tie-pin eco_status_next_value_ao/A2=1
+
+.PHONY: equivalence-eco equivalence-eco-bad
+equivalence-eco: $(EQUIV_ECO_DIR)/passed
+equivalence-eco-bad: $(EQUIV_ECO_DIR)/bad.txt
+
+$(EQUIV_ECO_DIR)/passed: $(LAYOUT_NETLIST) flow/eco_mask.py $(STAMPS)/equivalence.sha
+	mkdir -p $(EQUIV_ECO_DIR)
+	rm -f $@
+	$(PYTHON) flow/eco_mask.py $(LAYOUT_NETLIST) $(EQUIV_ECO_DIR)/masked.v $(ECO_MASKS)
+	$(EQCHECK_LAYOUT) --netlist $(EQUIV_ECO_DIR)/masked.v --out $(EQUIV_ECO_DIR)/masked $(RTL_FILES) \
+	  > $(EQUIV_ECO_DIR)/masked.log 2>&1 || { tail -20 $(EQUIV_ECO_DIR)/masked.log; exit 1; }
+	grep -E "Verdict|^eqcheck:" $(EQUIV_ECO_DIR)/masked.log
+	touch $@
+
+$(EQUIV_ECO_DIR)/bad.txt: $(LAYOUT_NETLIST) $(STAMPS)/equivalence.sha
+	mkdir -p $(EQUIV_ECO_DIR)
+	$(EQCHECK_LAYOUT) --wall 5400 --netlist $(LAYOUT_NETLIST) --out $(EQUIV_ECO_DIR)/unmasked $(RTL_FILES) \
+	  > $(EQUIV_ECO_DIR)/unmasked.log 2>&1; status=$$?; grep -E "Verdict|^eqcheck:" $(EQUIV_ECO_DIR)/unmasked.log; \
+	  test $$status -eq 1 && grep -q '"verdict":"NOT-EQUIVALENT"' $(EQUIV_ECO_DIR)/unmasked/report.json
+	grep -o '"why":"[^"]*"' $(EQUIV_ECO_DIR)/unmasked/report.json > $@
+	cat $@
