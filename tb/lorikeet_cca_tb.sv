@@ -104,6 +104,7 @@ module lorikeet_cca_tb;
 
   string test_name;
   int    seed;
+  int    revision;     // ID.REVISION of the release under test
   int    errors;
   int    exp_count;
 
@@ -115,6 +116,7 @@ module lorikeet_cca_tb;
   real smp_phase;
   real reg_phase;
   real reg_stretch;    // ns added once to the next low phase of clk_reg
+  real core_stretch;   // and of clk_core
   real smp_stretch;    // and of clk_smp
 
   // RANDOM NUMBERS
@@ -233,6 +235,11 @@ module lorikeet_cca_tb;
       #(next_edge - $realtime);
       clk_core = ~clk_core;
       next_edge = next_edge + core_period / 2.0;
+      if (!clk_core && core_stretch > 0.0) begin
+        next_edge = next_edge + core_stretch;
+        core_phase = core_phase + core_stretch;
+        core_stretch = 0.0;
+      end
     end
   endtask
 
@@ -521,6 +528,12 @@ module lorikeet_cca_tb;
 
   task automatic reg_expect(input int addr, input logic [31:0] value, input string what);
     logic [31:0] data;
+
+    // ID_VALUE is the ID of releases 1.0 and 1.1. A later release reads its REVISION in bits 11:8, which
+    // +revision gives.
+    if (addr == A_ID) begin
+      value[11:8] = revision[3:0];
+    end
     reg_read_checked(addr, data);
     if (data !== value) begin
       fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, addr, data, value));
@@ -1385,6 +1398,207 @@ module lorikeet_cca_tb;
     reg_expect(A_STATUS, 32'h0, "overflow after a core reset");
   endtask
 
+  // STATUS CLEARS
+  localparam int CLEAR_RESET_TRIES = 9;
+  localparam int CLEAR_OFFSETS     = 13;
+
+  task automatic make_overflow();
+    real nominal;
+    nominal = core_period;
+    set_core_period(2.0 * smp_period);
+    smp_mode = SMP_JUNK;
+    repeat (40) @(posedge clk_smp);
+    smp_mode = SMP_IDLE;
+    set_core_period(nominal);
+    repeat (8) @(posedge clk_smp);
+  endtask
+
+  // Same stretch of clk_reg as reg_write_taken, for a read or a write.
+  task automatic reg_access_taken(input bit write, input real taken, input int addr, input logic [31:0] wdata,
+                                  output logic [31:0] rdata);
+    real base;
+    bit  acked;
+    base = reg_phase + reg_period * ($floor((taken - reg_phase) / reg_period) - 1.0);
+    if (base < $realtime) begin
+      fail($sformatf("access to 0x%03h meant for %0.1f ns issued late", addr, taken));
+    end else begin
+      #(base + 0.1 - $realtime);
+      reg_stretch = taken - (base + reg_period);
+      #(taken - 2.0 - $realtime);
+    end
+    reg_access(write, addr, wdata, rdata, acked, 1, 1);
+    if (!acked) begin
+      fail($sformatf("access to 0x%03h not acknowledged", addr));
+    end
+  endtask
+
+  // One dropped sample against one access of STATUS taken offset ns after a pause of clk_core ends. The FIFO
+  // takes eight of nine samples during the pause and drops the ninth 1.5 core periods after it, half way
+  // through a core cycle and so clear of the core edges that the synchroniser samples it at.
+  task automatic overflow_try(input bit write, input real offset, output logic [31:0] rdata);
+    real start;
+    real drop;
+    real resume;
+    real first;
+    @(posedge clk_smp);
+    start  = $realtime;
+    drop   = start + 10.0 * smp_period;
+    resume = drop - 1.5 * core_period;
+    fork
+      begin
+        #(0.1);
+        smp_mode = SMP_JUNK;
+        first = core_edge_after($realtime);
+        #(first + 0.05 - $realtime);
+        core_stretch = resume - (first + core_period);
+        repeat (9) @(posedge clk_smp);
+        #(0.1);
+        smp_mode = SMP_IDLE;
+      end
+      reg_access_taken(write, resume + offset, A_STATUS, 32'h1, rdata);
+    join
+    repeat (8) @(posedge clk_smp);
+  endtask
+
+  task automatic status_clear();
+    logic [31:0] data;
+    logic [31:0] value;
+    bit          acked;
+    real         fall;
+    int          waited;
+    int          answered;
+    real         offset [CLEAR_OFFSETS];
+    logic        seen [CLEAR_OFFSETS];
+    logic        kept [CLEAR_OFFSETS];
+
+    // writes of STATUS
+    make_overflow();
+    reg_expect(A_STATUS, 32'h1, "overflow before the writes of STATUS");
+    reg_write_checked(A_STATUS, 32'hFFFF_FFFE);
+    reg_expect(A_STATUS, 32'h1, "after a write of STATUS with bit 0 clear");
+    reg_write_checked(A_STATUS, 32'h1);
+    reg_expect(A_STATUS, 32'h0, "after a clear of STATUS");
+    reg_write_checked(A_STATUS, 32'hFFFF_FFFF);
+    reg_expect(A_STATUS, 32'h0, "after a clear of a clear STATUS");
+    make_overflow();
+    reg_expect(A_STATUS, 32'h1, "overflow after a clear");
+    reg_write_checked(A_STATUS, 32'h0);
+    reg_expect(A_STATUS, 32'h1, "after a write of STATUS with bit 0 clear");
+
+    // A clear with rst_core_n falling at steps of a third of a clk_reg period from the request. A write
+    // acknowledged three clk_reg periods or more after rst_core_n rises was performed after the reset,
+    // because an acknowledge made before it crosses in less.
+    waited = 0;
+    answered = 0;
+    for (int i = 0; i < CLEAR_RESET_TRIES; i++) begin
+      if (i > 0) begin
+        make_overflow();
+        reg_expect(A_STATUS, 32'h1, "overflow before a clear across rst_core_n");
+      end
+      fall = 0.0;
+      fork
+        reg_access(1, A_STATUS, 32'h1, data, acked, 0);
+        begin
+          wait (reg_req === 1'b1);
+          #(0.5 + i * reg_period / 3.0);
+          fall = clear_of($realtime, core_phase, core_period);
+          pulse_core_reset(16.0);
+        end
+      join
+      if (!acked) begin
+        fail($sformatf("clear of STATUS with rst_core_n %0.1f ns after the request not acknowledged",
+                       fall - acc_req_time));
+      end else if (acc_ack_time > fall + 16.0 + 3.0 * reg_period) begin
+        waited++;
+      end else begin
+        answered++;
+      end
+      repeat (8) @(posedge clk_smp);
+      reg_expect(A_STATUS, 32'h0, "after a clear across rst_core_n");
+    end
+    make_overflow();
+    reg_expect(A_STATUS, 32'h1, "overflow after the clears across rst_core_n");
+    $display("sweep_fifo: %0d clears of STATUS performed after rst_core_n, %0d acknowledged before it",
+             waited, answered);
+    if (waited == 0 || answered == 0) begin
+      fail("the core resets missed a phase of the clear");
+    end
+
+    // A clear against the detection of a single dropped sample, in steps of a third of a core period, and a
+    // read taken at the same instants. A clear in the cycle of the detection leaves the bit set, so the bit
+    // after a clear must read 1 exactly where the read did not yet see the overflow. This relies on a read
+    // and a write taken at one clk_reg edge being performed in the same core cycle. Only a drop half way
+    // through a core cycle is tried.
+    for (int i = 0; i < CLEAR_OFFSETS; i++) begin
+      offset[i] = core_period * (i / 3.0 - 5.0 / 6.0);
+      reg_write_checked(A_STATUS, 32'h1);
+      reg_expect(A_STATUS, 32'h0, "before a read at the overflow");
+      overflow_try(0, offset[i], value);
+      seen[i] = value[0];
+      reg_expect(A_STATUS, 32'h1, "after a single dropped sample");
+      overflow_try(1, offset[i], value);
+      reg_read_checked(A_STATUS, value);
+      kept[i] = value[0];
+      if (verbose) begin
+        $display("clear at %0.3f ns from the pause end: read %b, bit after the clear %b", offset[i], seen[i],
+                 kept[i]);
+      end
+    end
+    for (int i = 0; i < CLEAR_OFFSETS; i++) begin
+      if ($isunknown({seen[i], kept[i]}) || kept[i] === seen[i]) begin
+        fail($sformatf("at %0.3f ns a read gave %b and the bit after a clear read %b", offset[i], seen[i],
+                       kept[i]));
+      end
+      if (i > 0 && (seen[i] < seen[i - 1] || kept[i] > kept[i - 1])) begin
+        fail($sformatf("clear against an overflow not monotone at %0.3f ns", offset[i]));
+      end
+    end
+    if (kept[0] !== 1'b1 || kept[CLEAR_OFFSETS - 1] !== 1'b0) begin
+      fail("the clears did not reach both sides of the overflow");
+    end
+    for (int i = 1; i < CLEAR_OFFSETS; i++) begin
+      if (kept[i - 1] === 1'b1 && kept[i] === 1'b0) begin
+        $display("sweep_fifo: the overflow stayed set after clears up to %0.3f ns from the pause end, cleared from %0.3f ns",
+                 offset[i - 1], offset[i]);
+      end
+    end
+
+    // A sample-side reset clears the overflow toggle in the sample domain, and the core must not take that edge
+    // for an overflow once the bit has been cleared. A core reset and one dropped sample leave the toggle set.
+    pulse_core_reset(16.0);
+    repeat (8) @(posedge clk_smp);
+    overflow_try(0, 3.0 * core_period, value);
+    reg_write_checked(A_STATUS, 32'h1);
+    reg_expect(A_STATUS, 32'h0, "after a clear with the overflow toggle set");
+    pulse_smp_reset(16.0, 0);
+    repeat (8) @(posedge clk_smp);
+    reg_expect(A_STATUS, 32'h0, "after rst_smp_n with no sample dropped");
+
+    reg_write_checked(A_STATUS, 32'h1);
+    reg_expect(A_STATUS, 32'h0, "after the clears");
+  endtask
+
+  // Releases 1.0 and 1.1 have a read-only STATUS, which keeps an overflow until a core reset.
+  task automatic status_read_only();
+    make_overflow();
+    reg_expect(A_STATUS, 32'h1, "overflow before the writes of STATUS");
+    reg_write_checked(A_STATUS, 32'h1);
+    reg_expect(A_STATUS, 32'h1, "after a write of 1 to a read-only STATUS");
+    reg_write_checked(A_STATUS, 32'hFFFF_FFFF);
+    reg_expect(A_STATUS, 32'h1, "after a write of ones to a read-only STATUS");
+    reg_write_checked(A_STATUS, 32'hFFFF_FFFE);
+    reg_expect(A_STATUS, 32'h1, "after a write of STATUS with bit 0 clear");
+    reg_write_checked(A_STATUS, 32'h0);
+    reg_expect(A_STATUS, 32'h1, "after a write of 0 to a read-only STATUS");
+    repeat (20) @(posedge clk_smp);
+    reg_expect(A_STATUS, 32'h1, "sticky overflow after the writes of STATUS");
+    pulse_core_reset(16.0);
+    repeat (8) @(posedge clk_smp);
+    reg_expect(A_STATUS, 32'h0, "overflow after a core reset");
+    reg_write_checked(A_STATUS, 32'h1);
+    reg_expect(A_STATUS, 32'h0, "after a write of 1 to a clear STATUS");
+  endtask
+
   // TEST: RESETS SWEPT OVER THE PHASES OF A FIFO TRANSFER
   task automatic test_sweep_fifo();
     int  phases;
@@ -1403,6 +1617,9 @@ module lorikeet_cca_tb;
 
     power_on(100.0, 100.0, 100.0);
     fifo_overflow();
+    if (revision > 0) begin
+      status_clear();
+    end
     clear_table();
     apply_setup();
     start_framing();
@@ -1429,6 +1646,14 @@ module lorikeet_cca_tb;
     smp_mode = SMP_IDLE;
     wait_reports(10000.0);
     check_counters(reports_of_epoch(smp_epoch), 0, 0, 0, "at the end");
+
+    // Revision 0 checks its read-only STATUS after the sweep, which then runs as in release 1.1. The core
+    // reset clears CTRL.enable first, so the overflow's samples make no report.
+    if (revision == 0) begin
+      pulse_core_reset(16.0);
+      repeat (8) @(posedge clk_smp);
+      status_read_only();
+    end
   endtask
 
   // TEST: RESETS IN EACH CYCLE OF A REGISTER HANDSHAKE
@@ -2115,6 +2340,9 @@ module lorikeet_cca_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 0.69444;
     end
+    if (!$value$plusargs("revision=%d", revision)) begin
+      revision = 0;
+    end
     rng_main = 32'h2545_F491 ^ seed;
     rng_smp  = 32'h1B87_3593 ^ (seed << 8);
     rng_core = 32'hCC9E_2D51 ^ (seed << 16);
@@ -2133,8 +2361,14 @@ module lorikeet_cca_tb;
     reg_phase  = 0.05 + rand_unit() * (reg_period - 0.1);
     reg_stretch = 0.0;
     smp_stretch = 0.0;
+    core_stretch = 0.0;
     $display("test %s seed %0d: periods %0.5f %0.5f %0.5f ns, phases %0.3f %0.3f %0.3f ns",
              test_name, seed, core_period, smp_period, reg_period, core_phase, smp_phase, reg_phase);
+    $display("registers of revision %0d", revision);
+    if (revision < 0 || revision > 1) begin
+      fail($sformatf("unknown revision %0d (0 for releases 1.0 and 1.1, 1 for release 1.2)", revision));
+      finish_run();
+    end
 
     read_case();
     fork

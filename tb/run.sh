@@ -9,33 +9,46 @@ mkdir -p "$out/logs"
 
 # RUNS
 # Each argument is one run's plusargs; with none, the bench entries of design.json.
+# TB_DESIGN_JSON names another description, such as release 1.2's, whose runs carry its own plusargs.
+design_json="${TB_DESIGN_JSON:-design.json}"
+if [ ! -f "$design_json" ]; then
+  echo "tb/run.sh: no design description at $design_json" >&2
+  exit 1
+fi
 runs=()
 if [ $# -gt 0 ]; then
   runs=("$@")
 else
-  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+  mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design_json")
 fi
 if [ ${#runs[@]} -eq 0 ]; then
-  echo "tb/run.sh: no runs found in design.json" >&2
+  echo "tb/run.sh: no runs found in $design_json" >&2
   exit 1
 fi
 
 # FILE LIST
 # TB_DESIGN_FILES replaces the RTL with other design files, such as a netlist.
+# TB_RTL names another RTL folder, such as a patched copy, relative to the repository like the other paths here.
 if [ -n "${TB_DESIGN_FILES:-}" ]; then
   read -r -d "" -a design <<< "$TB_DESIGN_FILES"
 else
-  design=(rtl/lkt_pkg.sv)
-  for file in rtl/*.sv; do
-    [ "$file" = rtl/lkt_pkg.sv ] || design+=("$file")
+  rtl="${TB_RTL:-rtl}"
+  rtl="${rtl%/}"
+  if [ ! -f "$rtl/lkt_pkg.sv" ] || [ ! -d "$rtl/models" ]; then
+    echo "tb/run.sh: no RTL in $rtl (lkt_pkg.sv and models/ are needed)" >&2
+    exit 1
+  fi
+  design=("$rtl/lkt_pkg.sv")
+  for file in "$rtl"/*.sv; do
+    [ "$file" = "$rtl/lkt_pkg.sv" ] || design+=("$file")
   done
-  design+=(rtl/models/*.sv)
+  design+=("$rtl"/models/*.sv)
 
   # Kit cells that the RTL instantiates (the clock gate) take the kit's models, from the release copy of the
   # platform that make platform writes.
   # The status is taken before mapfile, which would hide a failed search.
   models=$(python3 -c 'import sys; sys.path.insert(0, "flow"); import simulation; print("\n".join(simulation.rtl_cell_models(sys.argv[1], sys.argv[3:], sys.argv[2])))' \
-    "${TB_PLATFORM:-build/platform/asap7}" "$out" rtl/*.sv) || { echo "tb/run.sh: no kit cell models" >&2; exit 1; }
+    "${TB_PLATFORM:-build/platform/asap7}" "$out" "$rtl"/*.sv) || { echo "tb/run.sh: no kit cell models" >&2; exit 1; }
   if [ -n "$models" ]; then
     mapfile -t model_files <<< "$models"
     design=("${model_files[@]}" "${design[@]}")

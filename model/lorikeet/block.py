@@ -25,6 +25,7 @@ REPORTS_DROPPED = 0x023
 TABLE = 0x800
 
 ID_VALUE = 0x4C4B_0000
+REVISION = 1
 RESET_VALUES = {AVG_CTRL: 0x0006_0102, ENERGY_RATIO: 0x20, PRE_THRESH: 0x0001_0000}
 FIELD_MASKS = {AVG_CTRL: 0x000F_0F0F, ENERGY_RATIO: 0xFF, PRE_THRESH: WORD_MASK}
 REF_SEL_RESET = 0x3210
@@ -94,10 +95,13 @@ class ChainResult:
 class Block:
     """Lorikeet-CCA as seen at its sample, report and register ports."""
 
-    def __init__(self, lanes=2):
+    def __init__(self, lanes=2, revision=REVISION):
         if lanes not in (1, 2):
             raise ValueError("lanes must be 1 or 2")
+        if revision not in (0, 1):
+            raise ValueError("revision must be 0 (releases 1.0 and 1.1) or 1 (release 1.2)")
         self.lanes = lanes
+        self.revision = revision
         self.chains = 2 * lanes
         self.power = [PowerChain() for _ in range(self.chains)]
         self.table = [MASKED_WORD] * POINTS
@@ -114,6 +118,7 @@ class Block:
         held across the reset commits the word that was staged before it.
         """
         self.enable = 0
+        self.fifo_overflow = 0
         self.registers = dict(RESET_VALUES)
         self.ref_sel = [REF_SEL_RESET] * SUBCHANNELS
         self.counters = {FRAMES_DONE: 0, FRAMES_LOST: 0, FRAMES_BAD: 0, REPORTS_DROPPED: 0}
@@ -122,11 +127,21 @@ class Block:
 
     # REGISTERS
 
-    def write_reg(self, addr, data):
+    def write_reg(self, addr, data, overflow=False):
+        """Register write performed by the core in one cycle.
+
+        overflow tells that the core detects a sample FIFO overflow in that
+        same cycle. It sets STATUS.fifo_overflow after the write, so a clear
+        of STATUS in that cycle leaves the bit set. Revision 0 has a read-only
+        STATUS, which only a core reset clears.
+        """
         addr &= 0xFFF
         data &= WORD_MASK
         if addr >= TABLE:
             self.write_table(addr - TABLE, data)
+        elif addr == STATUS:
+            if self.revision > 0 and data & 1:
+                self.fifo_overflow = 0
         elif addr == CTRL:
             if data & 1 and not self.enable:
                 self.initial = [True] * self.chains
@@ -137,6 +152,8 @@ class Block:
             self.registers[addr] = data & FIELD_MASKS[addr]
         elif REF_SEL <= addr < REF_SEL + SUBCHANNELS:
             self.ref_sel[addr - REF_SEL] = data & REF_SEL_MASK
+        if overflow:
+            self.detect_overflow()
 
     def write_table(self, offset, data):
         k, half = divmod(offset, 2)
@@ -152,9 +169,11 @@ class Block:
             k, half = divmod(addr - TABLE, 2)
             return self.table[k] >> (32 * half) & WORD_MASK
         if addr == ID:
-            return ID_VALUE | self.lanes
+            return ID_VALUE | self.revision << 8 | self.lanes
         if addr == CTRL:
             return self.enable
+        if addr == STATUS:
+            return self.fifo_overflow
         if addr in self.registers:
             return self.registers[addr]
         if REF_SEL <= addr < REF_SEL + SUBCHANNELS:
@@ -162,6 +181,10 @@ class Block:
         if addr in self.counters:
             return self.counters[addr]
         return 0
+
+    def detect_overflow(self):
+        """The core detects that the sample FIFO dropped a sample."""
+        self.fifo_overflow = 1
 
     def count(self, counter):
         self.counters[counter] = (self.counters[counter] + 1) & WORD_MASK

@@ -49,8 +49,11 @@ def load_table(block, table):
 
 def test_register_reset_values():
     block = Block()
-    assert block.read_reg(ID) == 0x4C4B_0002
-    assert Block(1).read_reg(ID) == 0x4C4B_0001
+    assert block.read_reg(ID) == 0x4C4B_0102
+    assert Block(1).read_reg(ID) == 0x4C4B_0101
+    assert Block(revision=0).read_reg(ID) == 0x4C4B_0002
+    assert Block(1, revision=0).read_reg(ID) == 0x4C4B_0001
+    assert Block(revision=0).read_reg(STATUS) == 0
     assert block.read_reg(CTRL) == 0
     assert block.read_reg(STATUS) == 0
     assert block.read_reg(AVG_CTRL) == 0x0006_0102
@@ -73,7 +76,92 @@ def test_register_write_and_read_back():
     assert block.read_reg(PRE_THRESH) == 0xDEAD_BEEF
     assert block.read_reg(REF_SEL + 5) == 0x7654
     assert block.read_reg(0x006) == 0
-    assert block.read_reg(ID) == 0x4C4B_0002
+    assert block.read_reg(ID) == 0x4C4B_0102
+
+
+def test_id_revision():
+    for revision in (0, 1):
+        for lanes in (1, 2):
+            value = Block(lanes, revision).read_reg(ID)
+            assert value >> 16 == 0x4C4B
+            assert value >> 8 & 0xF == revision
+            assert value & 0xF == lanes
+            assert value & 0xF0F0 == 0
+    assert Block().revision == 1
+    with pytest.raises(ValueError):
+        Block(revision=2)
+
+
+def test_status_write_one_to_clear():
+    block = Block()
+    block.detect_overflow()
+    assert block.read_reg(STATUS) == 1
+    block.write_reg(STATUS, 0xFFFF_FFFE)
+    assert block.read_reg(STATUS) == 1
+    block.write_reg(STATUS, 1)
+    assert block.read_reg(STATUS) == 0
+    block.write_reg(STATUS, 1)
+    assert block.read_reg(STATUS) == 0
+
+    # later overflows set it again
+    block.detect_overflow()
+    assert block.read_reg(STATUS) == 1
+    block.write_reg(STATUS, 0xFFFF_FFFF)
+    assert block.read_reg(STATUS) == 0
+
+    # other registers leave it alone
+    block.detect_overflow()
+    block.write_reg(CTRL, 1)
+    block.write_reg(PRE_THRESH, 1)
+    assert block.read_reg(STATUS) == 1
+    block.reset()
+    assert block.read_reg(STATUS) == 0
+
+
+def test_status_read_only_in_revision_0():
+    block = Block(revision=0)
+    block.write_reg(STATUS, 1)
+    assert block.read_reg(STATUS) == 0
+    block.detect_overflow()
+    for data in (1, 0xFFFF_FFFF, 0xFFFF_FFFE, 0):
+        block.write_reg(STATUS, data)
+        assert block.read_reg(STATUS) == 1
+    block.write_reg(STATUS, 0, overflow=True)
+    assert block.read_reg(STATUS) == 1
+    block.reset()
+    assert block.read_reg(STATUS) == 0
+    block.write_reg(STATUS, 1, overflow=True)
+    assert block.read_reg(STATUS) == 1
+    block.reset()
+    assert block.read_reg(STATUS) == 0
+
+
+def test_status_clear_meets_overflow():
+    block = Block()
+    block.write_reg(STATUS, 1, overflow=True)
+    assert block.read_reg(STATUS) == 1
+    block.detect_overflow()
+    block.write_reg(STATUS, 1, overflow=True)
+    assert block.read_reg(STATUS) == 1
+    block.write_reg(STATUS, 1)
+    assert block.read_reg(STATUS) == 0
+    block.write_reg(STATUS, 0, overflow=True)
+    assert block.read_reg(STATUS) == 1
+    block.write_reg(AVG_CTRL, 0x0003_0201, overflow=True)
+    assert block.read_reg(STATUS) == 1
+    assert block.read_reg(AVG_CTRL) == 0x0003_0201
+
+
+def test_status_clear_after_a_core_reset():
+    block = Block()
+    block.detect_overflow()
+    block.reset()
+    assert block.read_reg(STATUS) == 0
+
+    # the waiting write is performed after the reset and clears what came before it
+    block.detect_overflow()
+    block.write_reg(STATUS, 1)
+    assert block.read_reg(STATUS) == 0
 
 
 def test_reference_table_staging_and_clear():
