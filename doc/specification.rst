@@ -852,9 +852,9 @@ RTL change
   (acc_addr == 0x002) & acc_wdata[0]``, combinational, into ``sample_fifo``.
   No flop is added, so the clock tree keeps its sinks. The path runs from the
   bridge's access registers near the die centre to the overflow flop about
-  110 um away. The flow's own timing of the routed ECO gives it 121 ps of
-  setup slack at the slow corner, and 65 ps to the worst path through the new
-  logic, a read of ``ID`` through the old read multiplexer.
+  110 um away. The flow's own timing of the routed ECO (run E2) gives it
+  290 ps of setup slack at the slow corner, and 74 ps to the worst path
+  through the new logic, a read of ``ID`` through the old read multiplexer.
 * ``sample_fifo`` gives the overflow detection priority over the clear, and
   the core reset priority over both.
 * A write-side hold (a reset of either side) clears the sample side's
@@ -914,12 +914,13 @@ Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
 
 * Fillers and decap cells are taken out, and every start cell is locked.
-* Each new gate is set at the centre of the pins that it connects, each tie
-  cell beside its gate, and the spare groups at their grid points. The
+* Each new gate is set at the median of the cells that it connects to (the
+  drivers of its inputs and the loads of its output), in three rounds, each
+  tie cell beside its gate, and the spare groups at their grid points. The
   detailed placer then moves only the new cells into free sites, at most
-  20 um.
+  20 um (2.9 um in run E2).
 * Every filler and decap cell that no new cell overlaps comes back with its
-  name and place, and the gaps left are filled anew. About 640 of the 195,276
+  name and place, and the gaps left are filled anew. About 630 of the 195,276
   go, under the new cells.
 * The wires of the nets that the change touched are destroyed: the old data
   nets, the access registers' and overflow synchroniser's outputs, which gain

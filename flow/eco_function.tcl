@@ -189,11 +189,17 @@ for {set b 0} {$b < 4} {incr b} {
 set function_cells [llength $added_cells]
 
 # PLACES OF THE NEW LOGIC
-# Each new gate starts at the centre of the pins that it connects and is legalised from there.
-proc pins_centre {inst} {
-  set sum_x 0
-  set sum_y 0
-  set count 0
+# A new gate goes to the median of the cells that it connects to: the drivers of its inputs and the loads of
+# its output, not every pin of those nets, so a wide net such as an address bit does not pull it away. The
+# median keeps one far driver from dragging the gate along a long wire. Three rounds let the gates of a
+# chain settle against each other, and the legaliser then finds free sites from there.
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc neighbour_places {inst} {
+  set places {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -204,44 +210,55 @@ proc pins_centre {inst} {
       if {$owner eq $inst || [$owner getPlacementStatus] eq "NONE"} {
         continue
       }
+      if {[$iterm isInputSignal] && ![$other isOutputSignal] || [$iterm isOutputSignal] && ![$other isInputSignal]} {
+        continue
+      }
       set box [$owner getBBox]
-      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      incr count
+      lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
-  if {$count == 0} {
-    return {}
-  }
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  return $places
 }
 
-# Ties sit beside the gate that they feed, so they are placed after it, and the open tie of the other
-# value after its partner.
-foreach pass {logic tie open} {
-  foreach inst $added_cells {
-    set is_tie [string match TIE* [[$inst getMaster] getName]]
-    set centre [pins_centre $inst]
-    if {$pass eq "logic" && $is_tie || $pass ne "logic" && !$is_tie} {
-      continue
-    }
-    if {$pass eq "tie" && $centre eq {} || $pass eq "open" && $centre ne {}} {
-      continue
-    }
-    if {$pass eq "open"} {
-      set name [$inst getName]
-      set partner [$block findInst [regsub {u_(high|low)$} $name [expr {[string match *u_high $name] ? "u_low" : "u_high"}]]]
-      if {$partner eq "NULL" || [$partner getPlacementStatus] eq "NONE"} {
-        error "ECO: [$inst getName] connects to no placed cell and has no placed partner"
-      }
-      set centre [list [lindex [$partner getLocation] 0] [lindex [$partner getLocation] 1]]
-    }
-    if {$centre eq {}} {
+proc median_place {inst} {
+  set places [neighbour_places $inst]
+  if {![llength $places]} {
+    return {}
+  }
+  return [list [median [lmap place $places {lindex $place 0}]] [median [lmap place $places {lindex $place 1}]]]
+}
+
+set logic_cells [lsearch -all -inline -not -glob [lmap inst $added_cells {
+  expr {[string match TIE* [[$inst getMaster] getName]] ? "tie" : $inst}
+}] tie]
+for {set round 0} {$round < 3} {incr round} {
+  foreach inst $logic_cells {
+    set place [median_place $inst]
+    if {$place eq {}} {
       error "ECO: [$inst getName] connects to no placed cell"
     }
-    $inst setLocation {*}$centre
+    $inst setLocation {*}$place
     $inst setPlacementStatus PLACED
   }
+}
+
+# Each tie cell sits beside the gate that it feeds, and the open one of the other value beside its partner.
+foreach inst $added_cells {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set place [median_place $inst]
+  if {$place eq {}} {
+    set name [$inst getName]
+    set other [expr {[string match *u_high $name] ? "u_low" : "u_high"}]
+    set partner [$block findInst [regsub {u_(high|low)$} $name $other]]
+    if {$partner eq "NULL"} {
+      error "ECO: [$inst getName] connects to no cell and has no partner"
+    }
+    set place [median_place $partner]
+  }
+  $inst setLocation {*}$place
+  $inst setPlacementStatus PLACED
 }
 
 # SPARE CELLS
