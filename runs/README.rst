@@ -23,6 +23,7 @@ F4     98576a0     release run      +24.9       0           +4.5   0         pas
 G1     89ee236     GDS              +21.7       0           +3.7   0         0      149,039 cells, gated macro clocks
 F5     ff0f977     make signoff     +26.8       0           +3.5   0         pass   149,995 cells placed, PASS, 1.1
 F6     2112b18     release run      +26.8       0           +3.5   0         pass   149,995 cells placed, PASS, 1.1
+E2     df85b9f     functional ECO   +26.8       0           +3.5   0         0      150,644 cells placed, 649 added
 =====  ==========  ===============  ==========  ==========  =====  ========  =====  ============================
 
 Synthesis slack is the netlist timing of ``make timing`` (ideal clocks, no
@@ -36,7 +37,8 @@ capacity without free tracks.
 R2's slack is sign-off's ``--only slack,clocks,electrical,parasitics`` run on
 that layout; the final stage's own report read +17.1 ps.
 
-G1's slack is sign-off's partial run on its routed layout.
+G1's slack is sign-off's partial run on its routed layout, and so is E2's,
+on the layout of the ECO stage (``e2_function_eco.rst``).
 
 Records that are not layout runs: ``w1_power_analysis.rst`` (W1, the power of
 release 1.0 by kind, unit, macro and register group, from a rerun of F4's
