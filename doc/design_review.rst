@@ -319,7 +319,10 @@ specification.
      - The core ignores a toggle edge while ``wside_rst`` is high. The edge
        arrives about four core cycles after ``wside_rst`` rises and before it
        falls, and no real overflow can happen during the hold.
-     - ``test=registers`` (a reset of each side after a clear)
+     - ``test=sweep_fifo`` with ``+revision=1`` (a sample-side reset after
+       a clear, with the toggle left set). The core reset case has no test of
+       its own: the reset's priority over the flag covers it as well, so no
+       single fault makes a bench fail there.
    * - R24
      - The ECO equation for ``local_rdata`` has no reset term.
      - minor
@@ -333,7 +336,7 @@ specification.
      - minor
      - The interface specification gives one to three cycles. The bench
        sweeps the clear against one dropped sample.
-     - ``test=registers``
+     - ``test=sweep_fifo`` with ``+revision=1``
    * - R26
      - A register-side reset during a ``STATUS`` write: the core may have
        performed the clear before the reset reached it, but the table said

@@ -167,3 +167,30 @@ documents; no rehearsal was run on them.
 The landing of ``2112b18`` ran ``.ci/run`` on a clean checkout and passed in
 823 s (13:43). That is the figure the landing reported; its step times were
 not read.
+
+Release 1.2. CI now also builds the ECO: the rebuild of release 1.1 with the
+check of its digests, the ECO stage, its final stage and GDS, the synthesis
+of the patched RTL, and the comparison of the ECO's netlist with release
+1.1's RTL (``equivalence-eco``). A first rehearsal on ``389a631`` passed
+every step but ``equivalence-layout``, whose search with release 1.1's
+synthesis hints had not ended after 20 minutes and was stopped. With the
+patched RTL's hints (``0f2359b``), a rehearsal of ``.ci/run`` on a clean
+clone of ``6dbf707`` with an empty HOME passed all twelve steps in 10:29,
+while ``make signoff`` of the same commit ran its flow beside it:
+
+===================  ===========
+step                 passed at
+===================  ===========
+model-tests          0:07
+test-checks          0:29
+equivalence          1:52
+signoff-early        5:22
+check-route          7:26
+picture              7:26
+equivalence-layout   8:08
+equivalence-eco      8:09
+flow                 8:18
+own-checks           8:27
+check-release        8:53
+signoff-function     10:29
+===================  ===========
