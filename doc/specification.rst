@@ -906,7 +906,8 @@ the access signals arrive inverted.
   every local access, and release 1.1 reads 0 in these bits of ``ID``, so
   every other load is unchanged.
 
-This is 17 gates and the 8 tie cells, named ``eco_status_*``,
+With a buffer that drives ``wside_rst`` from the west edge to the flag, this
+is 18 gates and the 8 tie cells, named ``eco_status_*``,
 ``eco_revision_*`` and ``u_regs.g_revision[b].u_tie.u_high`` and ``u_low``
 as in the synthesis of the patched RTL.
 

@@ -160,8 +160,12 @@ set event [add_net eco_status_event]
 add_cell eco_status_event_xor XOR2x1 [list A $synchronised_n B $follower_n Y $event]
 set held [add_net eco_status_held]
 add_cell eco_status_held_nor NOR2x1 [list A $overflow_n B $clear Y $held]
+# wside_rst comes from the synchroniser at the west edge, about 190 um from the flag, so a buffer beside the
+# synchroniser drives the long wire; left to the flop alone the net's slew was 351 ps against 320.
+set write_side_far [add_net eco_status_write_side_reset_n]
+add_cell eco_status_write_side_buf BUFx4f [list A $write_side_reset_n Y $write_side_far]
 set next_value [add_net eco_status_next_value]
-add_cell eco_status_next_value_ao AO21x1 [list A1 $event A2 $write_side_reset_n B $held Y $next_value]
+add_cell eco_status_next_value_ao AO21x1 [list A1 $event A2 $write_side_far B $held Y $next_value]
 lassign [cut_data_pin $overflow eco_status_overflow_next] old_next new_next
 add_cell eco_status_overflow_and AND2x2 [list A $old_next B $next_value Y $new_next]
 
@@ -198,11 +202,14 @@ proc median {values} {
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
-proc neighbour_places {inst} {
+proc neighbour_places {inst {side any}} {
   set places {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {$side eq "input" && ![$iterm isInputSignal]} {
       continue
     }
     foreach other [$net getITerms] {
@@ -220,8 +227,12 @@ proc neighbour_places {inst} {
   return $places
 }
 
+# A buffer is a repeater at the source: it sits beside the driver of its input.
 proc median_place {inst} {
   set places [neighbour_places $inst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    set places [neighbour_places $inst input]
+  }
   if {![llength $places]} {
     return {}
   }

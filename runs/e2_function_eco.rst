@@ -45,6 +45,14 @@ What failed on the way
   toggle, which the core would take as an overflow after a clear (design
   review R23). The RTL now masks toggle edges while ``wside_rst`` is high, and
   the ECO's equation for the flag took the mask.
+- The first ``make signoff`` of release 1.2, on ``6dbf707``, failed sign-off's
+  ``electrical`` check: "slew/func/SS: 4 pins over; worst
+  eco_status_next_value_ao/A2 0.3616 ns (at most 0.32)". The median placement
+  had put the flag's new gates beside the flag, about 190 um from the
+  ``wside_rst`` synchroniser, whose flop then drove the whole wire. The flow's
+  own final report listed the same four pins, but no project check reads that
+  section. A ``BUFx4f`` beside the synchroniser now drives the wire, and the
+  final report lists no slew violator. The run was stopped there.
 - The first placement set each new gate at the mean of every pin on its nets.
   The overflow flag's gates landed up to 107 um west of the flag, pulled by
   the wide ``wside_rst`` net, and one gate was legalised 13.1 um away. The
@@ -90,5 +98,13 @@ and ``rtl`` matched it to the patched RTL, with 982 of 113,128 compare points
 on random cycles as in release 1.1. ``make equivalence-eco`` proved the
 netlist with the changes masked equal to release 1.1's RTL, in about a minute
 of the checker (``tools/README.rst`` keeps the checker's own lines). The unmasked netlist against release 1.1's RTL, which must differ, was still
-searching after 12 minutes when this record was written; the release record
-gives its end.
+searching after 40 minutes and was stopped: it differs only behind a whole
+register access through the synchronisers. The bad case of the comparison is
+now the masked netlist with the driver of ``rpt_valid`` flipped, which ended
+NOT-EQUIVALENT at ``rpt_valid`` after 438 s (``make equivalence-eco-bad`` on
+the layout of ``6dbf707``).
+
+In the first CI rehearsal (``389a631``) the routed netlist's equivalence with
+the patched RTL, with release 1.1's synthesis hints, had not ended after 20
+minutes. With the hints of the patched RTL's synthesis it proved in about
+90 s (``0f2359b``).
