@@ -317,14 +317,20 @@ $(FLOW_OUT)/final.gds: $(STAMPS)/gds.sha
 	tail -1 $(FLOW_LOGS)/6_gds.log
 
 # ROUTED LAYOUT AGAINST THE PENDING LIST
-# Router markers of the last detailed route, unrouted nets and negative slack fail unless tb/pending lists
-# them. The check must also fail on the bad case in tests/cases.
-$(ECO_OUT)/check_route.txt: $(ECO_OUT)/6_final.odb flow/check_route.py tb/pending
+# Router markers of the last detailed route, unrouted nets, negative slack and pins over a slew, capacitance
+# or fanout limit in the final report fail unless tb/pending lists them. The check must also fail on the bad
+# cases in tests/cases, the second of which has only two slew violators.
+$(ECO_OUT)/check_route.txt: $(ECO_OUT)/6_final.odb flow/check_route.py tb/pending tests/cases/route_check/slew/timing.rpt
 	$(PYTHON) flow/check_route.py --drc $(ECO_OUT)/7_function_drc.rpt --route $(ECO_OUT)/6_final_route.txt \
 	  --timing $(ECO_OUT)/6_final_timing.rpt --pending tb/pending | tee $@.tmp
 	$(PYTHON) flow/check_route.py --drc tests/cases/route_check/drc.rpt --route tests/cases/route_check/route.txt \
 	  --timing tests/cases/route_check/timing.rpt --pending tests/cases/route_check/pending \
 	  > $(ECO_OUT)/check_route_bad.txt; status=$$?; tail -1 $(ECO_OUT)/check_route_bad.txt; test $$status -eq 1
+	$(PYTHON) flow/check_route.py --drc tests/cases/route_check/slew/drc.rpt \
+	  --route tests/cases/route_check/slew/route.txt --timing tests/cases/route_check/slew/timing.rpt \
+	  --pending tests/cases/route_check/slew/pending > $(ECO_OUT)/check_route_slew.txt; status=$$?; \
+	  tail -1 $(ECO_OUT)/check_route_slew.txt; test $$status -eq 1 \
+	  && grep -q "^route check: fail, routed_electrical not in" $(ECO_OUT)/check_route_slew.txt
 	mv $@.tmp $@
 
 # PLACED NETLIST

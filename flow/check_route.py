@@ -57,6 +57,23 @@ def worst_slacks(path):
     return tables[:3]
 
 
+def electrical_violators(path):
+    """Pins that the limit sections of the final report (max slew, capacitance, fanout) list as violated."""
+    pins = []
+    section = None
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if text in ("max slew", "max capacitance", "max fanout"):
+                section = text
+                continue
+            if section and "(VIOLATED)" in text:
+                pins.append(f"{text.split()[0]} ({section})")
+            elif section and text.startswith("Clock "):
+                section = None
+    return pins
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold the routed layout to a clean route and met slack, "
                                      "unless tb/pending lists the miss.")
@@ -71,6 +88,7 @@ def main():
         markers = router_markers(arguments.drc)
         unrouted = unrouted_nets(arguments.route)
         setup, hold_fast, hold_slow = worst_slacks(arguments.timing)
+        violators = electrical_violators(arguments.timing)
     except (OSError, ValueError) as error:
         print(f"route check: cannot run: {error}")
         return 2
@@ -82,6 +100,9 @@ def main():
     worst_hold = min(min(hold_fast.values()), min(hold_slow.values()))
     findings.append(("routed_setup", worst_setup < 0, f"setup {worst_setup:.1f} ps at the slow corner"))
     findings.append(("routed_hold", worst_hold < 0, f"hold {worst_hold:.1f} ps"))
+    findings.append(("routed_electrical", bool(violators),
+                     f"{len(violators)} pins over a slew, capacitance or fanout limit"
+                     + (f", such as {violators[0]}" if violators else "")))
 
     failed = []
     for key, missed, text in findings:
@@ -92,7 +113,7 @@ def main():
         else:
             state = "missed"
             failed.append(key)
-        print(f"  {key:14s} {text}: {state}")
+        print(f"  {key:17s} {text}: {state}")
     if failed:
         print(f"route check: fail, {', '.join(failed)} not in {arguments.pending}")
         return 1
