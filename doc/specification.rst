@@ -945,7 +945,7 @@ alone.
 * Groups lie on a grid of 30 um by 24.3 um over the core. A grid point that
   lies within 8 um of a macro is left out, which drops the macro rows and the
   pin channels, where the SRAM registers need the sites. The grid gives
-  52 groups, 624 cells and about 81 um2. The lane bands get two rows of
+  52 groups, 624 cells and 75.8 um2. The lane bands get two rows of
   groups each, 18.8 um and 14.4 um from their edges, so any point of a band
   lies within 15 um east-west and 19 um north-south of a group. A register
   at the far end of a pin channel is up to about 60 um from the nearest

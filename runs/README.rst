@@ -24,15 +24,16 @@ G1     89ee236     GDS              +21.7       0           +3.7   0         0  
 F5     ff0f977     make signoff     +26.8       0           +3.5   0         pass   149,995 cells placed, PASS, 1.1
 F6     2112b18     release run      +26.8       0           +3.5   0         pass   149,995 cells placed, PASS, 1.1
 E2     df85b9f     functional ECO   +26.8       0           +3.5   0         0      150,644 cells placed, 649 added
+F7     a6d605b     release run      +26.8       0           +3.5   0         pass   150,645 cells placed, PASS, 1.2
 =====  ==========  ===============  ==========  ==========  =====  ========  =====  ============================
 
 Synthesis slack is the netlist timing of ``make timing`` (ideal clocks, no
 wires). S2's figure is the worst clk_core endpoint of that report.
 
 Slack from C1 on is on extracted wires after routing: the final stage's own
-report for C1, R2 and V1, sign-off's for F1 to F6 (worst over modes and corners,
+report for C1, R2 and V1, sign-off's for F1 to F7 (worst over modes and corners,
 hold at the fast corner). "DRC" is the router's marker count, or sign-off's
-deck for F1 to F6. Overflow is global routing's count of gcell edges over
+deck for F1 to F7. Overflow is global routing's count of gcell edges over
 capacity without free tracks.
 R2's slack is sign-off's ``--only slack,clocks,electrical,parasitics`` run on
 that layout; the final stage's own report read +17.1 ps.

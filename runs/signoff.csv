@@ -1,16 +1,16 @@
 name,figure,value
 lorikeet_cca,bench_frame_latency_cycles,1621
 lorikeet_cca,bench_frames_lost,0
-lorikeet_cca,cell_area_um2,25309.3
+lorikeet_cca,cell_area_um2,25387.3
 lorikeet_cca,core_area_um2,86667.7
 lorikeet_cca,die_area_um2,87969.9
 lorikeet_cca,excepted_endpoints,5823
 lorikeet_cca,exceptions,53
-lorikeet_cca,hold_slack_ns,0.00351
+lorikeet_cca,hold_slack_ns,0.003513
 lorikeet_cca,max_delays_ns,13.8194
 lorikeet_cca,period_ns,0.69444
-lorikeet_cca,power_mw,238.213
-lorikeet_cca,setup_slack_ns,0.026843
-lorikeet_cca,synth_cells,134439
+lorikeet_cca,power_mw,238.216
+lorikeet_cca,setup_slack_ns,0.026844
+lorikeet_cca,synth_cells,132360
 lorikeet_cca,timed_endpoints,151974
-lorikeet_cca,wire_length_um,994629
+lorikeet_cca,wire_length_um,995389

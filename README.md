@@ -15,57 +15,70 @@ The routed block, 362 x 243 um: the 256x64 SRAMs in blue and the 128x64,
 cells in grey, and the pins in red with the buses of each side
 (`make picture-small`). `runs/routed.png` shows the wires.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `2112b18`. It gates the clock of every SRAM and
-register-file clock pin by the bank's own enable register (52 gates on 44
-macros, the specification's section on clock gating), which brings the
-sustained workload from 382.6 mW to 238.2 mW against a target of 290 mW. The
-ports' cycle behaviour, the outline and every pin position are release
-1.0's.
+Release 1.2 is commit `a6d605b`. `STATUS.fifo_overflow` clears when `STATUS`
+is written with bit 0 set, instead of only at a core reset, and `ID` reads a
+`REVISION` field (1) in bits 11:8, so a driver can tell the two apart
+(`doc/interface.rst`). The block also carries 52 groups of spare cells for a
+later fix in metal alone. Everything else at the ports is release 1.1's.
 
-Run F6, `make signoff` itself on a clean checkout of `2112b18` with an empty
-`build/`, ended `SIGNOFF PASS` with 28 checks passed, every own check
-passing and the gate check passing for 52 of 52 pins. `signoff run --release`
-on the same build then ended `SIGNOFF PASS` with 29 checks passed, the
-recorded figures compared equal (`runs/f6_release.rst`). F5 had given the
-same figures on `ff0f977`, whose later commits change only documents, a
-power report and the simulation scripts' search for the kit's cell models
-(`runs/f5_release.rst`). `tb/pending` is empty.
+The change was made the way a closed block is changed: by an ECO on release
+1.1's routed database (the specification's section Release 1.2 functional
+ECO). make rebuilds that database from release 1.1's RTL and scripts, which
+stay in place, and holds its DEF and GDS to the digests of run F6. The RTL change is
+`eco/rtl.patch`, applied to a copy; `flow/eco_function.tcl` puts 18 gates and
+8 tie cells in front of the changed registers and adds the spare cells, with
+every cell of release 1.1 locked in its place, and reroutes only the nets it
+touches. Sign-off's frozen check holds ports, clock tree, placement, pins,
+pin order and outline to release 1.1's layout, with the 52 spare flops
+excepted from the clock tree (`signoff/lorikeet_cca_eco.toml`).
 
-Release 1.0 is commit `98576a0`, signed off in runs F3 and F4. To rebuild it,
-check out `98576a0` into an empty `build/` and run `make signoff`.
+Run F7, `make signoff` itself on a clean checkout of `a6d605b` with an empty
+`build/`, ended `SIGNOFF PASS` with 29 checks passed (`frozen` among them),
+every own check passing and the gate check passing for 52 of 52 pins.
+`signoff run --release` on the same build is recorded in the same file. The ECO added 650 cells (18 gates and 8 tie
+cells of the change, 624 spare cells), removed, resized and moved none, and
+rerouted 142 nets. Every timing and power figure equals release 1.1's within
+0.01 mW and 0.1 ps (`runs/f7_release.rst`). `tb/pending` is empty.
+
+Release 1.1 is commit `2112b18` (runs F5 and F6), release 1.0 commit
+`98576a0` (F3 and F4). To rebuild either, check it out into an empty `build/`
+and run `make signoff`. On the current commit, `make signoff` rebuilds release
+1.1's layout as the ECO's start, and `signoff/lorikeet_cca.toml` still
+describes release 1.1 for `signoff run`.
 
 ## Targets and results
 
-Every figure comes from F6 on `2112b18`, from sign-off's report or from the
-own checks that ran in the same clean checkout, unless the row names another
-run. F5 on `ff0f977` gave the same figures. Release 1.0's figure (F4,
-`98576a0`) stands beside each.
+Every figure of release 1.2 comes from F7 on `a6d605b`, from sign-off's
+report or from the own checks and views that ran in the same clean checkout.
+Release 1.1's figure (F6, `2112b18`) stands beside each.
 
-| target | required | release 1.1 (F6) | release 1.0 (F4) |
+| target | required | release 1.2 (F7) | release 1.1 (F6) |
 |---|---|---|---|
-| power | at most 290 mW in the sustained workload (goal of 1.1) | 238.2 mW (estimate) | 382.6 mW |
-| core clock | 1.44 GHz, setup at SS with 5% OCV | +26.8 ps worst setup slack (func, SS) | +24.9 ps |
-| sample and register clocks | 320 MHz, 100 MHz | met with over 1.2 ns and 4.4 ns of slack (final stage) | over 1.3 ns and 4.4 ns |
-| hold | met at SS and FF, 8 ps uncertainty | +3.5 ps worst (FF), +18.4 ps at SS | +4.5 ps, +19.1 ps |
-| clock gates | gating checks met at every corner | setup +200.6 ps (SS), hold +109.9 ps (FF), read in F5; sign-off's slack check passes them in F6; gate check 52 of 52 | no gates |
-| modes | func, shift at 100 MHz | both met at SS, TT and FF; shift setup +473.7 ps | +423.9 ps |
-| port budgets | samples 1.4 ns, report 350 ps, registers 4.5 ns | met; port registers within 7.3 ps of the mean arrival | met |
-| core insertion delay | at most 380 ps, every mode, through the gates | 350.5 ps at most (slow corner, func and shift) | 353.8 ps |
-| SRAM clock lead (review R5) | at least 45 ps at FF | 50.6 to 72.8 ps through the gates; SRAM input hold +16.3 ps at FF (estimate) | 55.4 to 88.2 ps, +20.1 ps |
-| Vt | SLVT at most 32% of cells | 25.0% of 149,995 placed cells | 29.5% of 145,960 |
-| outline | near 1.5:1, 56% starting utilisation | die 362.016 x 243.000 um (87,970 um2, the locked goal), 55.6% at the floorplan, 60.3% routed | same outline, 55.4%, 60.0% |
-| pins and layers | samples west, report east, registers north; signals M1 to M7 | every pin where F4 had it; floorplan and routed checks, sign-off routing pass | pass |
-| static IR drop | 3% per rail | 1.77% on VDD, 1.72% on VSS (estimate) | 2.67%, 2.61% |
-| routing | no overflow, no router marker, no open | 0 overflow, 0 markers, 0 unrouted nets | same |
-| DRC and LVS | no class of error beyond a stock block's | pass; 173,331 markers in rules that stock blocks break too; LVS traces metal to the cells' pins | pass |
+| function | `STATUS` write-one-to-clear, `ID.REVISION` | bench passes on the patched RTL (`+revision=1`) and on release 1.1's (`+revision=0`); the ECO's netlist proved equal to the patched RTL's synthesis (`equiv`) and, masked, to release 1.1's RTL | n/a |
+| frozen layout | ports, clock tree, placement, pins, pin order, outline of release 1.1 | pass; 650 cells added, 0 removed, resized or moved, 142 nets rerouted; the 52 spare flops excepted from the clock tree | n/a |
+| power | at most 290 mW in the sustained workload | 238.2 mW (estimate); spare cells 0.7 uW | 238.2 mW |
+| core clock | 1.44 GHz, setup at SS with 5% OCV | +26.8 ps worst setup slack (func, SS); +74.0 ps through the new logic (final stage) | +26.8 ps |
+| sample and register clocks | 320 MHz, 100 MHz | met with over 1.2 ns and 4.4 ns of slack (final stage) | same |
+| hold | met at SS and FF, 8 ps uncertainty | +3.5 ps worst (FF), +18.4 ps at SS; +38.6 ps through the new logic (FF) | +3.5 ps, +18.4 ps |
+| clock gates | gating checks met at every corner | setup +200.6 ps (SS), hold +109.9 ps (FF), read in F7; gate check 52 of 52 | same, read in F5 |
+| modes | func, shift at 100 MHz | both met at SS, TT and FF; shift setup +473.7 ps | +473.7 ps |
+| port budgets | samples 1.4 ns, report 350 ps, registers 4.5 ns | met; port registers within 7.3 ps of the mean arrival | same |
+| core insertion delay | at most 380 ps, every mode, through the gates | 350.5 ps at most (slow corner, func and shift) | 350.5 ps |
+| SRAM clock lead (review R5) | at least 45 ps at FF | 50.6 to 72.8 ps; SRAM input hold +16.3 ps at FF (estimate) | same |
+| Vt | SLVT at most 32% of cells | 24.9% of 150,645 placed cells; 25.0% of 150,021 without the spares | 25.0% of 149,995 |
+| outline | near 1.5:1, 56% starting utilisation | die 362.016 x 243.000 um (87,970 um2, the locked goal), 55.6% at the floorplan, 60.4% routed (60.3% without the spares) | same outline, 60.3% |
+| pins and layers | samples west, report east, registers north; signals M1 to M7 | every pin where F4 had it (frozen), pin spans checked; routed checks and sign-off routing pass | pass |
+| static IR drop | 3% per rail | 1.77% on VDD, 1.72% on VSS (estimate) | same |
+| routing | no overflow, no router marker, no open | 0 markers, 0 unrouted nets | same |
+| DRC and LVS | no class of error beyond a stock block's | pass; 173,467 markers in rules that stock blocks break too | pass; 173,331 |
 | crossings | every crossing and reset pin verified | 10 of 10 | 10 of 10 |
-| latency | flags within 2,200 core cycles | 1621 cycles, worst of 21 frame sets in the workload | 1621; 2131 in `case_flush_cut` |
+| latency | flags within 2,200 core cycles | 1621 cycles, worst of 21 frame sets in the workload | 1621 |
 | frames lost | 0 at the full input rate | 0 | 0 |
-| coverage | 90% of lines and branches | 100% and 100%; 99.8% and 99.7% by the main bench alone | same |
-| mutants | survivors get better tests | 96.7% (all) and 90.0% (control); survivors below | same |
-| release shapes | netlist, DEF and GDS use only release shapes | pass on the handed-over netlist, DEF and GDS | pass |
+| coverage | 90% of lines and branches | 99.8% and 99.7% by the main bench alone | same |
+| mutants | survivors get better tests | 96.7% (all) and 90.0% (control); survivors as in release 1.1 | same |
+| release shapes | netlist, DEF and GDS use only release shapes | pass on release 1.1's and the ECO's netlist, DEF and GDS | pass |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, macro list | built and checked by the view check (11 views) | same |
 
 The SRAM macros have typical-only views, so every figure on a path through
@@ -73,27 +86,39 @@ them, and the power and IR drop, are estimates.
 
 ## What is closed and what is open
 
-Closed in release 1.1: the power analysis of release 1.0 (`runs/w1_power_analysis.rst`),
-the clock gating plan in the specification and its review (design review
-R20 to R22), the gate wrapper and the gated SRAM wrappers, the tree through
-the gates, the own checks counted through the gates, the gate check on
-sign-off's activity, the comparison with release 1.0's RTL by equivalence
-(`make equivalence-base`, `runs/e1_rtl_compare.rst`), the answer on mutant
-22 (`runs/m22_mutant.rst`), the integration notes from F5, and both
-sign-off runs of the release in F6.
+Closed in release 1.2: the register changes in the interface and the
+specification, their review (design review R23 to R31, with the false
+overflow edge of R23 fixed in the RTL), the bench's checks of both releases
+(`+revision`), the rebuild of release 1.1 held to F6's digests, the ECO stage
+with its spare cells, the frozen check, the proof that the ECO's netlist
+equals release 1.1's RTL once the change is masked (`make equivalence-eco`),
+the own checks with the spare cells measured apart, the pin span check that
+replaced reading the pin regions, and both sign-off runs of the release in
+F7.
 
 Open, and not blocking sign-off:
 
 - Surviving mutants: 23 (release 1.0's 22, the core reset inverter), 106 and
-  110. No permitted run can reach any of them: run M22 for 23, design review
-  R10 and R18 for the others.
-- The comparison with release 1.0's RTL proves every output and macro pin
-  with the gates taken out of a copy of the netlist. It pairs no registers
-  one to one, and a macro's own reading of a gated edge is outside the proof.
-- Register groups are not gated. W1 bounds their saving at 47 mW.
-- The stand-alone SDC of the views is up to 40 ps pessimistic on outputs;
-  the suggested keep-out is untried at a top; `rtl` rests on random cycles
-  for part of its compare points, as in release 1.0.
+  110, as in release 1.1. No permitted run can reach any of them: run M22
+  for 23, design review R10 and R18 for the others. The draw of release 1.2
+  holds no mutant of the changed lines.
+- The comparison of the ECO's netlist with release 1.1's RTL needs the masks,
+  and its bad case is a flipped `rpt_valid` driver: the unmasked netlist's
+  search had not ended after 40 minutes (`tools/README.rst`).
+- A `STATUS` read in the same core cycle as an overflow detection (design
+  review R27) and a register-side reset during a `STATUS` write (R26) have no
+  test at that exact cycle. The core reset after an overflow (R23) has none
+  of its own.
+- The spare cells' reach is planned, not checked: no own check gives the
+  largest distance from a standard cell to a group.
+- At F7's commit no own check read the slew section of the flow's final
+  report, so the ECO's one slew miss was first seen by sign-off (run E2). The
+  route check reads it from `c941c5c` on, after F7, and fails on any
+  violator that `tb/pending` does not list.
+- Register groups are not gated (W1 bounds their saving at 47 mW). The
+  stand-alone SDC of the views is up to 40 ps pessimistic on outputs; the
+  suggested keep-out is untried at a top; `rtl` rests on random cycles for
+  982 of 113,128 compare points, as in release 1.0.
 
 ## Using the repository
 
@@ -103,16 +128,22 @@ The test command, which CI runs:
 
 It runs the model's tests, `signoff run --only lock,design,bench,mutants,coverage`,
 the checks of the flow's own scripts on bad inputs, the flow at full size
-from synthesis to GDS with the floorplan and scan check, the release-shape
-check, `signoff run --early` on the placed DEF, the route check (router
-markers, unrouted nets and negative slack that `tb/pending` does not
-list), equivalence with the RTL of the synthesized and of the routed netlist
-(scan held off), and the project's own checks on the routed layout. One make
+from synthesis to GDS with the floorplan and scan check, the ECO of release
+1.2 on that layout with the check of its start, the release-shape check,
+`signoff run --early` on the placed DEF, the route check (router markers,
+unrouted nets and negative slack that `tb/pending` does not list),
+equivalence with the RTL of the synthesized netlist, of the ECO's routed
+netlist with the patched RTL and, masked, with release 1.1's RTL (scan held
+off), and the project's own checks on the ECO's layout. One make
 runs these steps side by side as far as their inputs allow, and
 `runs/ci_time.rst` gives their times.
 
-`make signoff` rebuilds every result from a clean checkout to GDS and runs
-the full `signoff run` and the own checks; it runs outside CI. `make views`
+`make signoff` rebuilds every result from a clean checkout to GDS, release
+1.1's layout and the ECO of release 1.2, and runs the full `signoff run` of
+`signoff/lorikeet_cca_eco.toml` and the own checks; it runs outside CI.
+`make eco` runs the ECO alone (start check, ECO stage, final stage, GDS and
+the paths through the new logic), `make equivalence-eco` the comparison with
+release 1.1's RTL. `make views`
 builds the hand-off views in `build/views/` from the routed database: GDS,
 abstract LEF, Liberty for the slow, typical and fast corners (one session
 each), netlist, DEF, SPEF, a stand-alone SDC for each mode and the list of
