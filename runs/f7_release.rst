@@ -25,7 +25,19 @@ a machine that also ran a CI rehearsal and one equivalence job for the first
 52 changes" (the spare flops). Every own check passed and failed on its bad
 cases, and ``make views`` passed its check on 11 views. The release run:
 
-(the release run's lines follow once it ends)
+56 min, on an otherwise idle machine::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        17 of 17 items passed, 366 s
+    PASS  frozen       7 of 7 items passed, 438 s
+    PASS  gatesim      24 of 24 items passed, 2474 s
+    PASS  drc          3 of 3 items passed, 3282 s
+    PASS  mutants      2 of 2 items passed, 3301 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS lorikeet_cca: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``record`` compared the 17 figures that ``make signoff`` had written into
+``runs/signoff.csv`` and found them equal.
 
 A first ``make signoff`` on ``6dbf707`` had failed ``electrical`` on the slew
 of the ``wside_rst`` net, which the ECO had stretched to the overflow flag

@@ -37,7 +37,8 @@ excepted from the clock tree (`signoff/lorikeet_cca_eco.toml`).
 Run F7, `make signoff` itself on a clean checkout of `a6d605b` with an empty
 `build/`, ended `SIGNOFF PASS` with 29 checks passed (`frozen` among them),
 every own check passing and the gate check passing for 52 of 52 pins.
-`signoff run --release` on the same build is recorded in the same file. The ECO added 650 cells (18 gates and 8 tie
+`signoff run --release` on the same build then ended `SIGNOFF PASS` with 30
+checks passed, the recorded figures compared equal. The ECO added 650 cells (18 gates and 8 tie
 cells of the change, 624 spare cells), removed, resized and moved none, and
 rerouted 142 nets. Every timing and power figure equals release 1.1's within
 0.01 mW and 0.1 ps (`runs/f7_release.rst`). `tb/pending` is empty.
