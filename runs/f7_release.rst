@@ -10,8 +10,7 @@ on it (18 s), and signed off the result against release 1.1's layout as the
 frozen start.
 
 ``make signoff`` took 1 h 31 min, the sign-off command about 76 min of it, on
-a machine that also ran a CI rehearsal and one equivalence job for the first
-20 minutes::
+an otherwise idle machine::
 
     layout_digest: pass, DEF and GDS equal those of eco/start_digest.txt
     ECO: 26 cells of the change, 52 spare groups of 12 cells
