@@ -400,7 +400,7 @@ eco-rtl: $(ECO_DESIGN)
 eco-synth: $(ECO_NETLIST)
 eco-start: $(ECO_DIR)/start.txt
 eco-stage: $(ECO_OUT)/7_function.odb
-eco: $(ECO_OUT)/final.gds $(ECO_OUT)/eco_paths.rpt
+eco: $(ECO_OUT)/final.gds $(ECO_OUT)/eco_paths.rpt $(ECO_DIR)/layout.txt
 flow: eco
 
 $(ECO_DESIGN): $(STAMPS)/ecortl.sha
@@ -450,6 +450,23 @@ $(ECO_OUT)/final.gds: $(STAMPS)/ecogds.sha
 	  --out $@.tmp > $(ECO_OUT)/logs/6_gds.log 2>&1 || { tail -20 $(ECO_OUT)/logs/6_gds.log; exit 1; }
 	mv $@.tmp $@
 	tail -1 $(ECO_OUT)/logs/6_gds.log
+
+# ECO'S LAYOUT
+# The rebuilt layout of release 1.2 must equal run F7's by the digests of its DEF and GDS, so work on the
+# two-chain part can't move the four-chain block. The bad case is the record with the GDS digest changed.
+STAMP_ecolayout := flow/layout_digest.py eco/eco_digest.txt tests/cases/eco_layout $(ECO_OUT)/final.def \
+                   $(ECO_OUT)/final.gds
+
+$(STAMPS)/ecolayout.sha: $(ECO_OUT)/final.gds
+
+$(ECO_DIR)/layout.txt: $(STAMPS)/ecolayout.sha
+	$(PYTHON) flow/layout_digest.py --def $(ECO_OUT)/final.def --gds $(ECO_OUT)/final.gds \
+	  --expect eco/eco_digest.txt | tee $@.tmp
+	$(PYTHON) flow/layout_digest.py --def $(ECO_OUT)/final.def --gds $(ECO_OUT)/final.gds \
+	  --expect tests/cases/eco_layout/other_digest.txt > $(ECO_DIR)/layout_bad.txt; status=$$?; \
+	  tail -1 $(ECO_DIR)/layout_bad.txt; test $$status -eq 1 && grep -q "^layout_digest: fail, the GDS differ" \
+	  $(ECO_DIR)/layout_bad.txt
+	mv $@.tmp $@
 
 # The project's own checks and the hand-off views judge the layout after the ECO.
 FINAL_OUT      := $(ECO_OUT)
