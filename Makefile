@@ -207,6 +207,7 @@ clean:
 
 FORCE:
 
+include flow/two_chain.mk
 include tools/tools.mk
 include tools/unit_sizes.mk
 
