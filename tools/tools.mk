@@ -145,3 +145,15 @@ $(EQUIV_ECO_DIR)/bad.txt: $(LAYOUT_NETLIST) flow/eco_mask.py $(STAMPS)/equivalen
 	  test $$status -eq 1 && grep -q '"verdict":"NOT-EQUIVALENT"' $(EQUIV_ECO_DIR)/bad/report.json
 	grep -o '"why":"[^"]*"' $(EQUIV_ECO_DIR)/bad/report.json > $@
 	cat $@
+
+# SYNTHESIS OF THE TWO-CHAIN PART
+# The block's script, with the derivative's top, lane count and RTL.
+STAMP_twosynth := tools/synth.tcl tools/tools.mk $(FUNC_SDC)
+
+$(TWO_NETLIST): $(PLATFORM_DIR).manifest $(TWO_JSON) $(STAMPS)/twortl.sha $(STAMPS)/twosynth.sha
+	rm -rf $(TWO_SYNTH_DIR)/stages
+	mkdir -p $(TWO_SYNTH_DIR)
+	DESIGN=$(TWO_DESIGN) LANES=$(TWO_LANES) RTL_FILES="$(TWO_RTL_LIST)" SYNTH_DIR=$(TWO_SYNTH_DIR) \
+	  SDC_FILE=$(FUNC_SDC) $(SYNTH_EXE) tools/synth.tcl > $(TWO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -40 $(TWO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-6]|PROOF-001" $(TWO_SYNTH_DIR)/synth.log
