@@ -947,9 +947,9 @@ alone.
   pin channels, where the SRAM registers need the sites. The grid gives
   52 groups, 624 cells and 75.8 um2. The lane bands get two rows of
   groups each, 18.8 um and 14.4 um from their edges, so any point of a band
-  lies within 15 um east-west and 19 um north-south of a group. A register
-  at the far end of a pin channel is up to about 60 um from the nearest
-  group.
+  lies within 15 um east-west and 19 um north-south of a group. The
+  registers at the far end of a pin channel in an outer macro row lie
+  farthest from the groups, as derived below.
 * Every input is tied low through the group's tie cell and every output is
   open. The flop's clock, scan enable, scan input and data pins are tied
   too, so it loads no clock tree, sits on no scan chain and never toggles.
@@ -962,3 +962,41 @@ alone.
   new base layers.
 * The own checks give the SLVT share and the utilisation with and without the
   spare cells.
+
+We bound the reach of each kind of spare cell, the Manhattan distance between
+cell centres from any standard cell to the nearest spare cell of that kind.
+Taps, fillers, decaps, tie cells and macros are not counted. The farthest
+cells stand at the core edge in the pin channels of the south macro row.
+That row is 42.0 um deep and the nearer row of groups lies 18.75 um inside the
+lane band, so the lowest cell centre (y = 1.215 um) is 60.6 um south of the
+grid points (y = 61.83 um). The north row gives 58.5 um, because its band's
+nearer row of groups lies 16.6 um inside. The columns of groups are 30 um
+apart, and a channel such as the one from x = 172.3 um to 189.3 um holds the
+point half way between two of them (x = 181.08 um). That adds 15.0 um
+east-west, so the farthest cell is 75.6 um from a grid point. The
+cells of a group are set on the grid point and then legalised, and together
+they fill 5.4 um of one row, so we allow 5.4 um for the spread of a group.
+The bound is therefore 81 um for every kind. Elsewhere the reach is smaller.
+A cell in a lane band is within 33.8 um of a grid point (15 um east-west and
+at most 18.8 um to the band's edge), and a cell in a channel of the centre
+row is within 51.5 um (15 um and half of the 72.9 um between the rows of
+groups on either side).
+
+The check ``make check-spare-reach`` holds the routed layout to this bound.
+On release 1.2 it gives:
+
+=======  ======  ==========  ============================
+kind     spares  reach (um)  farthest cell, x and y (um)
+=======  ======  ==========  ============================
+INVx2    104     76.4        181.5, 1.2
+NAND2x1  104     75.0        330.8, 1.2
+NOR2x1   104     75.0        330.8, 1.2
+AOI22x1  52      75.8        331.6, 1.2
+OAI22x1  52      75.5        330.3, 1.5
+XOR2x1   52      75.4        331.6, 1.2
+BUFx4f   52      75.6        30.5, 2.0
+SDFHx1   52      76.1        32.1, 1.5
+=======  ======  ==========  ============================
+
+Every farthest cell lies in a south row channel, beside a bank of an input
+buffer or a power unit, and no kind comes within 4.6 um of the bound.

@@ -22,6 +22,9 @@ OWN_DESIGN        ?= design.json
 # Spare cells of an ECO, measured apart in the SLVT share and the utilisation.
 OWN_SPARES        ?= spare_*
 
+# Reach of every spare kind, derived in the specification's Spare cells section.
+OWN_SPARE_REACH_UM ?= 81
+
 # Written by the stages beside their databases.
 $(FLOW_OUT)/1_1_floorplan.def: $(FLOW_OUT)/1_floorplan.odb
 $(FLOW_OUT)/scan_chains.txt: $(FLOW_OUT)/3_place.odb
@@ -37,12 +40,13 @@ STAMP_owninsert := flow/check_insertion.py flow/check_floorplan.py tests/cases/i
 STAMP_ownhold   := flow/sram_hold_report.py flow/check_insertion.py tests/cases/insertion
 STAMP_ownrouted := flow/check_routed.py flow/check_floorplan.py flow/check_utilisation.py flow/settings.tcl \
                    flow/check_scan_shift.py flow/simulation.py tests/cases/floorplan tests/cases/routed
+STAMP_ownspare  := flow/check_spare_reach.py flow/check_floorplan.py flow/checks.mk tests/cases/spare_reach
 
 .PHONY: own-checks check-scan-shift check-reset-x check-vt-share check-utilisation check-insertion \
-        check-sram-hold check-routed
+        check-sram-hold check-routed check-spare-reach
 
 own-checks: check-scan-shift check-reset-x check-vt-share check-utilisation check-insertion check-sram-hold \
-            check-routed
+            check-routed check-spare-reach
 check-scan-shift: $(OWN_DIR)/scan_shift.txt
 check-reset-x: $(OWN_DIR)/reset_x.txt
 check-vt-share: $(OWN_DIR)/vt_share.txt
@@ -50,6 +54,7 @@ check-utilisation: $(OWN_DIR)/utilisation.txt
 check-insertion: $(OWN_DIR)/insertion.txt
 check-sram-hold: $(OWN_DIR)/sram_hold.txt
 check-routed: $(OWN_DIR)/routed.txt
+check-spare-reach: $(OWN_DIR)/spare_reach.txt
 
 # SCAN SHIFT
 # The bad case takes one stage out of chain 5, which must come out one shift early and inverted.
@@ -206,3 +211,28 @@ $(OWN_DIR)/routed.txt: $(OWN_FLOORPLAN_DEF) $(OWN_ROUTED_DEF) $(OWN_NETLIST) $(O
 	{ tail -1 $(OWN_WORK)/routed.log; echo "bad case: $$(tail -1 $(OWN_WORK)/routed_bad.log)"; \
 	  echo "bad chain: $$(grep '^FAIL chain 5' $(OWN_WORK)/routed_bad_chain.log)"; \
 	  echo "bad list: $$(tail -1 $(OWN_WORK)/routed_bad_list.log)"; } > $@
+
+# SPARE REACH
+# The bound is checked in the routed layout, where the legaliser has spread each group. The first bad case
+# has no XOR2x1 in its middle group, which leaves a register 94 um from the nearest one, so it fails only
+# below that. The others have no SDFHx1, or a component line without brackets, and cannot be judged.
+SPARE_REACH = $(PYTHON) flow/check_spare_reach.py --lef-dir $(PLATFORM_DIR)/lef --bound-um $(OWN_SPARE_REACH_UM) \
+  --spares '$(OWN_SPARES)'
+
+$(OWN_DIR)/spare_reach.txt: $(OWN_ROUTED_DEF) $(PLATFORM_DIR).manifest $(STAMPS)/ownspare.sha
+	@test -n "$(OWN_ROUTED_DEF)" || { echo "spare reach: fail, cannot judge, OWN_ROUTED_DEF names no routed DEF"; \
+	  exit 2; }
+	mkdir -p $(OWN_WORK)
+	$(SPARE_REACH) --def $(OWN_ROUTED_DEF) | tee $(OWN_WORK)/spare_reach.log
+	$(SPARE_REACH) --def tests/cases/spare_reach/far_xor.def > $(OWN_WORK)/spare_reach_bad.log; status=$$?; \
+	  tail -1 $(OWN_WORK)/spare_reach_bad.log; test $$status -eq 1 && tail -1 $(OWN_WORK)/spare_reach_bad.log \
+	  | grep -q "^spare reach: fail, 1 of 8 kinds reach beyond .*: XOR2x1 .* at u_core.flag_q_reg$$"
+	$(SPARE_REACH) --def tests/cases/spare_reach/no_flop.def > $(OWN_WORK)/spare_reach_kind.log; status=$$?; \
+	  tail -1 $(OWN_WORK)/spare_reach_kind.log; test $$status -eq 2 && tail -1 $(OWN_WORK)/spare_reach_kind.log \
+	  | grep -q "^spare reach: fail, cannot judge, no spare cell of SDFHx1 "
+	$(SPARE_REACH) --def tests/cases/spare_reach/broken_line.def > $(OWN_WORK)/spare_reach_line.log; status=$$?; \
+	  tail -1 $(OWN_WORK)/spare_reach_line.log; test $$status -eq 2 && tail -1 $(OWN_WORK)/spare_reach_line.log \
+	  | grep -q "^spare reach: fail, cannot judge, line 65 of .* can't be parsed"
+	{ cat $(OWN_WORK)/spare_reach.log; echo "bad case: $$(tail -1 $(OWN_WORK)/spare_reach_bad.log)"; \
+	  echo "bad kind: $$(tail -1 $(OWN_WORK)/spare_reach_kind.log)"; \
+	  echo "bad line: $$(tail -1 $(OWN_WORK)/spare_reach_line.log)"; } > $@
