@@ -12,6 +12,11 @@ def read_settings(path):
     settings = {}
     with open(path) as handle:
         for line in handle:
+            # A derivative's settings source the block's and then override some of them.
+            included = re.match(r"source \[file dirname \[info script\]\]/(\S+)\s*$", line)
+            if included:
+                settings.update(read_settings(os.path.join(os.path.dirname(path), included.group(1))))
+                continue
             match = re.match(r"\s*set\s+(\w+)\s+(.*)", line)
             if not match:
                 continue
@@ -288,7 +293,8 @@ def pin_group(name):
 
 
 # The bands are the logic between the outer macro rows and the centre row, whose macros are centred on
-# the core's middle. Every row is as tall as the tallest macro.
+# the core's middle. Every row is as tall as the tallest macro. With two macro rows there is one band,
+# and lane 0's samples take all of it.
 def pin_spans(design, settings, ram):
     dbu = design["dbu"]
     x_low, _, x_high, _ = [value / dbu for value in design["die"]]
@@ -299,8 +305,11 @@ def pin_spans(design, settings, ram):
     if ram is not None:
         core = core_box(design)
         middle_y = (core[1] + core[3]) / 2
-        spans["lane 0"] = ("west", middle_y + ram / 2, core[3] - ram)
-        spans["lane 1"] = ("west", core[1] + ram, middle_y - ram / 2)
+        if settings.get("macro_rows", "3") == "2":
+            spans["lane 0"] = ("west", core[1] + ram, core[3] - ram)
+        else:
+            spans["lane 0"] = ("west", middle_y + ram / 2, core[3] - ram)
+            spans["lane 1"] = ("west", core[1] + ram, middle_y - ram / 2)
         spans["report"] = ("east", core[1] + ram, core[3] - ram)
     spans["registers"] = ("north", middle_x - quarter, middle_x + quarter)
     spans["core clock"] = ("south", middle_x - clock, middle_x + clock)
