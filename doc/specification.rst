@@ -710,6 +710,10 @@ So the size is about 55,600 cells a lane and 24,300 shared, 132,045 cells
 for the flat netlist at ``LANES`` = 2. The locked limit of 170,000 cells
 holds it.
 
+At ``LANES`` = 1 these shares add up to about 80,000 cells. The two-chain
+part's own synthesis gives 74,542, because the shared decision unit and frame
+scheduler shrink with the lane count (section Two-chain part).
+
 Outline and floorplan
 ---------------------
 
@@ -1000,3 +1004,434 @@ SDFHx1   52      76.1        32.1, 1.5
 
 Every farthest cell lies in a south row channel, beside a bank of an input
 buffer or a power unit, and no kind comes within 4.6 um of the bound.
+
+Two-chain part
+--------------
+
+The two-chain part is the block's RTL at ``LANES`` = 1, made after release
+1.2 as a product of its own. Its one lane serves chains 0 and 1 with the
+block's units, scheduler, latency and report format. It is implemented a
+second time, with its own outline, and signed off on its own against the
+block's targets. The lane takes 1.44 Gsps, one sample per core cycle, and two
+chains with their overlapped frames need 1.28 Gsps, as in each lane of the
+block.
+
+Level and top
+~~~~~~~~~~~~~
+
+The part is the level ``lorikeet_cca_2ch``, with a top module of that name.
+Its sign-off configuration is ``signoff/lorikeet_cca_2ch.toml``, which
+includes the locked limits in ``signoff/lorikeet_cca_2ch.limits.toml``. These
+are the block's clocks, uncertainties, port budgets, IR drop limit of 3% a
+rail, routing layers (signals on M1 to M7, supply on M8 and M9), latency goal
+of 2200 cycles and goal of no lost frame, with a cell limit of 160,000 and a
+power goal of 150 mW.
+
+The RTL is release 1.2's, that is ``rtl/`` with ``eco/rtl.patch``, and
+``two_chain/rtl.patch`` on top. ``make two-rtl`` (``flow/two_chain_rtl.py``)
+applies both to a copy in ``build/2ch/src``. The patch renames the top module
+and takes the default of ``LANES`` from the define ``LORIKEET_LANES``, which
+the part's design description sets to 1. Sign-off's bench, RTL and
+equivalence checks elaborate the top with its default parameters, so the lane
+count must be the top's default.
+
+We rename the top rather than wrap the block's top in a new module. A wrapper
+would prefix every flattened name that the constraints, the crossing bounds
+and the floorplan's queries use (``u_fifo.wgray`` would become
+``u_core.u_fifo.wgray``). Renaming the views after the layout would not serve
+either, because a renamed view no longer matches the netlist and GDS that
+sign-off compares. The hand-off views therefore name the macro
+``lorikeet_cca_2ch``, and both parts can sit in one library.
+
+The four-chain block stays frozen as the ECO of release 1.2 left it. Its RTL,
+scripts and constraints do not change, and make still holds its rebuilt
+layouts to the DEF and GDS digests of run F6 (``eco/start_digest.txt``) and
+run F7 (``eco/eco_digest.txt``). The part's results lie below ``build/2ch``
+with content stamps of their own names, and its targets set the top, lane
+count and RTL list inside their rules. Passing ``RTL_FILES`` or ``DESIGN`` on
+make's command line would rewrite the block's stamps and must be avoided.
+
+Ports and registers
+~~~~~~~~~~~~~~~~~~~
+
+The ports are the block's (interface specification, section Ports), with the
+same names, clocks, modes, budgets and sides, except that ``smp_data`` is
+``[63:0]`` and carries chains 0 and 1. The report keeps its format, and the
+fields of chains 2 and 3 read 0. Every signal pin is on M4 (west and east) or
+M5 (north and south), as in the block.
+
+=====  =======================================================  ====
+side   ports                                                    pins
+=====  =======================================================  ====
+west   ``smp_data[63:0]``, ``smp_valid``, ``clk_smp``,          67
+       ``rst_smp_n``
+east   ``rpt_data[63:0]``, ``rpt_valid``, ``rpt_last``,         67
+       ``rpt_ready``
+north  ``reg_addr[11:0]``, ``reg_wdata[31:0]``,                 81
+       ``reg_rdata[31:0]``, ``reg_req``, ``reg_ack``,
+       ``reg_write``, ``clk_reg``, ``rst_reg_n``
+south  ``clk_core``, ``rst_core_n``, ``scan_en``,               24
+       ``scan_mode``, ``scan_in[9:0]``, ``scan_out[9:0]``
+total                                                           239
+=====  =======================================================  ====
+
+The block has 303 signal pins, 131 of them on the west edge. Only ``ID``
+differs among the registers:
+
+========  ===========  ==============
+register  block        two-chain part
+========  ===========  ==============
+``ID``    0x4C4B_0102  0x4C4B_0101
+========  ===========  ==============
+
+Both read ``REVISION`` 1 in bits 11:8, and a driver tells the parts apart by
+``LANES`` in bits 3:0.
+
+Memories
+~~~~~~~~
+
+The part has one lane's memories and the shared reference table, 24 macros.
+Every macro clock pin is behind its own gate, as in release 1.1, which makes
+28 gates. The areas are those of the macros' LEF outlines (702.24 um2 for a
+256x64, 280.90 um2 for the 128x64, 234.08 um2 for a 64x64 and 102.14 um2 for
+the 32x46).
+
+=====================  ========================  ======  =====  ==========
+array                  shape                     macros  gates  area (um2)
+=====================  ========================  ======  =====  ==========
+input buffer           ``fakeram_256x64``        6       6      4,213.4
+FFT delay 512          ``fakeram_256x64``        1       1      702.2
+FFT delay 256          ``fakeregfile_128x64``    1       2      280.9
+FFT delays 128 and 64  ``fakeregfile_64x64``     2       4      468.2
+FFT delay 32           ``fakeregfile_32x46``     1       2      102.1
+bin state              ``fakeram_256x64``        8       8      5,617.9
+correlator even bins   ``fakeram_256x64``        1       1      702.2
+reference table        ``fakeram_256x64``        4       4      2,809.0
+total                                            24      28     14,896.0
+=====================  ========================  ======  =====  ==========
+
+Size by unit
+~~~~~~~~~~~~
+
+The first synthesis of the part (``make two-synth``, ``build/2ch/synth``)
+gives 74,542 standard cells of 12,417.1 um2 before the scan swap, 23,348
+flops and the 28 clock gates, with an SLVT share of 20.9%.
+``make two-unit-sizes`` synthesizes the same RTL with each unit kept whole,
+as the block's table in section Size does, and writes the table below
+(``build/2ch/unit_sizes/unit_sizes.rst``, on the RTL of ``bf44217``). Keeping
+the units whole costs 2,275 cells (3.1%). It adds 2,521 inverters at the
+units' borders, saves 246 other cells, and leaves the flops and the area as
+they are.
+
+==================  ======  =======  ======  =========  ==========  ======
+unit                places  cells    flops   inverters  area (um2)  macros
+==================  ======  =======  ======  =========  ==========  ======
+sample_fifo         1       2166     686     631        332         0
+input_buffer        1       2422     1121    781        427         6
+fft                 1       23240    3265    5686       3057        5
+power_unit          1       9823     3000    2061       1599        8
+correlator          1       18037    4867    2639       2981        1
+frame_sched         1       915      272     269        131         0
+ref_table           1       2018     779     633        328         4
+decision            1       12723    6452    1771       2488        0
+report_fifo         1       2828     2262    175        713         0
+reg_bridge          1       504      166     169        75          0
+reg_block           1       2101     472     587        282         0
+reset_sync          3       18       6       3          3           0
+top level           1       22       0       7          2           0
+
+a lane                      55688    12939   11798      8396        20
+shared                      21129    10409   3614       4021        4
+total                       76817    23348   15412      12417       24
+==================  ======  =======  ======  =========  ==========  ======
+
+Against the block:
+
+=================  ===============  ===============
+part               block            two-chain part
+=================  ===============  ===============
+a lane             55,634 cells     55,688 cells
+shared             24,334 cells     21,129 cells
+units kept whole   135,603 cells    76,817 cells
+flat               132,045 cells    74,542 cells
+flops, flat        36,399           23,348
+=================  ===============  ===============
+
+A lane is the block's lane within 0.1%. The block's figures come from
+``7539b5b``, before release 1.2, whose change adds a few gates to
+``reg_block`` and ``sample_fifo``. The shared units lose 3,205 cells:
+
+* The decision unit adds the results of two chains instead of four, which
+  takes 3,129 cells and 202 flops off it. Its rings of score sums and of
+  ``SA`` sums are kept for each parity whatever the chain count, so most of
+  its flops stay.
+* The frame scheduler's write-data register holds one lane's 64 bits, which
+  takes 64 flops and 113 cells off it.
+
+The block's lane and shared figures put a part at one lane at about 80,000
+cells, which the locked limit of 160,000 doubles. The flat netlist has 74,542.
+
+Outline
+~~~~~~~
+
+The outline follows the block's rule. The floorplan script takes the cell
+area of the netlist as synthesised, before it swaps the flops, and the
+utilisation check reads the floorplan before the swap, so the block's 55.6%
+and the part's 56% are measured alike.
+
+=========================================  ===============
+item                                       value
+=========================================  ===============
+standard cells, as synthesised             12,417.1 um2
+macros                                     14,896.0 um2
+cells and macros                           27,313.1 um2
+core at 56%                                48,773 um2
+core at 1.5:1                              270.5 x 180.3 um
+=========================================  ===============
+
+The width is taken in whole sites and the height in a row count four above a
+multiple of eight, so that the macros' M4 pins at the top and bottom edges
+lie on tracks:
+
+=====================  ====================  =========================
+item                   size                  note
+=====================  ====================  =========================
+core                   270.486 x 180.360 um  5009 sites, 668 rows
+die                    272.646 x 182.520 um  1.49:1, east-west
+utilisation            56.0%                 as synthesised
+utilisation            59.5%                 after the scan swap
+core margin            1.08 um               four rows
+=====================  ====================  =========================
+
+The swap replaces every ``DFFHQN`` flop by the ``SDFH`` of the same drive
+and threshold, which is 0.270 um wider (``DFFHQNx1`` 1.080 um, ``SDFHx1``
+1.350 um), so the 23,348 flops add 1,702.1 um2. The die takes 49,763 um2,
+57% of the block's 87,970 um2. Each row needs about 250 um at 11 um channels
+against a core width of 270.5 um, so the outline did not have to move towards
+1.6:1.
+
+Floorplan
+~~~~~~~~~
+
+Two macro rows run east-west along the north and south core edges, and the
+standard cells fill the band between them, from y = 43.08 um to 139.44 um.
+Macros stand in facing pairs, the west one mirrored (MY) and the east one in
+R0, around a pin channel, so the address, data and enable registers of both
+macros of a pair share the channel, as in the block. The script starts the
+channels at 11 um and gives each row's spare length to them, keeping 1 um
+between pairs, which makes the north channels 13.498 um and the south ones
+13.878 um. Each macro's M4 pins lie on tracks. With R0 and MY a south macro
+flush with the core edge has its pins half a track off, so the south row
+stands 0.024 um above the edge.
+
+=====  ====================================================================
+row    pairs, west to east
+=====  ====================================================================
+north  input buffer banks 0, 1 and 2 (chain 0 facing chain 1), FFT delays
+       256 and 128 (register files), bin-state banks 0 and 1 (chain 0
+       facing chain 1)
+south  FFT delays 64 and 32 (register files), FFT delay 512 facing bin
+       state chain 0 bank 2, chain 1 bank 2 facing chain 0 bank 3, chain 1
+       bank 3 facing the correlator's even bins, reference banks 0 and 1,
+       reference banks 2 and 3
+=====  ====================================================================
+
+The places follow the data flow, which runs west to east through the band:
+the sample FIFO at the west edge beside the sample pins, the input buffer's
+logic, the FFT, the correlator and the power unit, and the decision unit and
+report FIFO at the east edge beside the report pins.
+
+* The input buffer's six banks take the north row's west end, above the
+  sample FIFO and the scheduler.
+* The FFT's memories lie on both sides of the band's west half, where its
+  logic is: the register files of stages 2 and 3 in the north row just east
+  of the input buffer, and the SRAM of stage 1 with the register files of
+  stages 4 and 5 at the south row's west end.
+* The bins of a frame visit the bin-state banks in turn (bank ``q mod 4``),
+  so banks 0 and 1 of both chains go to the north row and banks 2 and 3 to
+  the south row, and the power unit reaches both halves alike.
+* The correlator's even-bin bank and the reference table take the south
+  row's east half. The table now feeds one correlator.
+
+We tried the south row flipped (R180 and MX), as the block has it. The first
+global route's overflow fell by half, but placement ended 28 ps worse, so
+the plan keeps R0 and MY. In R0 the south macros' read-data pins face the
+die edge, and the reference table's read nets cross two macros on M6. The
+router clears this without overflow.
+
+Signal pins lie in the spans of the block's rules, from the part's own table
+(``flow/two_chain/pins.tsv``, generated by ``flow/two_chain/pin_table.py``):
+samples on the west edge and the report on the east edge, both within the
+band, the register port in the middle half of the north edge, and
+``clk_core``, ``rst_core_n`` and the scan ports on the south edge, with
+``clk_core`` and ``rst_core_n`` within 10 um of its centre. That span falls
+on a south macro, so these pins lie under the macro row and their nets leave
+on M5. Every channel row piece gets a tap, as in the block (design review,
+R6).
+
+Power grid
+~~~~~~~~~~
+
+The grid is the block's, with rails on M1 and M2, straps on M5 to M8, and M9
+straps of 1.6 um as the supply pins, 10.8 um apart for each net. M5 straps
+at 1.08 um join the macros' M4 bars. On the part's core the M9 straps fall
+at the block's positions from the west edge, which gives 25 VDD straps
+(x = 8.48 + 10.8k um) and 25 VSS straps (x = 3.08 + 10.8k um), k = 0 to 24,
+each about 180.4 um long, against the block's 33 and 34.
+
+The power is about 146 mW (see Power estimate), 208 mA at 0.7 V against
+about 340 mA in the block. Sign-off adds the assumed power of each macro,
+1.2 mW for a 256x64 and 0.6 mW for a smaller one, 26.4 mW for the part's 24,
+and takes every M9 strap as an ideal source. The drop therefore comes from
+the grid below M9, which is the block's, and follows the local power density
+rather than the length of the straps. The mean density is 2.80 mW per
+1,000 um2 of core against 2.75 in the block. The assumed power is densest in
+the small register files (0.6 mW on the 102.1 um2 of the 32x46 is 5.9 mW per
+1,000 um2), and the block's worst drop lay at its 32x46 memories. We
+therefore expect the worst drop at the FFT's delay 32 again and near the
+block's 1.77% on VDD and 1.72% on VSS, within the limit of 3%.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as in the block. ``clk_core`` runs from its south pin to
+two root buffers at the die centre, one for the registers and one for the
+macros. The registers' root has the block's three delay stages, which buy the
+macros their clock lead. The macros' tree has a buffer for each half of a
+macro row, and each of the 28 gates sits in its pin channel at its macro's
+clock pin.
+
+With two macro rows the macros' tree has four row halves over 12 pin channels,
+against six over 22 in the block. Each row half drives six to eight gates,
+against up to 18. By the planned places every row half lies more than 100 um
+from the root, the south row's east half only just, so each is planned with a
+repeater half way, where the block's centre row had none. The clock tree stage
+reports the row halves and their repeaters.
+
+Both checks of the block hold unchanged. The insertion delay is at most
+380 ps at every register and macro clock pin, through the gates. The SRAM
+clock lead is at least 45 ps at the fast corner from each macro clock pin,
+behind its gate, to the mean clock of the registers that feed the macro
+(design review, R5).
+
+We estimate the largest ``clk_core`` insertion at the slow corner below the
+block's 350.5 ps (run F5), at about 320 to 350 ps. The trunk from the south
+pin to the root is 94.5 um against 121.5 um, the farthest register lies 235 um
+from the root against 303 um (Manhattan), and the registers' tree has 22,666
+sinks against 35,141, which may take one of its buffer levels away. That level
+would also come off the lead, which was 50.6 to 72.8 ps at the fast corner in
+the block (F5). The lighter row halves give some of it back. If the least lead
+falls below 45 ps, a fourth delay stage at the registers' root adds it, as the
+third did in the block (about +6 ps of lead at the fast corner and +12 ps of
+insertion at the slow one, run record C1). The clock tree stage prints the
+lead at the slow corner, where the plan is 75 ps.
+
+Scan chains
+~~~~~~~~~~~
+
+The part keeps ten chains, each within one clock domain: eight over the core
+flops, one over the sample flops and one over the register flops. Every flop
+of the synthesis is on a chain. The counts below are those of the synthesised
+netlist by the clock port behind each flop.
+
+======  ============  ==============  ===================================
+chain   clock         flops           pins
+======  ============  ==============  ===================================
+0 to 7  ``clk_core``  2,833 or 2,834  ``scan_in[7:0]``, ``scan_out[7:0]``
+8       ``clk_smp``   599             ``scan_in[8]``, ``scan_out[8]``
+9       ``clk_reg``   83              ``scan_in[9]``, ``scan_out[9]``
+all                   23,348
+======  ============  ==============  ===================================
+
+The core flops are 22,666. The sample domain has 599, against 1,175 in the
+block, because the sample FIFO's eight entries and its input register hold
+64 bits rather than 128. At 100 MHz the longest chain shifts in 28.3 us,
+against 43.9 us in the block.
+
+Spare cells
+~~~~~~~~~~~
+
+The part carries release 1.2's spare groups (section Spare cells of the ECO),
+with the same mix and the same grid of 30 um by 24.3 um from the core's lower
+left corner, and no grid point within 8 um of a macro. Each flop's clock,
+scan and data pins are tied, so the scan stitch, the clock tree and the
+insertion and scan checks leave the spare flops out wherever the flow places
+them.
+
+On the part's core the grid has 9 columns (15 to 255 um from the core's west
+edge) and 7 rows (12.15 to 157.95 um from its south edge). Three rows lie in
+the band, 18.75, 43.05 and 67.35 um above its south edge. The next row up
+falls 4.7 um below the north macros and is dropped, and the rows over the
+macro rows are dropped too, except for two points that lie clear of every
+macro: one in the notch above the register files of FFT delays 64 and 32 at
+the south row's west end, and one in the notch below the register files of
+delays 256 and 128 in the north row. The first layout has 29 groups, 348
+cells, against 52 groups in the block.
+
+The reach is longer than the block's at the north row. The highest row of
+groups in the band lies 70.6 um below the highest cell centre in a north
+channel (y = 110.43 um against 181.03 um), so the farthest cell, in a north
+channel half way between two columns, is within 70.6 + 15.0 + 5.4 = 91 um of
+a spare of every kind. The south row gives 81 um, as in the block. The part's
+spare-reach check holds the layout to 91 um. The first layout reaches
+85.5 um at most (AOI22x1), at an input buffer register in a north channel.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The estimate takes release 1.1's power by unit in the sustained workload (run
+F5) and keeps what one lane still has. Lane 0's figure includes its macros'
+Liberty power.
+
+=============================================  ========  ====================
+unit                                           mW        source
+=============================================  ========  ====================
+one lane                                       71.9      F5, lane 0
+reference table                                4.6       F5
+decision unit                                  19.0      F5
+report FIFO                                    7.9       F5
+sample FIFO, scheduler, register bridge and    3.1       F5, the rest of its
+register block                                           total
+shared clock tree                              12.7      F5
+24 macros, assumed by sign-off                 26.4      20 x 1.2 + 4 x 0.6
+total                                          145.6
+=============================================  ========  ====================
+
+The goal is at most 150 mW, so the estimate leaves 4.4 mW. It leans to the
+safe side. The reference table and the report FIFO keep their accesses, since
+one read serves the lane and one report is made for each frame set. The
+decision unit's rings keep their size and toggles. The shared clock tree,
+however, has 35% fewer sinks, the sample FIFO half its width, and the larger
+of the block's two lanes is taken. The release run measures the power.
+
+Timing at one lane
+~~~~~~~~~~~~~~~~~~
+
+A lane's paths are the block's, with the same stage budget of 520 ps and
+500 ps between distant registers (design review, R11). What changes:
+
+* The reference table feeds one lane. Its read words ``ref_k`` and
+  ``ref_km1`` load one correlator instead of two, so their fan-out halves, and
+  the table sits beside that correlator at the south row's east end.
+* The decision unit combines two chains. The sums over chains of ``S[j][r]``
+  and ``SA[j]`` take two terms instead of four, and the energy flags come
+  from two chains.
+* The sample FIFO is 64 bits wide, so 64 data bits cross from ``clk_smp`` to
+  ``clk_core`` and one input buffer takes them.
+* The scheduler's FFT controls and lane 0's ``bin_valid`` and ``bin_q``
+  drive one lane. Synthesis flags one net into the data and enable pins of
+  112 registers, against 224 in the block, and leaves its buffers to the
+  layout.
+* The die is smaller and has one band, so paths run along the band rather
+  than between bands. ``overflow_clear`` of release 1.2, which runs without
+  a register from the bridge's access registers to the sample FIFO's
+  overflow flag, is synthesized from the RTL here and placed with the rest.
+  In the block it had 290 ps of setup slack over about 110 um (run E2).
+* The synthesis estimates the layout's worst path at 12 ps over the core
+  period (1.8%), from the report FIFO's ``rpt_valid`` register to its port,
+  where the block's synthesis kept 3 ps. The block's layout met that output
+  with 117.0 ps (F5), with the report FIFO beside the report pins as here.
+
+The port budgets count from the mean clock arrival at the port registers as
+in the block, so a shorter tree moves the views' reference arrivals and not
+the budgets.
