@@ -26,3 +26,27 @@ $(UNIT_SIZES_DIR)/unit_sizes.rst: $(PLATFORM_DIR).manifest $(STAMPS)/rtl.sha $(S
 	  test $$status -eq 1 && grep -q '^unit_table: module fft\$$1 is not placed' $(UNIT_SIZES_DIR)/bad.log
 	$(UNIT_TABLE) $(UNIT_SIZES_DIR)/cell_usage.txt $@.tmp
 	mv $@.tmp $@
+
+# UNIT SIZES OF THE TWO-CHAIN PART
+# The same synthesis and table at one lane, on the derivative's RTL. Its stamp and results have names of their
+# own, so neither target reruns the other.
+TWO_UNIT_SIZES_DIR := $(TWO_DIR)/unit_sizes
+TWO_UNIT_TABLE      = DESIGN=$(TWO_DESIGN) LANES=$(TWO_LANES) LANE_UNITS="$(LANE_UNITS)" \
+  SHARED_UNITS="$(SHARED_UNITS)" tclsh tools/unit_table.tcl
+
+STAMP_twounitsizes := tools/unit_sizes.tcl tools/unit_table.tcl tools/unit_sizes.mk $(FUNC_SDC)
+
+.PHONY: two-unit-sizes
+two-unit-sizes: $(TWO_UNIT_SIZES_DIR)/unit_sizes.rst
+
+$(TWO_UNIT_SIZES_DIR)/unit_sizes.rst: $(PLATFORM_DIR).manifest $(TWO_JSON) $(STAMPS)/twortl.sha \
+                                      $(STAMPS)/twounitsizes.sha
+	rm -rf $(TWO_UNIT_SIZES_DIR)
+	mkdir -p $(TWO_UNIT_SIZES_DIR)
+	DESIGN=$(TWO_DESIGN) LANES=$(TWO_LANES) UNIT_SIZES_DIR=$(TWO_UNIT_SIZES_DIR) \
+	  UNITS="$(LANE_UNITS) $(SHARED_UNITS)" RTL_FILES="$(TWO_RTL_LIST)" SDC_FILE=$(FUNC_SDC) \
+	  $(SYNTH_EXE) tools/unit_sizes.tcl > $(TWO_UNIT_SIZES_DIR)/synth.log 2>&1 \
+	  || { tail -40 $(TWO_UNIT_SIZES_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[02]" $(TWO_UNIT_SIZES_DIR)/synth.log
+	$(TWO_UNIT_TABLE) $(TWO_UNIT_SIZES_DIR)/cell_usage.txt $@.tmp
+	mv $@.tmp $@
