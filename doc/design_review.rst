@@ -382,3 +382,149 @@ specification.
        cell overlaps, by name and place. Sign-off's ``frozen`` check reports
        cells resized, and the run record gives the figure.
      - ECO stage report and sign-off's ``frozen`` figures
+
+Two-chain part
+--------------
+
+The plan for the two-chain part (``LANES`` = 1) had two reviews. The first,
+of the plan before the specification's section was written, found T1 to T4.
+The second reviewer was given only the requirements and the specification
+with its section Two-chain part, and found T5 to T15. Runs are named as in
+``runs/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The macro rows counted the 20 SRAMs only, at 50.4 um a pair. With the
+       four register files the south row needs about 305 um against a
+       272 um core.
+     - serious
+     - 11 um pin channels as in the block's centre row, one register-file
+       pair in each row, about 250 um a row. The script widens the channels
+       into the spare length (13.5 and 13.9 um).
+     - Floorplan check of the part and its first placement (no overflow),
+       run P3
+   * - T2
+     - With release 1.2's patch already in ``rtl/``, the forward patch stops
+       ``make eco`` and release 1.1's rebuild synthesises release 1.2 and
+       fails its digest.
+     - serious
+     - ``rtl/`` and the block's scripts stay. The part's RTL is the patched
+       copy with ``two_chain/rtl.patch`` on top, its scripts live in
+       ``flow/two_chain``, and F7's DEF and GDS digests are held like F6's.
+     - ``make eco`` (start and layout digests, each with a bad case)
+   * - T3
+     - A define alone does not make the bench pass at one lane: the expected
+       reports are four-chain facts and the bench's ``ID`` has ``LANES`` 2.
+       Every case-driven run fails.
+     - serious
+     - The case generator writes a two-chain set from the model at
+       ``lanes=1``, and the define picks that folder, the top and ``ID``'s
+       ``LANES`` field.
+     - All twelve bench runs at both levels
+   * - T4
+     - Spare cells placed before the scan stitch stop it, because the
+       stitcher traces every scan flop's clock to a port and a spare flop's
+       clock is tied.
+     - serious
+     - The part's spare groups go in on the routed database, after the
+       stitch and the clock tree. The scan and insertion checks leave them
+       out by name.
+     - Scan shift and insertion checks of the part (each with a spare bad
+       case)
+   * - T5
+     - The block's bench instantiates ``lorikeet_cca`` with 128 sample bits
+       and cannot elaborate on the part, so the part has no sustained
+       workload for its latency, lost-frame and power goals, and no
+       release-shape check.
+     - serious
+     - As T3, with the dut chosen by the define. The two-chain workload
+       prints both figures, and the release-shape check reads the part's
+       netlist, DEF and GDS.
+     - ``test=workload`` of the part; ``make two-check-release``
+   * - T6
+     - At one lane ``[$clog2(LANES)-1:0]`` is ``[-1:0]``, two bits wide, and
+       the report reads chain results 2 and 3, which do not exist. An
+       out-of-range read is X in simulation and free in synthesis.
+     - serious
+     - Every ``LANES``-dependent width and index was read at ``LANES`` = 1
+       (run record B3). The bench checks that the fields of chains 2 and 3
+       are 0 in every report, on the RTL and, in sign-off, on both
+       netlists.
+     - Bench runs of the part; sign-off ``gatesim``
+   * - T7
+     - A second signed-off product seems to conflict with one design at
+       full size.
+     - serious
+     - No change. The requirements accept ``LANES`` = 1 as a two-chain part,
+       and the part is that accepted size of the same RTL, implemented as a
+       level of its own. It is no reduced stand-in of the block.
+     - Text only
+   * - T8
+     - The register files of FFT stages 2 and 3 lie at x = 143.8 to
+       174.6 um, east of the core centre, not in the band's west half as the
+       plan said. The hop from stage 3 to stage 4 is about 250 um.
+     - minor
+     - The specification gives the true places. The first layout met setup
+       with these hops (+17.0 ps at SS). Moving the pair to the north row's
+       west end stays open for a later floorplan.
+     - Run P3 (timing of the routed part)
+   * - T9
+     - The highest cell centre is at y = 181.305 um, not 181.03 um, so a
+       legal layout can reach 91.3 um and fail a 91 um spare-reach bound.
+     - minor
+     - The bound is 92 um, derived from the highest row's centre.
+     - Spare-reach check of the part
+   * - T10
+     - The farthest register from the root was given as 235 um (at most
+       225.4 um), and the mean power density as 2.80 mW per 1,000 um2
+       (2.98 from the plan's own 145.6 mW).
+     - minor
+     - Both figures corrected. The IR-drop estimate stays below 3%.
+     - Text only; sign-off ``ir`` of the part
+   * - T11
+     - The part's locked limits leave out the insertion cap, the SLVT share,
+       the shift mode and the outline, and its cell limit of 160,000 is above
+       what sign-off fits in one level.
+     - minor
+     - No change to the locked file. The insertion cap and SLVT share are
+       the project's own checks, the shift mode is in the shared sign-off
+       configuration, and the outline has a goal in the part's
+       configuration. The first synthesis has 74,542 cells.
+     - Own checks of the part; sign-off ``size``
+   * - T12
+     - A tool that reads the part's RTL without the define could elaborate
+       it at four chains.
+     - minor
+     - No change needed: the renamed top falls back to 1 when the define is
+       missing, and the specification says so.
+     - Text only
+   * - T13
+     - ``make two-synth DESIGN=lorikeet_cca_2ch`` would rewrite the block's
+       content stamps.
+     - minor
+     - The Makefile stops when ``DESIGN``, ``RTL_FILES`` or ``LANES`` comes
+       from the command line.
+     - ``make DESIGN=x two-rtl`` stops
+   * - T14
+     - ``PRE_THRESH`` compares a sum over two chains at one lane, so a
+       driver that reuses the block's value is half as sensitive.
+     - minor
+     - The interface specification says that the sum runs over
+       ``2 * LANES`` chains and that a driver scales the threshold by
+       ``LANES`` from ``ID``.
+     - Text only
+   * - T15
+     - The 56% starting utilisation is measured before the scan swap, so
+       placement starts at 59.5%.
+     - minor
+     - No change. The part measures as the block does, and the
+       specification gives both figures.
+     - Utilisation check of the part

@@ -107,7 +107,11 @@ bits       field
 
 Flags and metrics come from the newest good result of every chain, as the
 specification's decision unit describes. With ``LANES`` = 1, chains 2 and 3
-are absent and their bits are 0.
+are absent and their bits are 0. The sums run over the ``2 * LANES``
+chains present, and ``PRE_THRESH`` is compared with the best score sum, so
+at ``LANES`` = 1 a threshold gives each chain the sensitivity that twice that
+threshold gives it at ``LANES`` = 2. A driver scales ``PRE_THRESH`` by the
+``LANES`` field of ``ID``.
 
 Register handshake
 ------------------

@@ -1031,9 +1031,10 @@ The RTL is release 1.2's, that is ``rtl/`` with ``eco/rtl.patch``, and
 ``two_chain/rtl.patch`` on top. ``make two-rtl`` (``flow/two_chain_rtl.py``)
 applies both to a copy in ``build/2ch/src``. The patch renames the top module
 and takes the default of ``LANES`` from the define ``LORIKEET_LANES``, which
-the part's design description sets to 1. Sign-off's bench, RTL and
-equivalence checks elaborate the top with its default parameters, so the lane
-count must be the top's default.
+the part's design description sets to 1. Where the define is missing, the
+renamed top falls back to 1, so no tool can elaborate the part at four
+chains. Sign-off's bench, RTL and equivalence checks elaborate the top with
+its default parameters, so the lane count must be the top's default.
 
 We rename the top rather than wrap the block's top in a new module. A wrapper
 would prefix every flattened name that the constraints, the crossing bounds
@@ -1075,8 +1076,8 @@ south  ``clk_core``, ``rst_core_n``, ``scan_en``,               24
 total                                                           239
 =====  =======================================================  ====
 
-The block has 303 signal pins, 131 of them on the west edge. Only ``ID``
-differs among the registers:
+The block has 303 signal pins, 131 of them on the west edge. The registers
+are the block's, and only ``ID`` reads a different value:
 
 ========  ===========  ==============
 register  block        two-chain part
@@ -1085,7 +1086,10 @@ register  block        two-chain part
 ========  ===========  ==============
 
 Both read ``REVISION`` 1 in bits 11:8, and a driver tells the parts apart by
-``LANES`` in bits 3:0.
+``LANES`` in bits 3:0. Note that ``PRE_THRESH`` is compared with a score sum
+over the chains, two of them here, so a driver that wants the block's
+sensitivity for each chain writes half the block's value (design review,
+T14).
 
 Memories
 ~~~~~~~~
@@ -1243,10 +1247,13 @@ report FIFO at the east edge beside the report pins.
 
 * The input buffer's six banks take the north row's west end, above the
   sample FIFO and the scheduler.
-* The FFT's memories lie on both sides of the band's west half, where its
-  logic is: the register files of stages 2 and 3 in the north row just east
-  of the input buffer, and the SRAM of stage 1 with the register files of
-  stages 4 and 5 at the south row's west end.
+* The SRAM of FFT stage 1 and the register files of stages 4 and 5 take
+  the south row's west end, below the FFT's logic. The register files of
+  stages 2 and 3 stand in the north row just east of the input buffer, at
+  x = 143.8 to 174.6 um, east of the core centre, so the hops from stage 1 to
+  stage 2 and from stage 3 to stage 4 cross the band (about 250 um for the
+  second). The first layout met setup with them. A pair at the north row's
+  west end would shorten both hops (design review, T8).
 * The bins of a frame visit the bin-state banks in turn (bank ``q mod 4``),
   so banks 0 and 1 of both chains go to the north row and banks 2 and 3 to
   the south row, and the power unit reaches both halves alike.
@@ -1284,8 +1291,8 @@ about 340 mA in the block. Sign-off adds the assumed power of each macro,
 1.2 mW for a 256x64 and 0.6 mW for a smaller one, 26.4 mW for the part's 24,
 and takes every M9 strap as an ideal source. The drop therefore comes from
 the grid below M9, which is the block's, and follows the local power density
-rather than the length of the straps. The mean density is 2.80 mW per
-1,000 um2 of core against 2.75 in the block. The assumed power is densest in
+rather than the length of the straps. The mean density is 2.98 mW per
+1,000 um2 of core against 2.75 in the block, about 8% more. The assumed power is densest in
 the small register files (0.6 mW on the 102.1 um2 of the 32x46 is 5.9 mW per
 1,000 um2), and the block's worst drop lay at its 32x46 memories. We
 therefore expect the worst drop at the FFT's delay 32 again and near the
@@ -1316,8 +1323,8 @@ behind its gate, to the mean clock of the registers that feed the macro
 
 We estimate the largest ``clk_core`` insertion at the slow corner below the
 block's 350.5 ps (run F5), at about 320 to 350 ps. The trunk from the south
-pin to the root is 94.5 um against 121.5 um, the farthest register lies 235 um
-from the root against 303 um (Manhattan), and the registers' tree has 22,666
+pin to the root is 94.5 um against 121.5 um, no register lies more than
+225 um from the root, against 303 um (Manhattan), and the registers' tree has 22,666
 sinks against 35,141, which may take one of its buffer levels away. That level
 would also come off the lead, which was 50.6 to 72.8 ps at the fast corner in
 the block (F5). The lighter row halves give some of it back. If the least lead
@@ -1369,11 +1376,11 @@ delays 256 and 128 in the north row. The first layout has 29 groups, 348
 cells, against 52 groups in the block.
 
 The reach is longer than the block's at the north row. The highest row of
-groups in the band lies 70.6 um below the highest cell centre in a north
-channel (y = 110.43 um against 181.03 um), so the farthest cell, in a north
-channel half way between two columns, is within 70.6 + 15.0 + 5.4 = 91 um of
+groups in the band lies 70.9 um below the centre of the highest cell row
+(y = 110.43 um against 181.305 um), so the farthest cell, in a north
+channel half way between two columns, is within 70.9 + 15.0 + 5.4 = 91.3 um of
 a spare of every kind. The south row gives 81 um, as in the block. The part's
-spare-reach check holds the layout to 91 um. The first layout reaches
+spare-reach check holds the layout to 92 um. The first layout reaches
 85.5 um at most (AOI22x1), at an input buffer register in a north channel.
 
 Power estimate
