@@ -44,6 +44,11 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 RELEASE_DEFS := $(FLOW_OUT)/final.def $(ECO_OUT)/final.def
 RELEASE_GDS  := $(FLOW_OUT)/final.gds $(ECO_OUT)/final.gds
 
+# The block's content stamps and rules take these from the files. The two-chain part sets its own inside its
+# rules, so a value given on the command line would rewrite the block's stamps.
+$(foreach name,DESIGN RTL_FILES LANES,$(if $(filter command line,$(origin $(name))),\
+  $(error $(name) may not be set on the command line; the two-chain part has targets of its own)))
+
 SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -c
 
@@ -135,7 +140,9 @@ flow: synth timing
 SIGNOFF      := signoff
 SIGNOFF_CFG  := signoff/$(DESIGN)_eco.toml
 CI_STEPS     := model-tests signoff-function test-checks flow picture check-release signoff-early check-route \
-                equivalence equivalence-layout equivalence-eco own-checks
+                equivalence equivalence-layout equivalence-eco own-checks \
+                two-signoff-function two-flow two-signoff-early two-check-route two-check-release \
+                two-equivalence-layout two-own-checks
 
 # The steps run side by side as far as their inputs allow. Every step's thread count is fixed, so that the
 # steps that overlap fill the 15 cores of the CI machine: 8 for the layout stages (about 5 busy), 4 for
@@ -166,6 +173,25 @@ signoff: eco eco-synth equivalence-eco check-floorplan check-route check-release
 
 signoff-early: place
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(EARLY_CORES) --early $(FLOW_OUT)/3_place.def --out $(BUILD)/signoff/early
+
+# The two-chain part, a level of its own: the same groups on its RTL and placed layout, and its whole
+# sign-off after the block's, never beside it.
+TWO_SIGNOFF_CFG := signoff/lorikeet_cca_2ch.toml
+
+.PHONY: two-signoff-function two-signoff-early two-signoff two-flow
+
+two-signoff-function: two-rtl
+	$(SIGNOFF) run $(TWO_SIGNOFF_CFG) -j $(FUNCTION_CORES) --only lock,design,bench,mutants,coverage \
+	  --out $(BUILD)/signoff/function_2ch
+
+two-signoff-early: two-place
+	$(SIGNOFF) run $(TWO_SIGNOFF_CFG) -j $(EARLY_CORES) --early $(TWO_OUT)/3_place.def --out $(BUILD)/signoff/early_2ch
+
+two-signoff: two-gds two-check-floorplan two-check-route two-check-release two-equivalence-layout two-own-checks
+	$(SIGNOFF) run $(TWO_SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --record
+	$(MAKE) --no-print-directory two-check-gates
+
+two-flow: two-gds two-check-floorplan
 
 # CLOCK GATES
 # Every macro clock pin of sign-off's workload must take no more edges than its enable allows. It reads the
@@ -208,6 +234,7 @@ clean:
 FORCE:
 
 include flow/two_chain.mk
+include flow/two_chain_checks.mk
 include tools/tools.mk
 include tools/unit_sizes.mk
 
