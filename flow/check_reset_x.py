@@ -42,6 +42,8 @@ def main():
     parser.add_argument("--bench", required=True)
     parser.add_argument("--simulator", required=True, help="hook that runs a bench in the four-state simulator")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="macro for the bench and RTL, such as the one that picks a derivative's top")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds")
     args = parser.parse_args()
@@ -65,7 +67,7 @@ def main():
             subject = f"RTL of {args.rtl}"
         plusargs = [f"+{PLUSARG[name]}={value}" for name, value in sorted(lengths.items())]
         output = simulation.simulate(args.simulator, files + [args.bench], "reset_x_tb", args.threads, plusargs,
-                                     args.timeout, args.work, "reset_x")
+                                     args.timeout, args.work, "reset_x", args.define)
     except (simulation.CannotRun, OSError, KeyError, ValueError) as error:
         simulation.stop(CHECK, str(error))
 

@@ -83,6 +83,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--scan-prefix", default="SDFH", help="masters of the scan flops")
     parser.add_argument("--spares", help="names of spare flops, which must be tied and on no chain")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="macro for the bench, such as the one that picks a derivative's top")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds")
     args = parser.parse_args()
@@ -106,7 +108,7 @@ def main():
         plusargs = [f"+length_{index}={length}" for index, length in sorted(lengths.items())]
         plusargs.append(f"+extra={max(lengths.values())}")
         output = simulation.simulate(args.simulator, files, "scan_shift_tb", args.threads, plusargs, args.timeout,
-                                     args.work, "scan_shift")
+                                     args.work, "scan_shift", args.define)
     except (simulation.CannotRun, OSError, ValueError) as error:
         simulation.stop(CHECK, str(error))
 

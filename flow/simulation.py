@@ -90,8 +90,9 @@ def design_files(netlist, platform, models, work):
 
 
 # RUN
-def simulate(simulator, files, top, threads, plusargs, timeout, work, name):
-    """Runs one bench through the simulator hook and returns its output."""
+def simulate(simulator, files, top, threads, plusargs, timeout, work, name, defines=()):
+    """Runs one bench through the simulator hook and returns its output. Defines (NAME=VALUE) reach the hook
+    in SIM_DEFINES, which is empty without them."""
     if not os.access(simulator, os.X_OK):
         raise CannotRun(f"no simulator hook at {simulator}")
     for path in files:
@@ -102,8 +103,10 @@ def simulate(simulator, files, top, threads, plusargs, timeout, work, name):
         handle.write("\n".join(os.path.abspath(path) for path in files) + "\n")
     log = os.path.join(work, f"{name}.log")
     command = [simulator, file_list, top, str(threads)] + plusargs
+    environment = dict(os.environ, SIM_DEFINES=" ".join(defines))
     with open(log, "w") as handle:
-        process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
+        process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, start_new_session=True,
+                                   env=environment)
         try:
             status = process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:

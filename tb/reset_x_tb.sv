@@ -32,7 +32,12 @@ module reset_x_tb;
   logic [31:0]  reg_rdata;
   logic [9:0]   scan_out;
 
+  // The two-chain part is built with LORIKEET_LANES defined.
+`ifdef LORIKEET_LANES
+  lorikeet_cca_2ch dut (
+`else
   lorikeet_cca dut (
+`endif
     .clk_core  (clk_core),
     .rst_core_n(rst_core_n),
     .clk_smp   (clk_smp),

@@ -19,7 +19,12 @@ module scan_shift_tb;
   logic              reg_ack;
   logic [31:0]       reg_rdata;
 
+  // The two-chain part is built with LORIKEET_LANES defined.
+`ifdef LORIKEET_LANES
+  lorikeet_cca_2ch dut (
+`else
   lorikeet_cca dut (
+`endif
     .clk_core  (clk),
     .rst_core_n(1'b1),
     .clk_smp   (clk),
