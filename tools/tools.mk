@@ -157,3 +157,45 @@ $(TWO_NETLIST): $(PLATFORM_DIR).manifest $(TWO_JSON) $(STAMPS)/twortl.sha $(STAM
 	  SDC_FILE=$(FUNC_SDC) $(SYNTH_EXE) tools/synth.tcl > $(TWO_SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -40 $(TWO_SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-6]|PROOF-001" $(TWO_SYNTH_DIR)/synth.log
+
+# EQUIVALENCE OF THE TWO-CHAIN PART
+# The part's synthesized and routed netlists against its RTL, with its top and one lane, and the hints of its
+# own synthesis. The routed netlist is compared as the block's: scan held off, scan outputs taken off both
+# designs. The bad case flips the driver of rpt_valid and must end NOT-EQUIVALENT.
+TWO_EQUIV_DIR        := $(TWO_DIR)/equivalence
+TWO_EQUIV_LAYOUT_DIR := $(TWO_DIR)/equivalence_layout
+TWO_LAYOUT_NETLIST   := $(TWO_OUT)/final.v
+TWO_EQCHECK          = $(PYTHON) $(EQUIV_SCRIPT) --top $(TWO_DESIGN) --stages $(TWO_SYNTH_DIR)/stages \
+  --platform $(PLATFORM_DIR) --vt $(VT_LIST) --lanes $(TWO_LANES) --clocks $(CLOCKS) --resets $(RESETS) \
+  --threads $(THREADS)
+TWO_EQCHECK_LAYOUT   = $(TWO_EQCHECK) --constant $(SCAN_ENABLE)=0 --remove-port $(SCAN_OUTPUTS) --wall 3600
+
+.PHONY: two-equivalence two-equivalence-layout two-equivalence-layout-bad
+two-equivalence: $(TWO_EQUIV_DIR)/passed
+two-equivalence-layout: $(TWO_EQUIV_LAYOUT_DIR)/passed
+two-equivalence-layout-bad: $(TWO_EQUIV_LAYOUT_DIR)/bad.txt
+
+# The stamp sits beside the results, away from the block's.
+$(TWO_DIR)/equivalence.sha: FORCE
+	@$(PYTHON) flow/stamp.py $@ $(EQUIV_SCRIPT)
+
+$(TWO_EQUIV_DIR)/passed: $(TWO_NETLIST) $(TWO_JSON) $(TWO_DIR)/equivalence.sha
+	rm -f $@
+	$(TWO_EQCHECK) --wall 5400 --netlist $(TWO_NETLIST) --out $(TWO_EQUIV_DIR) $(TWO_RTL_LIST)
+	touch $@
+
+$(TWO_EQUIV_LAYOUT_DIR)/passed: $(TWO_LAYOUT_NETLIST) $(TWO_NETLIST) $(TWO_JSON) $(TWO_DIR)/equivalence.sha
+	mkdir -p $(TWO_EQUIV_LAYOUT_DIR)
+	rm -f $@
+	$(TWO_EQCHECK_LAYOUT) --netlist $(TWO_LAYOUT_NETLIST) --out $(TWO_EQUIV_LAYOUT_DIR)/routed $(TWO_RTL_LIST)
+	touch $@
+
+$(TWO_EQUIV_LAYOUT_DIR)/bad.txt: $(TWO_LAYOUT_NETLIST) $(TWO_NETLIST) $(TWO_JSON) $(TWO_DIR)/equivalence.sha \
+                                 tests/cases/layout_netlist_bad.py
+	mkdir -p $(TWO_EQUIV_LAYOUT_DIR)
+	$(PYTHON) tests/cases/layout_netlist_bad.py $(TWO_LAYOUT_NETLIST) $(TWO_EQUIV_LAYOUT_DIR)/bad.v rpt_valid
+	$(TWO_EQCHECK_LAYOUT) --netlist $(TWO_EQUIV_LAYOUT_DIR)/bad.v --out $(TWO_EQUIV_LAYOUT_DIR)/bad $(TWO_RTL_LIST) \
+	  > $(TWO_EQUIV_LAYOUT_DIR)/bad.log 2>&1; status=$$?; grep -E "Verdict|^eqcheck:" $(TWO_EQUIV_LAYOUT_DIR)/bad.log; \
+	  test $$status -eq 1 && grep -q '"verdict":"NOT-EQUIVALENT"' $(TWO_EQUIV_LAYOUT_DIR)/bad/report.json
+	grep -o '"why":"[^"]*"' $(TWO_EQUIV_LAYOUT_DIR)/bad/report.json > $@
+	cat $@
