@@ -25,7 +25,7 @@ F5     ff0f977     make signoff     +26.8       0           +3.5   0         pas
 F6     2112b18     release run      +26.8       0           +3.5   0         pass   149,995 cells placed, PASS, 1.1
 E2     df85b9f     functional ECO   +26.8       0           +3.5   0         0      150,644 cells placed, 649 added
 F7     a6d605b     release run      +26.8       0           +3.5   0         pass   150,645 cells placed, PASS, 1.2
-P3     920ce28     partial sign-off +20.3       0           +4.5   0         pass   two-chain part, 83,744 placed
+P3     920ce28     layout sign-off  +20.3       0           +4.5   0         pass   two-chain part, 83,744 placed
 =====  ==========  ===============  ==========  ==========  =====  ========  =====  ============================
 
 Synthesis slack is the netlist timing of ``make timing`` (ideal clocks, no

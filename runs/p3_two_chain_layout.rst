@@ -71,7 +71,7 @@ setup, func, SS        +20.3 ps             +26.8 ps
 hold, func, FF         +4.5 ps              +3.5 ps
 hold, func, SS         +17.7 ps             +18.4 ps
 setup, shift, SS       +439.0 ps            +473.7 ps
-mean core clock, SS   286.4 ps             n/a
+mean core clock, SS    286.4 ps             n/a
 placed cells           83,744               150,645
 die                    49,763 um2           87,970 um2
 utilisation, routed    61.6% (sign-off)     60.4%
