@@ -3,8 +3,17 @@
 
 module coverage_tb;
 
+  // PART
+  // The two-chain part is built with LORIKEET_LANES defined, and its cases lie in a folder of their own.
+`ifdef LORIKEET_LANES
+  localparam int          LANES        = `LORIKEET_LANES;
+`else
+  localparam int          LANES        = 2;
+`endif
+  localparam string       CASE_ROOT    = (LANES == 1) ? "tests/cases/two_chain/" : "tests/cases/";
+
   // CONSTANTS
-  localparam int          CHAINS       = 4;
+  localparam int          CHAINS       = 2 * LANES;
   localparam int          SCAN_CHAINS  = 10;
   localparam int          BEATS        = 17;
   localparam int          MAX_REPORTS  = 32;
@@ -47,7 +56,7 @@ module coverage_tb;
   logic                     clk_reg;
   logic                     rst_reg_n;
   logic                     smp_valid;
-  logic [64*2-1:0]          smp_data;
+  logic [64*LANES-1:0]      smp_data;
   logic                     rpt_valid;
   logic                     rpt_ready;
   logic                     rpt_last;
@@ -63,7 +72,11 @@ module coverage_tb;
   logic [SCAN_CHAINS-1:0]   scan_in;
   logic [SCAN_CHAINS-1:0]   scan_out;
 
+`ifdef LORIKEET_LANES
+  lorikeet_cca_2ch dut (
+`else
   lorikeet_cca dut (
+`endif
     .clk_core  (clk_core),
     .rst_core_n(rst_core_n),
     .clk_smp   (clk_smp),
@@ -166,8 +179,8 @@ module coverage_tb;
     return int'($signed(bits)) >>> (16 - width);
   endfunction
 
-  function automatic logic [127:0] sample_set(input int n);
-    logic [127:0] data;
+  function automatic logic [64*LANES-1:0] sample_set(input int n);
+    logic [64*LANES-1:0] data;
     for (int c = 0; c < CHAINS; c++) begin
       logic [31:0] h;
       logic [31:0] w;
@@ -417,7 +430,7 @@ module coverage_tb;
   // SET-UP AND DISPATCH
   task automatic read_case();
     string folder;
-    folder = {"tests/cases/coverage_", test_name};
+    folder = {CASE_ROOT, "coverage_", test_name};
     plan_mem[0] = 32'h0;
     wave_mem[0] = 'x;
     setup_mem[0] = 'x;

@@ -3,8 +3,18 @@
 
 module lorikeet_cca_tb;
 
+  // PART
+  // The two-chain part is the same RTL at one lane, built with LORIKEET_LANES defined. Its expected reports
+  // come from the model at one lane and lie in a folder of their own.
+`ifdef LORIKEET_LANES
+  localparam int    LANES        = `LORIKEET_LANES;
+`else
+  localparam int    LANES        = 2;
+`endif
+  localparam string CASE_ROOT    = (LANES == 1) ? "tests/cases/two_chain/" : "tests/cases/";
+
   // CONSTANTS
-  localparam int    CHAINS       = 4;
+  localparam int    CHAINS       = 2 * LANES;
   localparam int    SCAN_CHAINS  = 10;
   localparam int    BEATS        = 17;
   localparam int    MAX_REPORTS  = 256;
@@ -37,7 +47,7 @@ module lorikeet_cca_tb;
   localparam int          A_REPORTS_DROPPED = 'h023;
   localparam int          A_TABLE           = 'h800;
 
-  localparam logic [31:0] ID_VALUE          = 32'h4C4B_0002;
+  localparam logic [31:0] ID_VALUE          = 32'h4C4B_0000 | 32'(LANES);
   localparam logic [31:0] AVG_CTRL_RESET    = 32'h0006_0102;
   localparam logic [31:0] RATIO_RESET       = 32'h0000_0020;
   localparam logic [31:0] THRESH_RESET      = 32'h0001_0000;
@@ -52,7 +62,7 @@ module lorikeet_cca_tb;
   logic                     clk_reg;
   logic                     rst_reg_n;
   logic                     smp_valid;
-  logic [64*2-1:0]          smp_data;
+  logic [64*LANES-1:0]      smp_data;
   logic                     rpt_valid;
   logic                     rpt_ready;
   logic                     rpt_last;
@@ -68,7 +78,11 @@ module lorikeet_cca_tb;
   logic [SCAN_CHAINS-1:0]   scan_in;
   logic [SCAN_CHAINS-1:0]   scan_out;
 
+`ifdef LORIKEET_LANES
+  lorikeet_cca_2ch dut (
+`else
   lorikeet_cca dut (
+`endif
     .clk_core  (clk_core),
     .rst_core_n(rst_core_n),
     .clk_smp   (clk_smp),
@@ -176,8 +190,8 @@ module lorikeet_cca_tb;
     return value[15:0];
   endfunction
 
-  function automatic logic [127:0] sample_set(input logic [31:0] epoch_seed, input int n);
-    logic [127:0] data;
+  function automatic logic [64*LANES-1:0] sample_set(input logic [31:0] epoch_seed, input int n);
+    logic [64*LANES-1:0] data;
     logic [7:0]   env;
     env = env_mem[(n >> 9) % 64];
     for (int c = 0; c < CHAINS; c++) begin
@@ -304,12 +318,12 @@ module lorikeet_cca_tb;
 
   task automatic run_sample_engine();
     bit          counted;
-    logic [127:0] junk;
+    logic [64*LANES-1:0] junk;
     forever begin
       @(negedge clk_smp);
       counted = 0;
       rng_smp = xorshift(rng_smp);
-      junk = {4{rng_smp}};
+      junk = {CHAINS{rng_smp}};
 
       // Restart after a sample-side reset: the first two edges after the release drop
       // their samples and the third takes sample 0 of the new framing.
@@ -529,8 +543,8 @@ module lorikeet_cca_tb;
   task automatic reg_expect(input int addr, input logic [31:0] value, input string what);
     logic [31:0] data;
 
-    // ID_VALUE is the ID of releases 1.0 and 1.1. A later release reads its REVISION in bits 11:8, which
-    // +revision gives.
+    // ID_VALUE holds the REVISION of releases 1.0 and 1.1, which is 0. A later release reads its own in bits
+    // 11:8, which +revision gives.
     if (addr == A_ID) begin
       value[11:8] = revision[3:0];
     end
@@ -1401,6 +1415,8 @@ module lorikeet_cca_tb;
   // STATUS CLEARS
   localparam int CLEAR_RESET_TRIES = 9;
   localparam int CLEAR_OFFSETS     = 13;
+  localparam int REG_RESET_TRIES   = 12;
+  localparam int CORE_RESET_PHASES = 9;
 
   task automatic make_overflow();
     real nominal;
@@ -1470,6 +1486,10 @@ module lorikeet_cca_tb;
     real         offset [CLEAR_OFFSETS];
     logic        seen [CLEAR_OFFSETS];
     logic        kept [CLEAR_OFFSETS];
+    int          detect;
+    int          performed;
+    int          dropped_writes;
+    bit          answered_read;
 
     // writes of STATUS
     make_overflow();
@@ -1563,6 +1583,36 @@ module lorikeet_cca_tb;
       end
     end
 
+    // R27: a read in the core cycle that detects the overflow returns the old value, and the bit is set. The
+    // last clear that left the bit set was performed in that cycle, so a read taken at the same instant is
+    // performed there too, and one taken at the next offset a cycle later.
+    detect = -1;
+    for (int i = 0; i + 1 < CLEAR_OFFSETS; i++) begin
+      if (kept[i] === 1'b1 && kept[i + 1] === 1'b0) begin
+        detect = i;
+      end
+    end
+    if (detect < 0) begin
+      fail("R27: no clear was performed in the cycle that detected the overflow");
+    end else begin
+      reg_write_checked(A_STATUS, 32'h1);
+      reg_expect(A_STATUS, 32'h0, "before a read in the cycle of the detection");
+      overflow_try(0, offset[detect], value);
+      if (value !== 32'h0) begin
+        fail($sformatf("R27: STATUS read 0x%08h in the core cycle that detected the overflow, not the old value 0",
+                       value));
+      end
+      reg_expect(A_STATUS, 32'h1, "R27: after a read in the cycle of the detection");
+      reg_write_checked(A_STATUS, 32'h1);
+      reg_expect(A_STATUS, 32'h0, "before a read a cycle after the detection");
+      overflow_try(0, offset[detect + 1], value);
+      if (value !== 32'h1) begin
+        fail($sformatf("R27: STATUS read 0x%08h in the core cycle after the detection", value));
+      end
+      $display("sweep_fifo: R27, reads at %0.3f and %0.3f ns from the pause end gave the old and the new bit",
+               offset[detect], offset[detect + 1]);
+    end
+
     // A sample-side reset clears the overflow toggle in the sample domain, and the core must not take that edge
     // for an overflow once the bit has been cleared. A core reset and one dropped sample leave the toggle set.
     pulse_core_reset(16.0);
@@ -1573,6 +1623,72 @@ module lorikeet_cca_tb;
     pulse_smp_reset(16.0, 0);
     repeat (8) @(posedge clk_smp);
     reg_expect(A_STATUS, 32'h0, "after rst_smp_n with no sample dropped");
+
+    // R23, the core reset: with the toggle set, a minimum core reset at each phase of clk_smp clears the bit,
+    // and the toggle's clearing edge, which can reach the core after its reset has ended, sets nothing.
+    for (int i = 0; i < CORE_RESET_PHASES; i++) begin
+      pulse_core_reset(16.0);
+      repeat (8) @(posedge clk_smp);
+      overflow_try(0, 3.0 * core_period, value);
+      reg_expect(A_STATUS, 32'h1, "R23: one dropped sample before a core reset");
+      @(posedge clk_smp);
+      #(0.1 + i * smp_period / CORE_RESET_PHASES);
+      pulse_core_reset(16.0);
+      repeat (8) @(posedge clk_smp);
+      reg_expect(A_STATUS, 32'h0, "R23: after a core reset with the overflow toggle set");
+      repeat (400) @(posedge clk_core);
+      reg_expect(A_STATUS, 32'h0, "R23: well after a core reset with the overflow toggle set");
+    end
+
+    // R26: rst_reg_n in steps of half a clk_reg cycle through a STATUS write. The access is never acknowledged
+    // once the reset has reached it, and a clear may have been performed. A write with bit 0 clear changes
+    // nothing, and an acknowledged clear was performed. The register-side reset is no overflow, so a cleared
+    // bit stays clear.
+    performed = 0;
+    dropped_writes = 0;
+    for (int c = 0; c < REG_RESET_TRIES; c++) begin
+      logic [31:0] wdata;
+      wdata = c[0] ? 32'hFFFF_FFFE : 32'h1;
+      make_overflow();
+      reg_expect(A_STATUS, 32'h1, "R26: overflow before a STATUS write cut by rst_reg_n");
+      fork
+        reg_access(1, A_STATUS, wdata, data, acked, 0);
+        begin
+          wait (reg_req === 1'b1);
+          #((c >> 1) * reg_period / 2.0 + 0.5);
+          pulse_reg_reset(40.0);
+        end
+      join
+      reg_access(0, A_STATUS, 32'h0, value, answered_read, 1, 1);
+      if (!answered_read) begin
+        fail("R26: read of STATUS in the first cycle after rst_reg_n not acknowledged");
+      end else if (wdata[0] == 1'b0 && value !== 32'h1) begin
+        fail($sformatf("R26: STATUS reads 0x%08h after a write with bit 0 clear cut by rst_reg_n at step %0d",
+                       value, c >> 1));
+      end else if (wdata[0] == 1'b1 && acked && value !== 32'h0) begin
+        fail($sformatf("R26: STATUS reads 0x%08h after an acknowledged clear with rst_reg_n at step %0d",
+                       value, c >> 1));
+      end else if (value !== 32'h0 && value !== 32'h1) begin
+        fail($sformatf("R26: STATUS reads 0x%08h after a clear cut by rst_reg_n at step %0d", value, c >> 1));
+      end else if (wdata[0] == 1'b1 && !acked) begin
+        if (value === 32'h0) begin
+          performed++;
+        end else begin
+          dropped_writes++;
+        end
+      end
+      if (value === 32'h0) begin
+        repeat (400) @(posedge clk_core);
+        reg_expect(A_STATUS, 32'h0, "R26: well after a clear cut by rst_reg_n");
+      end
+      reg_write_checked(A_STATUS, 32'h1);
+      reg_expect(A_STATUS, 32'h0, "R26: after a clear that follows rst_reg_n");
+    end
+    $display("sweep_fifo: R26, %0d clears cut by rst_reg_n were performed and %0d dropped", performed,
+             dropped_writes);
+    if (performed + dropped_writes == 0) begin
+      fail("R26: no register reset cut a clear before its acknowledge");
+    end
 
     reg_write_checked(A_STATUS, 32'h1);
     reg_expect(A_STATUS, 32'h0, "after the clears");
@@ -2174,7 +2290,7 @@ module lorikeet_cca_tb;
     int  steps;
     samples = plan_mem[PARAM_BASE + 1];
     word_mem[0] = 'x;
-    $readmemh({"tests/cases/", test_name, "/words.hex"}, word_mem);
+    $readmemh({CASE_ROOT, test_name, "/words.hex"}, word_mem);
     if ($isunknown(word_mem[0])) begin
       fail("words.hex of the case is missing");
       finish_run();
@@ -2225,7 +2341,7 @@ module lorikeet_cca_tb;
     string folder;
     string tone_file;
     int    tone_handle;
-    folder = {"tests/cases/", test_name};
+    folder = {CASE_ROOT, test_name};
     plan_mem[0] = 32'h0;
     env_mem[0] = 'x;
     setup_mem[0] = 'x;
@@ -2364,9 +2480,13 @@ module lorikeet_cca_tb;
     core_stretch = 0.0;
     $display("test %s seed %0d: periods %0.5f %0.5f %0.5f ns, phases %0.3f %0.3f %0.3f ns",
              test_name, seed, core_period, smp_period, reg_period, core_phase, smp_phase, reg_phase);
-    $display("registers of revision %0d", revision);
+    $display("registers of revision %0d, %0d lanes, cases in %s", revision, LANES, CASE_ROOT);
     if (revision < 0 || revision > 1) begin
       fail($sformatf("unknown revision %0d (0 for releases 1.0 and 1.1, 1 for release 1.2)", revision));
+      finish_run();
+    end
+    if (LANES != 1 && LANES != 2) begin
+      fail($sformatf("no cases for %0d lanes (1 for the two-chain part, 2 for the block)", LANES));
       finish_run();
     end
 

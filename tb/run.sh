@@ -55,7 +55,26 @@ else
   fi
 fi
 files=("${design[@]}" tb/*.sv)
-printf '%s\n' "${files[@]}" > "$out/files.f"
+
+# DEFINES
+# The description's defines and its bench's, such as the lane count of the two-chain part, go ahead of the
+# files as +define+ lines, which both simulators read from the file list.
+defines=$(python3 -c 'import json, sys
+design = json.load(open(sys.argv[1]))
+words = []
+for table in (design, design.get("bench") or {}):
+    entries = table.get("defines") or []
+    if isinstance(entries, dict):
+        entries = [f"{name}={value}" for name, value in entries.items()]
+    words += [word for word in entries if word not in words]
+print("\n".join("+define+" + word for word in words))' "$design_json") || {
+  echo "tb/run.sh: the defines of $design_json cannot be read" >&2
+  exit 1
+}
+{
+  [ -z "$defines" ] || printf '%s\n' "$defines"
+  printf '%s\n' "${files[@]}"
+} > "$out/files.f"
 
 # BUILD
 case "$mode" in
