@@ -135,8 +135,8 @@ flow: synth timing
 
 # CONTINUOUS INTEGRATION
 # The model's tests, the sign-off groups that need only sources, the checks on bad inputs, the flow at full
-# size to GDS with its checks, the early sign-off on the placed layout, equivalence and the own checks. Any
-# failure stops the run.
+# size to GDS with its checks, the early sign-off on the placed layout, equivalence and the own checks, for
+# the block and for the two-chain part. Any failure stops the run.
 SIGNOFF      := signoff
 SIGNOFF_CFG  := signoff/$(DESIGN)_eco.toml
 CI_STEPS     := model-tests signoff-function test-checks flow picture check-release signoff-early check-route \

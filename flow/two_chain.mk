@@ -172,3 +172,20 @@ $(TWO_OUT)/final.gds: $(STAMPS)/two_gds.sha
 	  --out $@.tmp > $(TWO_LOGS)/6_gds.log 2>&1 || { tail -20 $(TWO_LOGS)/6_gds.log; exit 1; }
 	mv $@.tmp $@
 	tail -1 $(TWO_LOGS)/6_gds.log
+
+# PICTURES
+# The routed part with its wires, and the small picture for the README (macros by kind, cells, pins).
+.PHONY: two-picture two-picture-small
+two-picture: $(TWO_OUT)/$(TWO_DESIGN).png
+two-picture-small: $(TWO_OUT)/$(TWO_DESIGN)_small.png
+
+$(TWO_OUT)/$(TWO_DESIGN).png: $(TWO_OUT)/6_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TWO_OUT)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(TWO_LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(TWO_LOGS)/picture.log; exit 1; }
+
+$(TWO_OUT)/$(TWO_DESIGN)_small.png: $(TWO_OUT)/6_final.odb flow/picture_small.py
+	$(KLAYOUT_PYTHON) flow/picture_small.py --def $(TWO_OUT)/final.def $(addprefix --lef ,$(GDS_LEFS)) \
+	  --width $(PICTURE_SMALL_WIDTH) --out $@ > $(TWO_LOGS)/picture_small.log 2>&1 \
+	  || { tail -20 $(TWO_LOGS)/picture_small.log; exit 1; }
+	tail -1 $(TWO_LOGS)/picture_small.log
