@@ -194,3 +194,34 @@ own-checks           8:27
 check-release        8:53
 signoff-function     10:29
 ===================  ===========
+
+Release 1.3 adds the two-chain part to CI: its sign-off groups on sources,
+its flow to GDS with the floorplan check, its early sign-off, route check,
+release shapes, equivalence of the routed netlist and its own checks, seven
+more steps. A rehearsal of ``.ci/run`` on a clean clone of ``f45c06b`` with
+an empty HOME passed all 19 steps in 18:20. A whole sign-off run of the part
+shared the machine for all of it, so the figure is high.
+
+=======================  ===========
+step                     passed at
+=======================  ===========
+model-tests              0:09
+test-checks              0:44
+equivalence              4:32
+two-signoff-early        8:24
+two-check-route          8:24
+two-equivalence-layout   9:05
+two-own-checks           9:16
+two-flow                 9:58
+two-check-release        10:25
+signoff-early            12:29
+two-signoff-function     13:16
+picture                  15:53
+check-route              15:53
+equivalence-layout       16:43
+equivalence-eco          16:48
+own-checks               16:57
+signoff-function         17:22
+check-release            17:46
+flow                     18:15
+=======================  ===========
