@@ -26,6 +26,7 @@ F6     2112b18     release run      +26.8       0           +3.5   0         pas
 E2     df85b9f     functional ECO   +26.8       0           +3.5   0         0      150,644 cells placed, 649 added
 F7     a6d605b     release run      +26.8       0           +3.5   0         pass   150,645 cells placed, PASS, 1.2
 P3     920ce28     layout sign-off  +20.3       0           +4.5   0         pass   two-chain part, 83,744 placed
+D1     002cff1     full sign-off    +20.3       0           +4.5   0         pass   two-chain part, PASS
 =====  ==========  ===============  ==========  ==========  =====  ========  =====  ============================
 
 Synthesis slack is the netlist timing of ``make timing`` (ideal clocks, no
@@ -41,6 +42,8 @@ that layout; the final stage's own report read +17.1 ps.
 
 P3 is the two-chain part's first layout (``p3_two_chain_layout.rst``); its
 slack is sign-off's partial run with every layout, timing and logic group.
+D1 is the part's first whole sign-off on that layout
+(``d1_two_chain_signoff.rst``).
 
 G1's slack is sign-off's partial run on its routed layout, and so is E2's,
 on the layout of the ECO stage (``e2_function_eco.rst``).

@@ -49,6 +49,49 @@ and run `make signoff`. On the current commit, `make signoff` rebuilds release
 1.1's layout as the ECO's start, and `signoff/lorikeet_cca.toml` still
 describes release 1.1 for `signoff run`.
 
+## Two-chain part (release 1.3, in progress)
+
+![Routed two-chain part](runs/layout_2ch_small.png)
+
+The two-chain part, `lorikeet_cca_2ch`, is the same RTL at `LANES` = 1, a
+product of its own for access points with two receive chains: one lane,
+chains 0 and 1, 24 macros, `smp_data[63:0]` and `ID` 0x4C4B_0101, in an
+outline of 272.646 x 182.520 um. Its RTL is release 1.2's with
+`two_chain/rtl.patch` on top, which renames the top and takes the lane count
+from a define (the specification's section Two-chain part). Its floorplan,
+pin table and spare stage are its own (`flow/two_chain`), the block's other
+stage scripts serve it through links, and it has its own sign-off
+configuration, `signoff/lorikeet_cca_2ch.toml`. The four-chain block does not
+move: `make eco` still holds its rebuilt layouts to the digests of runs F6
+and F7.
+
+Release 1.3 is not yet released. Run D1, `make two-signoff` on the part's
+first layout in the work tree at `002cff1`, ended `SIGNOFF PASS` with 28
+checks passed and the gate check passing for 28 of 28 macro clock pins, with
+every own check of the part passing (run P3). `make signoff` of both levels
+on a clean checkout, the release runs and the part's hand-off views are
+still to run, so the part is not yet signed off for release.
+
+| target | required | two-chain part | release 1.2 (F7) |
+|---|---|---|---|
+| core clock | 1.44 GHz, setup at SS with 5% OCV | +20.3 ps (D1) | +26.8 ps |
+| hold | met at SS and FF | +4.5 ps at FF, +17.7 ps at SS (D1) | +3.5 ps, +18.4 ps |
+| modes | func, shift at 100 MHz | shift setup +439.0 ps (D1) | +473.7 ps |
+| core insertion delay | at most 380 ps, every mode | 319.1 ps (own check, P3) | 350.5 ps |
+| SRAM clock lead (review R5) | at least 45 ps at FF | 48.4 to 59.3 ps; input hold +16.5 ps (estimate, P3) | 50.6 to 72.8 ps |
+| Vt | SLVT at most 32% | 24.6% of 83,744 cells, 24.7% without spares (P3) | 24.9% |
+| outline | near 1.5:1, 56% starting utilisation | die 272.646 x 182.520 um (49,763 um2, goal 49,764), 56.0% at the floorplan | 87,970 um2, 55.6% |
+| power | at most 150 mW (the part's goal) | 138.9 mW (estimate, D1) | 238.2 mW (goal 290) |
+| static IR drop | 3% per rail | 1.67% on VDD, 1.05% on VSS (estimate, D1) | 1.77%, 1.72% |
+| latency | flags within 2,200 core cycles | 1621 cycles, 0 frames lost (D1) | 1621, 0 |
+| coverage | 90% of lines and branches | 100% and 100% (D1) | 99.8%, 99.7% |
+| mutants | survivors get better tests | 96.7% and 100%; the survivor is the block's mutant 23 (run M22) | 96.7%, 90.0% |
+| routing, DRC, LVS | no router marker, no class beyond a stock block's | 0 markers, DRC and LVS pass (D1) | pass |
+| equivalence | netlists equal the RTL | synthesised and routed netlists EQUIVALENT; sign-off `equiv` and `rtl` pass | pass |
+| crossings | every crossing verified | 10 of 10 (D1) | 10 of 10 |
+| spare reach | within the specification's bound | 85.5 um against 92 um (29 groups, P3) | 76.4 um against 81 um |
+| release shapes | only release shapes | pass on the netlists, DEF and GDS (P3) | pass |
+
 ## Targets and results
 
 Every figure of release 1.2 comes from F7 on `a6d605b`, from sign-off's
@@ -106,12 +149,11 @@ Open, and not blocking sign-off:
 - The comparison of the ECO's netlist with release 1.1's RTL needs the masks,
   and its bad case is a flipped `rpt_valid` driver: the unmasked netlist's
   search had not ended after 40 minutes (`tools/README.rst`).
-- A `STATUS` read in the same core cycle as an overflow detection (design
-  review R27) and a register-side reset during a `STATUS` write (R26) have no
-  test at that exact cycle. The core reset after an overflow (R23) has none
-  of its own.
-- The spare cells' reach is planned, not checked: no own check gives the
-  largest distance from a standard cell to a group.
+- The core-reset test of R23 (a core reset after an overflow, at nine
+  phases) fails when the core reset leaves the flag set, but not when the
+  toggle's edge is unmasked: that edge reaches the core inside the 16 ns
+  reset, which clears the flag again. The tests of R27 and R26, added in
+  release 1.3's bench, each fail on a mutant of their own.
 - At F7's commit no own check read the slew section of the flow's final
   report, so the ECO's one slew miss was first seen by sign-off (run E2). The
   route check reads it from `c941c5c` on, after F7, and fails on any
@@ -135,7 +177,9 @@ from synthesis to GDS with the floorplan and scan check, the ECO of release
 unrouted nets and negative slack that `tb/pending` does not list),
 equivalence with the RTL of the synthesized netlist, of the ECO's routed
 netlist with the patched RTL and, masked, with release 1.1's RTL (scan held
-off), and the project's own checks on the ECO's layout. One make
+off), and the project's own checks on the ECO's layout. The same steps run
+for the two-chain part: its sign-off groups on sources, its flow to GDS, its
+early sign-off, route check, release shapes, equivalence and own checks. One make
 runs these steps side by side as far as their inputs allow, and
 `runs/ci_time.rst` gives their times.
 
@@ -152,7 +196,16 @@ release macros with their digests, and checks them against the layout.
 `doc/integration.rst` is written for the team that receives them. Other
 targets: `make synth`, `make place`,
 `make cts`, `make route`, `make gds`, `make picture`, `make picture-small`,
-`make own-checks`, and `tb/run.sh` for the bench alone.
+`make own-checks`, `make check-spare-reach`, and `tb/run.sh` for the bench
+alone.
+
+The two-chain part has targets of its own: `make two-rtl`, `two-synth`,
+`two-gds` (floorplan to GDS), `two-own-checks`, `two-check-release`,
+`two-check-route`, `two-equivalence-layout`, `two-picture-small`, and
+`make two-signoff`, which runs its whole `signoff run` and the gate check
+after those. Run `make signoff` and `make two-signoff` one after the other,
+never side by side. `make` refuses `DESIGN`, `RTL_FILES` or `LANES` on its
+command line, which would rewrite the block's content stamps.
 
 The project needs the installed `signoff` command, whose verdict is the
 project's sign-off, and the team's synthesis, layout, simulation and
