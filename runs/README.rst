@@ -43,7 +43,9 @@ that layout; the final stage's own report read +17.1 ps.
 P3 is the two-chain part's first layout (``p3_two_chain_layout.rst``); its
 slack is sign-off's partial run with every layout, timing and logic group.
 D1 is the part's first whole sign-off on that layout
-(``d1_two_chain_signoff.rst``).
+(``d1_two_chain_signoff.rst``). ``b3_two_chain_bench.rst`` (B3) records the
+bench at one lane, the three register tests added for both levels and the
+reading of every ``LANES``-dependent width; it is not a layout run.
 
 G1's slack is sign-off's partial run on its routed layout, and so is E2's,
 on the layout of the ECO stage (``e2_function_eco.rst``).
