@@ -139,7 +139,8 @@ lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
 set m4_origin [expr {double($m4_origin) / $dbu}]
 set m4_step [expr {double($m4_step) / $dbu}]
 
-proc pin_centre {master} {
+# The first M4 shape of a signal pin, which the track placement of both directions reads
+proc m4_pin {master} {
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] ne "SIGNAL"} {
       continue
@@ -147,12 +148,17 @@ proc pin_centre {master} {
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
         if {[[$box getTechLayer] getName] eq "M4"} {
-          return [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+          return $box
         }
       }
     }
   }
   error "Floorplan: [$master getName] has no M4 signal pin"
+}
+
+proc pin_centre {master} {
+  set box [m4_pin $master]
+  return [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
 # The lowest position at or above y (up) or the highest at or below it (down) that puts the pins on tracks
@@ -181,19 +187,8 @@ set m5_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
 lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
 
 proc pin_column {master} {
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[[$box getTechLayer] getName] eq "M4"} {
-          return [expr {([$box xMin] + [$box xMax]) / 2}]
-        }
-      }
-    }
-  }
-  error "Floorplan: [$master getName] has no M4 signal pin"
+  set box [m4_pin $master]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
 proc between_tracks {x orient master} {
