@@ -8,6 +8,8 @@ cache build of that session. Its floorplan, pin table and spare stage are
 its own, and the block's other stage scripts ran unchanged through links in
 ``flow/two_chain``. Synthesis took under a minute, the layout about five
 minutes at 8 threads, and no stage used more than 2.5 GB.
+A tidy of the part's floorplan script in ``b8bbea3`` rebuilt the floorplan
+byte for byte, and the routed DEF and GDS kept their digests.
 
 Synthesis and floorplan
 -----------------------
