@@ -142,7 +142,7 @@ SIGNOFF_CFG  := signoff/$(DESIGN)_eco.toml
 CI_STEPS     := model-tests signoff-function test-checks flow picture check-release signoff-early check-route \
                 equivalence equivalence-layout equivalence-eco own-checks \
                 two-signoff-function two-flow two-signoff-early two-check-route two-check-release \
-                two-equivalence-layout two-own-checks
+                two-equivalence-layout two-own-checks two-views
 
 # The steps run side by side as far as their inputs allow. Every step's thread count is fixed, so that the
 # steps that overlap fill the 15 cores of the CI machine: 8 for the layout stages (about 5 busy), 4 for
@@ -187,7 +187,8 @@ two-signoff-function: two-rtl
 two-signoff-early: two-place
 	$(SIGNOFF) run $(TWO_SIGNOFF_CFG) -j $(EARLY_CORES) --early $(TWO_OUT)/3_place.def --out $(BUILD)/signoff/early_2ch
 
-two-signoff: two-gds two-check-floorplan two-check-route two-check-release two-equivalence-layout two-own-checks
+two-signoff: two-gds two-check-floorplan two-check-route two-check-release two-equivalence-layout two-own-checks \
+             two-views
 	$(SIGNOFF) run $(TWO_SIGNOFF_CFG) -j $(SIGNOFF_JOBS) --record
 	$(MAKE) --no-print-directory two-check-gates
 
@@ -496,11 +497,25 @@ $(ECO_DIR)/layout.txt: $(STAMPS)/ecolayout.sha
 	  $(ECO_DIR)/layout_bad.txt
 	mv $@.tmp $@
 
-# The project's own checks and the hand-off views judge the layout after the ECO.
-FINAL_OUT      := $(ECO_OUT)
+# The project's own checks and the hand-off views judge the layout after the ECO. The two-chain part's
+# views come from the same rules in a make of its own (two-views), which names the part's layout, design,
+# settings and memory map and writes below build/2ch.
 OWN_DEF        := $(ECO_OUT)/final.def
 OWN_ROUTED_DEF := $(ECO_OUT)/final.def
 OWN_SPEF       := $(ECO_OUT)/final.spef
 OWN_DESIGN     := $(ECO_DESIGN)
+ifeq ($(VIEW_LEVEL),)
+FINAL_OUT      := $(ECO_OUT)
+else ifeq ($(VIEW_LEVEL),two_chain)
+FINAL_OUT       := $(TWO_OUT)
+VIEW_DESIGN     := $(TWO_DESIGN)
+VIEWS_DIR       := $(TWO_DIR)/views
+VIEWS_WORK      := $(TWO_DIR)/views_work
+VIEW_SETTINGS   := $(TWO_SETTINGS)
+VIEW_SCRIPT     := $(TWO_FLOW)/views.tcl
+VIEW_MEMORY_MAP := $(TWO_MEMORY_MAP)
+else
+$(error VIEW_LEVEL is two_chain or unset, not $(VIEW_LEVEL))
+endif
 include flow/checks.mk
 include flow/views.mk

@@ -173,6 +173,23 @@ $(TWO_OUT)/final.gds: $(STAMPS)/two_gds.sha
 	mv $@.tmp $@
 	tail -1 $(TWO_LOGS)/6_gds.log
 
+# MEMORY MAP
+# The arrays at one lane on the release's shapes, which the release macro list of the views counts against.
+TWO_MEMORY_MAP := $(TWO_DIR)/memory_map.json
+
+$(TWO_MEMORY_MAP): $(PLATFORM_DIR).manifest $(TWO_NETLIST) $(STAMPS)/map.sha
+	mkdir -p $(TWO_DIR)
+	$(PYTHON) flow/memory_map.py --platform $(PLATFORM_DIR) --arrays $(RELEASE_DATA) --lanes $(TWO_LANES) \
+	  --netlist $(TWO_NETLIST) --top $(TWO_DESIGN) --json $@ | tee $(TWO_DIR)/memory_map.txt
+
+# HAND-OFF VIEWS
+# The block's view rules (flow/views.mk) in a make of its own with the part's names, so both levels' views
+# come from one set of rules and the part's land in build/2ch/views. The view check runs in that make too,
+# with its bad cases.
+.PHONY: two-views
+two-views: two-gds $(TWO_MEMORY_MAP)
+	$(MAKE) --no-print-directory VIEW_LEVEL=two_chain views
+
 # PICTURES
 # The routed part with its wires, and the small picture for the README (macros by kind, cells, pins).
 .PHONY: two-picture two-picture-small

@@ -6,8 +6,14 @@
 #   make views -o $PWD/build/flow/6_final.odb -o $PWD/build/flow/final.spef -o $PWD/build/flow/final.gds
 #     -o $PWD/build/flow/final.v -o $PWD/build/flow/final.def -o $PWD/build/platform/asap7.manifest
 #     -o build/memory_map.json
-VIEWS_DIR    := $(BUILD)/views
-VIEWS_WORK   := $(BUILD)/views_work
+# A level's names come from these; the block's are the defaults, and the two-chain part sets its own in a
+# make of its own (two-views in flow/two_chain.mk).
+VIEW_DESIGN     ?= $(DESIGN)
+VIEWS_DIR       ?= $(BUILD)/views
+VIEWS_WORK      ?= $(BUILD)/views_work
+VIEW_SETTINGS   ?= flow/settings.tcl
+VIEW_SCRIPT     ?= flow/views.tcl
+VIEW_MEMORY_MAP ?= $(BUILD)/memory_map.json
 VIEW_STAMPS  := $(VIEWS_WORK)/stamps
 VIEW_CORNERS := slow typical fast
 VIEW_MODES   := func shift
@@ -16,9 +22,9 @@ VIEW_DB      := $(FINAL_OUT)/6_final.odb
 VIEW_SPEF    := $(FINAL_OUT)/final.spef
 VIEW_SDC     := $(VIEWS_WORK)/func_no_driver.sdc
 
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN), .gds .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(VIEW_DESIGN), .gds .lef $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
   .v .def .spef $(foreach mode,$(VIEW_MODES),_$(mode).sdc) _macros.txt)
-VIEW_MANIFEST := $(VIEWS_DIR)/$(DESIGN).sha256
+VIEW_MANIFEST := $(VIEWS_DIR)/$(VIEW_DESIGN).sha256
 VIEW_BUDGETS  := $(foreach mode,$(VIEW_MODES),\
                    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/budgets_$(mode)_$(corner).txt))
 
@@ -26,9 +32,9 @@ VIEW_BUDGETS  := $(foreach mode,$(VIEW_MODES),\
 .SECONDARY: $(VIEW_BUDGETS)
 
 STAMP_viewsdc     := flow/drop_driving_cell.py $(FUNC_SDC)
-STAMP_viewlef     := flow/settings.tcl flow/views.tcl $(PLATFORM_DIR).manifest $(VIEW_DB)
-STAMP_viewlib     := flow/settings.tcl flow/views.tcl $(PLATFORM_DIR).manifest $(VIEW_DB) $(VIEW_SPEF)
-STAMP_viewbudgets := flow/settings.tcl flow/views.tcl $(PLATFORM_DIR).manifest $(VIEW_DB) $(VIEW_SPEF) \
+STAMP_viewlef     := $(VIEW_SETTINGS) $(VIEW_SCRIPT) $(PLATFORM_DIR).manifest $(VIEW_DB)
+STAMP_viewlib     := $(VIEW_SETTINGS) $(VIEW_SCRIPT) $(PLATFORM_DIR).manifest $(VIEW_DB) $(VIEW_SPEF)
+STAMP_viewbudgets := $(VIEW_SETTINGS) $(VIEW_SCRIPT) $(PLATFORM_DIR).manifest $(VIEW_DB) $(VIEW_SPEF) \
                      $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc)
 STAMP_viewmodes   := flow/standalone_sdc.py
 STAMP_viewgds     := $(FINAL_OUT)/final.gds
@@ -36,7 +42,7 @@ STAMP_viewnet     := $(FINAL_OUT)/final.v
 STAMP_viewdef     := $(FINAL_OUT)/final.def
 STAMP_viewspef    := $(VIEW_SPEF)
 STAMP_viewmacros  := flow/macro_list.py flow/check_release.py flow/release.py $(RELEASE_DATA) \
-                     $(BUILD)/memory_map.json rtl/models
+                     $(VIEW_MEMORY_MAP) rtl/models
 STAMP_viewcheck   := flow/check_views.py flow/drop_driving_cell.py flow/macro_list.py flow/standalone_sdc.py \
                      tests/cases/views tests/cases/release_withdrawn.def tests/cases/release_withdrawn.v \
                      tests/cases/release_withdrawn_gds.py
@@ -51,7 +57,7 @@ $(VIEW_STAMPS)/viewgds.sha: $(FINAL_OUT)/final.gds
 $(VIEW_STAMPS)/viewnet.sha: $(FINAL_OUT)/final.v
 $(VIEW_STAMPS)/viewdef.sha: $(FINAL_OUT)/final.def
 $(VIEW_STAMPS)/viewspef.sha: $(VIEW_SPEF)
-$(VIEW_STAMPS)/viewmacros.sha: $(PLATFORM_DIR).manifest $(BUILD)/memory_map.json
+$(VIEW_STAMPS)/viewmacros.sha: $(PLATFORM_DIR).manifest $(VIEW_MEMORY_MAP)
 
 .PHONY: views check-views
 
@@ -66,37 +72,37 @@ $(VIEW_SDC): $(VIEW_STAMPS)/viewsdc.sha
 	mkdir -p $(VIEWS_WORK)
 	$(PYTHON) flow/drop_driving_cell.py $(FUNC_SDC) $@
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_SDC) $(VIEW_STAMPS)/viewlib.sha
+$(VIEWS_DIR)/$(VIEW_DESIGN)_%.lib: $(VIEW_SDC) $(VIEW_STAMPS)/viewlib.sha
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	VIEW_CORNER=$* VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEW_SDC) \
-	  VIEW_LIB=$@.tmp $(FLOW_TIME) $(VIEWS_WORK)/$*.time $(PNR_RUN) flow/views.tcl > $(VIEWS_WORK)/$*.log 2>&1 \
+	  VIEW_LIB=$@.tmp DESIGN=$(VIEW_DESIGN) $(FLOW_TIME) $(VIEWS_WORK)/$*.time $(PNR_RUN) $(VIEW_SCRIPT) > $(VIEWS_WORK)/$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK)/$*.log; exit 1; }
 	mv $@.tmp $@
 
 # ABSTRACT
-$(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_STAMPS)/viewlef.sha
+$(VIEWS_DIR)/$(VIEW_DESIGN).lef: $(VIEW_STAMPS)/viewlef.sha
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	VIEW_DB=$(VIEW_DB) VIEW_LEF=$@.tmp $(FLOW_TIME) $(VIEWS_WORK)/lef.time $(PNR_RUN) flow/views.tcl \
+	VIEW_DB=$(VIEW_DB) VIEW_LEF=$@.tmp DESIGN=$(VIEW_DESIGN) $(FLOW_TIME) $(VIEWS_WORK)/lef.time $(PNR_RUN) $(VIEW_SCRIPT) \
 	  > $(VIEWS_WORK)/lef.log 2>&1 || { tail -20 $(VIEWS_WORK)/lef.log; exit 1; }
 	mv $@.tmp $@
 
 # COPIES OF THE LAYOUT
-$(VIEWS_DIR)/$(DESIGN).gds: $(VIEW_STAMPS)/viewgds.sha
+$(VIEWS_DIR)/$(VIEW_DESIGN).gds: $(VIEW_STAMPS)/viewgds.sha
 	mkdir -p $(VIEWS_DIR)
 	cp $(FINAL_OUT)/final.gds $@.tmp
 	mv $@.tmp $@
 
-$(VIEWS_DIR)/$(DESIGN).v: $(VIEW_STAMPS)/viewnet.sha
+$(VIEWS_DIR)/$(VIEW_DESIGN).v: $(VIEW_STAMPS)/viewnet.sha
 	mkdir -p $(VIEWS_DIR)
 	cp $(FINAL_OUT)/final.v $@.tmp
 	mv $@.tmp $@
 
-$(VIEWS_DIR)/$(DESIGN).def: $(VIEW_STAMPS)/viewdef.sha
+$(VIEWS_DIR)/$(VIEW_DESIGN).def: $(VIEW_STAMPS)/viewdef.sha
 	mkdir -p $(VIEWS_DIR)
 	cp $(FINAL_OUT)/final.def $@.tmp
 	mv $@.tmp $@
 
-$(VIEWS_DIR)/$(DESIGN).spef: $(VIEW_STAMPS)/viewspef.sha
+$(VIEWS_DIR)/$(VIEW_DESIGN).spef: $(VIEW_STAMPS)/viewspef.sha
 	mkdir -p $(VIEWS_DIR)
 	cp $(VIEW_SPEF) $@.tmp
 	mv $@.tmp $@
@@ -111,20 +117,20 @@ $(VIEWS_WORK)/budgets_%.txt: $(VIEW_STAMPS)/viewbudgets.sha
 	mkdir -p $(VIEWS_WORK)
 	VIEW_CORNER=$(lastword $(subst _, ,$*)) VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF) \
 	  VIEW_SDC=constraints/$(firstword $(subst _, ,$*)).sdc VIEW_BUDGETS=$@.tmp VIEW_SLACKS=$(VIEWS_WORK)/slacks_$*.txt \
-	  $(FLOW_TIME) $(VIEWS_WORK)/budgets_$*.time $(PNR_RUN) flow/views.tcl > $(VIEWS_WORK)/budgets_$*.log 2>&1 \
+	  DESIGN=$(VIEW_DESIGN) $(FLOW_TIME) $(VIEWS_WORK)/budgets_$*.time $(PNR_RUN) $(VIEW_SCRIPT) > $(VIEWS_WORK)/budgets_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK)/budgets_$*.log; exit 1; }
 	mv $@.tmp $@
 
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/budgets_%_$(corner).txt) \
+$(VIEWS_DIR)/$(VIEW_DESIGN)_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/budgets_%_$(corner).txt) \
                               $(VIEW_STAMPS)/viewmodes.sha
 	mkdir -p $(VIEWS_DIR)
-	$(PYTHON) flow/standalone_sdc.py write --sdc constraints/$*.sdc --design $(DESIGN) --database $(VIEW_DB) \
+	$(PYTHON) flow/standalone_sdc.py write --sdc constraints/$*.sdc --design $(VIEW_DESIGN) --database $(VIEW_DB) \
 	  --spef $(VIEW_SPEF) $(foreach corner,$(VIEW_CORNERS),--arrivals $(corner)=$(VIEWS_WORK)/budgets_$*_$(corner).txt) \
 	  --out $(VIEWS_WORK)/$*.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEWS_WORK)/$*.sdc \
-	    VIEW_SLACKS=$(VIEWS_WORK)/alone_$*_$$corner.txt $(FLOW_TIME) $(VIEWS_WORK)/alone_$*_$$corner.time \
-	    $(PNR_RUN) flow/views.tcl > $(VIEWS_WORK)/alone_$*_$$corner.log 2>&1 \
+	    VIEW_SLACKS=$(VIEWS_WORK)/alone_$*_$$corner.txt DESIGN=$(VIEW_DESIGN) $(FLOW_TIME) $(VIEWS_WORK)/alone_$*_$$corner.time \
+	    $(PNR_RUN) $(VIEW_SCRIPT) > $(VIEWS_WORK)/alone_$*_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS_WORK)/alone_$*_$$corner.log; exit 1; }; \
 	  $(PYTHON) flow/standalone_sdc.py compare --label "$* $$corner" --reference $(VIEWS_WORK)/slacks_$*_$$corner.txt \
 	    --alone $(VIEWS_WORK)/alone_$*_$$corner.txt 2>&1 || exit 1; \
@@ -134,15 +140,15 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/bud
 
 # MEMORY MACROS
 # Only release shapes may stand in the netlist, DEF and GDS that are handed over.
-$(VIEWS_DIR)/$(DESIGN)_macros.txt: $(addprefix $(VIEWS_DIR)/$(DESIGN),.v .def .gds) $(VIEW_STAMPS)/viewmacros.sha
+$(VIEWS_DIR)/$(VIEW_DESIGN)_macros.txt: $(addprefix $(VIEWS_DIR)/$(VIEW_DESIGN),.v .def .gds) $(VIEW_STAMPS)/viewmacros.sha
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	$(PYTHON) flow/check_release.py --platform $(PLATFORM_DIR) --kit $(KIT_DIR) --release $(RELEASE_DATA) \
-	  --netlist $(VIEWS_DIR)/$(DESIGN).v --def $(VIEWS_DIR)/$(DESIGN).def --gds $(VIEWS_DIR)/$(DESIGN).gds \
+	  --netlist $(VIEWS_DIR)/$(VIEW_DESIGN).v --def $(VIEWS_DIR)/$(VIEW_DESIGN).def --gds $(VIEWS_DIR)/$(VIEW_DESIGN).gds \
 	  > $(VIEWS_WORK)/release.txt || { cat $(VIEWS_WORK)/release.txt; exit 1; }
 	cat $(VIEWS_WORK)/release.txt
 	$(PYTHON) flow/macro_list.py --platform $(PLATFORM_DIR) --release $(RELEASE_DATA) --models rtl/models \
-	  --memory-map $(BUILD)/memory_map.json --netlist $(VIEWS_DIR)/$(DESIGN).v --def $(VIEWS_DIR)/$(DESIGN).def \
-	  --gds $(VIEWS_DIR)/$(DESIGN).gds --out $@.tmp
+	  --memory-map $(VIEW_MEMORY_MAP) --netlist $(VIEWS_DIR)/$(VIEW_DESIGN).v --def $(VIEWS_DIR)/$(VIEW_DESIGN).def \
+	  --gds $(VIEWS_DIR)/$(VIEW_DESIGN).gds --out $@.tmp
 	mv $@.tmp $@
 
 # MANIFEST
@@ -175,9 +181,9 @@ $(TILE_CHECK) $(2) > $(VIEWS_WORK)/check_$(1).log 2>&1; status=$$?; cat $(VIEWS_
 endef
 
 $(VIEWS_WORK)/check.txt: $(VIEW_MANIFEST) $(VIEW_SDC) $(VIEW_STAMPS)/viewcheck.sha
-	$(CHECK_VIEWS) --design $(DESIGN) --netlist $(VIEWS_DIR)/$(DESIGN).v --lef $(VIEWS_DIR)/$(DESIGN).lef \
-	  --def $(VIEWS_DIR)/$(DESIGN).def $(foreach corner,$(VIEW_CORNERS),--lib $(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
-	  $(foreach mode,$(VIEW_MODES),--sdc $(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
+	$(CHECK_VIEWS) --design $(VIEW_DESIGN) --netlist $(VIEWS_DIR)/$(VIEW_DESIGN).v --lef $(VIEWS_DIR)/$(VIEW_DESIGN).lef \
+	  --def $(VIEWS_DIR)/$(VIEW_DESIGN).def $(foreach corner,$(VIEW_CORNERS),--lib $(VIEWS_DIR)/$(VIEW_DESIGN)_$(corner).lib) \
+	  $(foreach mode,$(VIEW_MODES),--sdc $(VIEWS_DIR)/$(VIEW_DESIGN)_$(mode).sdc) \
 	  $(addprefix --file ,$(filter-out %.v %.lef %.def %.lib %.sdc,$(VIEW_FILES))) --manifest $(VIEW_MANIFEST) \
 	  | tee $(VIEWS_WORK)/check.log
 	$(CHECK_VIEWS) --design tile --netlist tests/cases/views/ports.v --lef tests/cases/views/missing_pin.lef \
@@ -204,7 +210,7 @@ $(VIEWS_WORK)/check.txt: $(VIEW_MANIFEST) $(VIEW_SDC) $(VIEW_STAMPS)/viewcheck.s
 	  $(VIEWS_WORK)/drop_twice.log
 	$(PYTHON) tests/cases/release_withdrawn_gds.py $(VIEWS_WORK)/release_withdrawn.gds
 	$(PYTHON) flow/macro_list.py --platform $(PLATFORM_DIR) --release $(RELEASE_DATA) --models rtl/models \
-	  --memory-map $(BUILD)/memory_map.json --netlist tests/cases/release_withdrawn.v \
+	  --memory-map $(VIEW_MEMORY_MAP) --netlist tests/cases/release_withdrawn.v \
 	  --def tests/cases/release_withdrawn.def --gds $(VIEWS_WORK)/release_withdrawn.gds \
 	  --out $(VIEWS_WORK)/macros_bad.txt > $(VIEWS_WORK)/macros_bad.log 2>&1; status=$$?; \
 	  cat $(VIEWS_WORK)/macros_bad.log; test $$status -eq 1 \
