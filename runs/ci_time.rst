@@ -225,3 +225,33 @@ signoff-function         17:22
 check-release            17:46
 flow                     18:15
 =======================  ===========
+
+The part's hand-off views with their check (``two-views``) became a CI step
+at ``7d7364c``. A rehearsal of ``.ci/run`` on a clean clone of ``c248d26``
+with an empty HOME passed all 20 steps in 18:14, with run F8's whole
+sign-off of the part sharing the machine for all of it.
+
+=======================  ===========
+step                     passed at
+=======================  ===========
+model-tests              0:08
+test-checks              0:50
+equivalence              4:00
+two-signoff-early        7:26
+two-check-route          7:26
+two-equivalence-layout   8:04
+two-own-checks           8:16
+two-flow                 8:45
+two-check-release        9:09
+two-views                10:49
+signoff-early            11:26
+two-signoff-function     12:01
+picture                  15:44
+check-route              15:44
+signoff-function         16:20
+equivalence-eco          16:53
+equivalence-layout       17:01
+own-checks               17:05
+check-release            17:55
+flow                     18:14
+=======================  ===========
