@@ -27,6 +27,8 @@ E2     df85b9f     functional ECO   +26.8       0           +3.5   0         0  
 F7     a6d605b     release run      +26.8       0           +3.5   0         pass   150,645 cells placed, PASS, 1.2
 P3     920ce28     layout sign-off  +20.3       0           +4.5   0         pass   two-chain part, 83,744 placed
 D1     002cff1     full sign-off    +20.3       0           +4.5   0         pass   two-chain part, PASS
+F8     7d7364c     release run      +26.8       0           +3.5   0         pass   block, PASS, 1.3
+F8     7d7364c     release run      +20.3       0           +4.5   0         pass   two-chain part, PASS, 1.3
 =====  ==========  ===============  ==========  ==========  =====  ========  =====  ============================
 
 Synthesis slack is the netlist timing of ``make timing`` (ideal clocks, no
@@ -46,6 +48,9 @@ D1 is the part's first whole sign-off on that layout
 (``d1_two_chain_signoff.rst``). ``b3_two_chain_bench.rst`` (B3) records the
 bench at one lane, the three register tests added for both levels and the
 reading of every ``LANES``-dependent width; it is not a layout run.
+F8 (``f8_release.rst``) is release 1.3: ``make signoff`` and ``make
+two-signoff`` on a clean checkout, then the release run of each level; a row
+for each level.
 
 G1's slack is sign-off's partial run on its routed layout, and so is E2's,
 on the layout of the ECO stage (``e2_function_eco.rst``).

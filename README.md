@@ -44,59 +44,87 @@ rerouted 142 nets. Every timing and power figure equals release 1.1's within
 0.01 mW and 0.1 ps (`runs/f7_release.rst`). `tb/pending` is empty.
 
 Release 1.1 is commit `2112b18` (runs F5 and F6), release 1.0 commit
-`98576a0` (F3 and F4). To rebuild either, check it out into an empty `build/`
-and run `make signoff`. On the current commit, `make signoff` rebuilds release
-1.1's layout as the ECO's start, and `signoff/lorikeet_cca.toml` still
-describes release 1.1 for `signoff run`.
+`98576a0` (F3 and F4). To rebuild release 1.2, 1.1 or 1.0, check its commit
+out into an empty `build/` and run `make signoff`. On the current commit,
+`make signoff` rebuilds release 1.1's layout as the ECO's start and release
+1.2's ECO on it, held to F6's and F7's digests, and
+`signoff/lorikeet_cca.toml` still describes release 1.1 for `signoff run`.
+Release 1.3 (below) rebuilds the four-chain block unchanged, so its
+four-chain figures are release 1.2's.
 
-## Two-chain part (release 1.3, in progress)
+## Release 1.3: the two-chain part
 
 ![Routed two-chain part](runs/layout_2ch_small.png)
 
-The two-chain part, `lorikeet_cca_2ch`, is the same RTL at `LANES` = 1, a
-product of its own for access points with two receive chains: one lane,
-chains 0 and 1, 24 macros, `smp_data[63:0]` and `ID` 0x4C4B_0101, in an
-outline of 272.646 x 182.520 um. Its RTL is release 1.2's with
-`two_chain/rtl.patch` on top, which renames the top and takes the lane count
-from a define (the specification's section Two-chain part). Its floorplan,
-pin table and spare stage are its own (`flow/two_chain`), the block's other
-stage scripts serve it through links, and it has its own sign-off
-configuration, `signoff/lorikeet_cca_2ch.toml`. The four-chain block does not
-move: `make eco` still holds its rebuilt layouts to the digests of runs F6
-and F7.
+Release 1.3 is commit `7d7364c`. It adds the two-chain part,
+`lorikeet_cca_2ch`: the same RTL at `LANES` = 1, a product of its own for
+access points with two receive chains: one lane, chains 0 and 1, 24 macros,
+`smp_data[63:0]` and `ID` 0x4C4B_0101, in an outline of 272.646 x 182.520 um
+(the small picture above: 256x64 SRAMs in blue, register files in green,
+orange and purple, cells in grey, pins in red; `make two-picture-small`). Its
+RTL is release 1.2's with `two_chain/rtl.patch` on top, which renames the top
+and takes the lane count from a define (the specification's section
+Two-chain part). Its floorplan, pin table and spare stage are its own
+(`flow/two_chain`), the block's other stage scripts serve it unchanged, its
+view rules serve it through variables, and it has its own sign-off configuration,
+`signoff/lorikeet_cca_2ch.toml`. The four-chain block does not move: `make
+eco` holds its rebuilt layouts to the digests of runs F6 and F7, and release
+1.3 adds the R27, R26 and R23 core-reset tests to the bench of both levels.
 
-Release 1.3 is not yet released. Run D1, `make two-signoff` on the part's
-first layout in the work tree at `002cff1`, ended `SIGNOFF PASS` with 28
-checks passed and the gate check passing for 28 of 28 macro clock pins, with
-every own check of the part passing (run P3). `make signoff` of both levels
-on a clean checkout, the release runs and the part's hand-off views are
-still to run, so the part is not yet signed off for release.
+Run F8 (`runs/f8_release.rst`) ran on a clean checkout of `7d7364c` with an
+empty `build/`, one after another: `make signoff` of the four-chain block
+(`SIGNOFF PASS`, 29 checks passed, `frozen` among them, both digest checks
+passing, the gate check 52 of 52, every own check passing, views checked),
+`make two-signoff` of the part (`SIGNOFF PASS`, 28 checks passed, the gate
+check 28 of 28, every own check passing, its 11 views checked), and
+`signoff run --release` for each level on the same build (`SIGNOFF PASS`,
+30 checks passed for the block and 29 for the part, the recorded figures
+compared equal). Both
+`--record` runs wrote exactly the figures committed before, and the part's
+routed DEF and GDS equal those of its first layout (P3, D1) by digest.
+`tb/pending` is empty.
 
-| target | required | two-chain part | release 1.2 (F7) |
+| target | required | two-chain part (F8 on `7d7364c`) | four-chain block (F8) |
 |---|---|---|---|
-| core clock | 1.44 GHz, setup at SS with 5% OCV | +20.3 ps (D1) | +26.8 ps |
-| hold | met at SS and FF | +4.5 ps at FF, +17.7 ps at SS (D1) | +3.5 ps, +18.4 ps |
-| modes | func, shift at 100 MHz | shift setup +439.0 ps (D1) | +473.7 ps |
-| core insertion delay | at most 380 ps, every mode | 319.1 ps (own check, P3) | 350.5 ps |
-| SRAM clock lead (review R5) | at least 45 ps at FF | 48.4 to 59.3 ps; input hold +16.5 ps (estimate, P3) | 50.6 to 72.8 ps |
-| Vt | SLVT at most 32% | 24.6% of 83,744 cells, 24.7% without spares (P3) | 24.9% |
+| core clock | 1.44 GHz, setup at SS with 5% OCV | +20.3 ps | +26.8 ps |
+| hold | met at SS and FF | +4.5 ps at FF, +17.7 ps at SS | +3.5 ps, +18.4 ps |
+| modes | func, shift at 100 MHz | shift setup +439.0 ps | +473.7 ps |
+| core insertion delay | at most 380 ps, every mode | 319.1 ps (own check) | 350.5 ps |
+| SRAM clock lead (review R5) | at least 45 ps at FF | 48.4 to 59.3 ps; input hold +16.5 ps (estimate) | 50.6 to 72.8 ps; +16.3 ps |
+| Vt | SLVT at most 32% | 24.6% of 83,744 cells, 24.7% without spares | 24.9%, 25.0% |
 | outline | near 1.5:1, 56% starting utilisation | die 272.646 x 182.520 um (49,763 um2, goal 49,764), 56.0% at the floorplan | 87,970 um2, 55.6% |
-| power | at most 150 mW (the part's goal) | 138.9 mW (estimate, D1) | 238.2 mW (goal 290) |
-| static IR drop | 3% per rail | 1.67% on VDD, 1.05% on VSS (estimate, D1) | 1.77%, 1.72% |
-| latency | flags within 2,200 core cycles | 1621 cycles, 0 frames lost (D1) | 1621, 0 |
-| coverage | 90% of lines and branches | 100% and 100% (D1) | 99.8%, 99.7% |
+| power | at most 150 mW (the part's goal) | 138.9 mW (estimate) | 238.2 mW (goal 290) |
+| static IR drop | 3% per rail | 1.67% on VDD, 1.05% on VSS (estimate) | 1.77%, 1.72% |
+| latency | flags within 2,200 core cycles | 1621 cycles, 0 frames lost | 1621, 0 |
+| coverage | 90% of lines and branches | 100% and 100% | 100%, 100% (99.8%, 99.7% in F7) |
 | mutants | survivors get better tests | 96.7% and 100%; the survivor is the block's mutant 23 (run M22) | 96.7%, 90.0% |
-| routing, DRC, LVS | no router marker, no class beyond a stock block's | 0 markers, DRC and LVS pass (D1) | pass |
-| equivalence | netlists equal the RTL | synthesised and routed netlists EQUIVALENT; sign-off `equiv` and `rtl` pass | pass |
-| crossings | every crossing verified | 10 of 10 (D1) | 10 of 10 |
-| spare reach | within the specification's bound | 85.5 um against 92 um (29 groups, P3) | 76.4 um against 81 um |
-| release shapes | only release shapes | pass on the netlists, DEF and GDS (P3) | pass |
+| routing, DRC, LVS | no router marker, no class beyond a stock block's | 0 markers, DRC and LVS pass | pass |
+| equivalence | netlists equal the RTL | routed netlist EQUIVALENT (own); sign-off `equiv` and `rtl` pass | pass |
+| crossings | every crossing verified | 10 of 10 | 10 of 10 |
+| spare reach | within the specification's bound | 85.5 um against 92 um (29 groups) | 76.4 um against 81 um |
+| release shapes | only release shapes | pass on the netlists, DEF and GDS | pass |
+| clock gates | every macro clock within its enable | 28 of 28 | 52 of 52 |
+| hand-off views | GDS, LEF, Liberty, netlist, DEF, SPEF, SDC, macro list | 11 views, view check passes | 11 views, passes |
+
+Every figure of both columns comes from F8, from sign-off's reports or from
+the own checks and views of the same build. The part's synthesis, sign-off's
+`equiv` and own checks ran in `make two-signoff`; the synthesised netlist's
+own equivalence run (`make two-equivalence`) is not part of it and last ran
+in the work tree (P3). The SRAM macros have typical-only views, so the power
+and IR drop, and every figure on a path through a macro, are estimates.
+
+To rebuild a level from a clean checkout of `7d7364c`: `make signoff` for the
+four-chain block (about 1 h 45 min and 27 GB in F8) and then `make
+two-signoff` for the part (about 1 h and 16 GB), never side by side. The
+part's results land in `build/2ch`.
 
 ## Targets and results
 
 Every figure of release 1.2 comes from F7 on `a6d605b`, from sign-off's
 report or from the own checks and views that ran in the same clean checkout.
-Release 1.1's figure (F6, `2112b18`) stands beside each.
+Release 1.1's figure (F6, `2112b18`) stands beside each. F8, release 1.3's
+run of the same block, gave the same figures but for coverage (100% of lines
+and branches with release 1.3's bench).
 
 | target | required | release 1.2 (F7) | release 1.1 (F6) |
 |---|---|---|---|
@@ -130,6 +158,31 @@ them, and the power and IR drop, are estimates.
 
 ## What is closed and what is open
 
+Closed in release 1.3: the two-chain part's plan in the specification and
+its review (design review T1 to T15), the bench and model at one lane, the
+R27, R26 and R23 core-reset tests for both levels, the part's synthesis,
+floorplan, pin table, layout with spare cells, own checks, views and both
+sign-off runs (F8), the spare reach check for both levels, and the four-chain
+block's rebuild held to F6's and F7's digests.
+
+Open in release 1.3, and not blocking sign-off:
+
+- The part's least SRAM clock lead is 48.4 ps at FF against review R5's
+  45 ps; the own check reports the lead and fails only on negative hold at
+  the SRAM inputs, as the block's does.
+- The FFT register files of the part's stages 2 and 3 sit east of its centre
+  (design review T8); no other floorplan was tried.
+- `tools/bench_sim --random-start` names the block's top, so `tb/run.sh` in
+  the simulator's own mode does not run the part; sign-off's Verilator runs
+  of the part's bench do.
+- Duplicates left in place: `flow/two_chain/floorplan.tcl` and `spares.tcl`
+  repeat much of the block's frozen floorplan and ECO scripts,
+  `flow/two_chain_rtl.py` the patch-applying lines of `flow/eco_rtl.py`,
+  `flow/two_chain_checks.mk` each rule of `flow/checks.mk` with the part's
+  paths, and the bench's two top files the same lane-count define block.
+- The stand-alone SDC of the part's views is up to 30.9 ps pessimistic on
+  outputs; `rtl` rests on random cycles for 491 of 72,211 compare points.
+
 Closed in release 1.2: the register changes in the interface and the
 specification, their review (design review R23 to R31, with the false
 overflow edge of R23 fixed in the RTL), the bench's checks of both releases
@@ -140,7 +193,7 @@ the own checks with the spare cells measured apart, the pin span check that
 replaced reading the pin regions, and both sign-off runs of the release in
 F7.
 
-Open, and not blocking sign-off:
+Open from release 1.2, and not blocking sign-off:
 
 - Surviving mutants: 23 (release 1.0's 22, the core reset inverter), 106 and
   110, as in release 1.1. No permitted run can reach any of them: run M22
@@ -179,7 +232,8 @@ equivalence with the RTL of the synthesized netlist, of the ECO's routed
 netlist with the patched RTL and, masked, with release 1.1's RTL (scan held
 off), and the project's own checks on the ECO's layout. The same steps run
 for the two-chain part: its sign-off groups on sources, its flow to GDS, its
-early sign-off, route check, release shapes, equivalence and own checks. One make
+early sign-off, route check, release shapes, equivalence, own checks and
+hand-off views with their check. One make
 runs these steps side by side as far as their inputs allow, and
 `runs/ci_time.rst` gives their times.
 
@@ -201,7 +255,9 @@ alone.
 
 The two-chain part has targets of its own: `make two-rtl`, `two-synth`,
 `two-gds` (floorplan to GDS), `two-own-checks`, `two-check-release`,
-`two-check-route`, `two-equivalence-layout`, `two-picture-small`, and
+`two-check-route`, `two-equivalence-layout`, `two-picture-small`,
+`two-views` (the part's views in `build/2ch/views`, from the block's view
+rules, with the view check), and
 `make two-signoff`, which runs its whole `signoff run` and the gate check
 after those. Run `make signoff` and `make two-signoff` one after the other,
 never side by side. `make` refuses `DESIGN`, `RTL_FILES` or `LANES` on its
