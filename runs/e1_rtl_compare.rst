@@ -43,10 +43,10 @@ macro's ``ce_in``, ``ren_in`` or ``wen_in`` pin. All 52 passed, and the list
 is ``build/equivalence_base/opened_gates.txt``. Two copies of the netlist
 with one gate's enable moved to the next gate's net, or its test pin on the
 tie-high net, were refused with exit 5. The enable pin is a compare point, so
-the proof also covers the gate's enable::
-
-    eqcheck: 52 gates ICGx4_ASAP7_75t_SL taken out, each clock tied through
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), ...; boxes, compared at their pins alone: 44
+the proof also covers the gate's enable. The log reports the 52 gates taken
+out, each clock tied through, and the verdict EQUIVALENT (exit 0) with the 44
+macros compared at their pins alone; its excerpt stands in
+``tools/README.rst``, section Release 1.0 against the netlist.
 
 ==============================  ==================  ===========================
                                 gates in place      gates taken as enables
