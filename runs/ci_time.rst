@@ -255,3 +255,51 @@ own-checks               17:05
 check-release            17:55
 flow                     18:14
 =======================  ===========
+
+CI on ``7b95aaa`` and the room on the disk
+------------------------------------------
+
+The project's CI on ``7b95aaa`` failed with exit code 2 after 878 s, with
+12 of 20 steps passed. The part of its output on record ends with the
+block's ``equivalence`` and ``signoff-function`` passing; the failing step's
+own output is not in that part, so the cause was not read from it. The
+machine's disk had 8.5 GB free before the rehearsal below, and the build
+folder of a whole ``make ci`` grew to 9.6 GB in the rehearsal below, so the
+likely cause is a full disk part-way through. That is a reasoned cause, not
+one seen in CI's log.
+
+Old build folders of earlier runs were removed (free space 82 GB after), and
+a rehearsal of ``.ci/run`` on a clean clone of ``7b95aaa`` with an empty
+HOME, alone on the machine, passed all 20 steps in 18:35:
+
+=======================  ===========
+step                     passed at
+=======================  ===========
+model-tests              0:08
+test-checks              0:47
+equivalence              4:02
+two-signoff-early        7:41
+two-check-route          7:41
+two-equivalence-layout   8:25
+two-own-checks           8:39
+two-flow                 9:07
+two-check-release        9:37
+two-views                10:57
+two-signoff-function     11:16
+signoff-early            11:20
+signoff-function         15:26
+picture                  15:29
+check-route              15:29
+equivalence-eco          16:41
+equivalence-layout       16:44
+own-checks               17:09
+check-release            18:14
+flow                     18:35
+=======================  ===========
+
+``.ci/run`` now reads the free space of the checkout's file system with
+``df`` before ``make ci`` and stops with a plain message below 14 GB
+(``CI_NEED_GB`` sets another figure). Seen to fail: with ``CI_NEED_GB``
+set to 100000 it printed ``ci: cannot run, 82 GB free in the checkout's file
+system, and make ci needs 100000 GB`` and exited 1; with the default it went
+on to the test command.

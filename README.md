@@ -235,7 +235,9 @@ for the two-chain part: its sign-off groups on sources, its flow to GDS, its
 early sign-off, route check, release shapes, equivalence, own checks and
 hand-off views with their check. One make
 runs these steps side by side as far as their inputs allow, and
-`runs/ci_time.rst` gives their times.
+`runs/ci_time.rst` gives their times. Its build folder grows to about
+10 GB; `.ci/run` stops with a plain message when the checkout's file system
+has less than 14 GB free.
 
 `make signoff` rebuilds every result from a clean checkout to GDS, release
 1.1's layout and the ECO of release 1.2, and runs the full `signoff run` of
