@@ -504,8 +504,16 @@ OWN_DEF        := $(ECO_OUT)/final.def
 OWN_ROUTED_DEF := $(ECO_OUT)/final.def
 OWN_SPEF       := $(ECO_OUT)/final.spef
 OWN_DESIGN     := $(ECO_DESIGN)
+# Each level's view names stand here, with := for both levels, so that no variable of the environment
+# replaces them; VIEW_LEVEL alone chooses the level.
 ifeq ($(VIEW_LEVEL),)
-FINAL_OUT      := $(ECO_OUT)
+FINAL_OUT       := $(ECO_OUT)
+VIEW_DESIGN     := $(DESIGN)
+VIEWS_DIR       := $(BUILD)/views
+VIEWS_WORK      := $(BUILD)/views_work
+VIEW_SETTINGS   := flow/settings.tcl
+VIEW_SCRIPT     := flow/views.tcl
+VIEW_MEMORY_MAP := $(BUILD)/memory_map.json
 else ifeq ($(VIEW_LEVEL),two_chain)
 FINAL_OUT       := $(TWO_OUT)
 VIEW_DESIGN     := $(TWO_DESIGN)

@@ -2,22 +2,19 @@
 # The routed block as it is handed over: layout, abstract, a timing model for each corner, netlist, DEF,
 # wires, both modes' constraints and the memory macros it uses, with a manifest of their digests.
 # The views depend on the layout's files, whose stamps are checked on every call, so make -n lists every
-# stage of the layout. To make the views of the layout at hand without remaking it, name its files with -o:
-#   make views -o $PWD/build/flow/6_final.odb -o $PWD/build/flow/final.spef -o $PWD/build/flow/final.gds
-#     -o $PWD/build/flow/final.v -o $PWD/build/flow/final.def -o $PWD/build/platform/asap7.manifest
+# stage of the layout. To make the views of the layout at hand without remaking it, name its files with -o
+# (for the block, FINAL_OUT is build/eco/flow):
+#   make views -o $(FINAL_OUT)/6_final.odb -o $(FINAL_OUT)/final.spef -o $(FINAL_OUT)/final.gds
+#     -o $(FINAL_OUT)/final.v -o $(FINAL_OUT)/final.def -o $PWD/build/platform/asap7.manifest
 #     -o build/memory_map.json
-# A level's names come from these; the block's are the defaults, and the two-chain part sets its own in a
-# make of its own (two-views in flow/two_chain.mk).
-VIEW_DESIGN     ?= $(DESIGN)
-VIEWS_DIR       ?= $(BUILD)/views
-VIEWS_WORK      ?= $(BUILD)/views_work
-VIEW_SETTINGS   ?= flow/settings.tcl
-VIEW_SCRIPT     ?= flow/views.tcl
-VIEW_MEMORY_MAP ?= $(BUILD)/memory_map.json
+# A level's names (VIEW_DESIGN, VIEWS_DIR, VIEWS_WORK, VIEW_SETTINGS, VIEW_SCRIPT, VIEW_MEMORY_MAP and
+# FINAL_OUT) are set in the Makefile by VIEW_LEVEL: unset for the block, two_chain for the part, whose
+# views come from a make of its own (two-views in flow/two_chain.mk).
+$(foreach name,VIEW_DESIGN VIEWS_DIR VIEWS_WORK VIEW_SETTINGS VIEW_SCRIPT VIEW_MEMORY_MAP FINAL_OUT,\
+  $(if $(filter file,$(origin $(name))),,$(error $(name) is not set by the Makefile's VIEW_LEVEL block)))
 VIEW_STAMPS  := $(VIEWS_WORK)/stamps
 VIEW_CORNERS := slow typical fast
 VIEW_MODES   := func shift
-FINAL_OUT    ?= $(FLOW_OUT)
 VIEW_DB      := $(FINAL_OUT)/6_final.odb
 VIEW_SPEF    := $(FINAL_OUT)/final.spef
 VIEW_SDC     := $(VIEWS_WORK)/func_no_driver.sdc
