@@ -29,6 +29,8 @@ P3     920ce28     layout sign-off  +20.3       0           +4.5   0         pas
 D1     002cff1     full sign-off    +20.3       0           +4.5   0         pass   two-chain part, PASS
 F8     7d7364c     release run      +26.8       0           +3.5   0         pass   block, PASS, 1.3
 F8     7d7364c     release run      +20.3       0           +4.5   0         pass   two-chain part, PASS, 1.3
+F9     7c9d5e0     make signoff     +26.8       0           +3.5   0         pass   block, PASS, 1.3
+F9     7c9d5e0     make signoff     +20.3       0           +4.5   0         pass   two-chain part, PASS, 1.3
 =====  ==========  ===============  ==========  ==========  =====  ========  =====  ============================
 
 Synthesis slack is the netlist timing of ``make timing`` (ideal clocks, no
@@ -51,6 +53,9 @@ reading of every ``LANES``-dependent width; it is not a layout run.
 F8 (``f8_release.rst``) is release 1.3: ``make signoff`` and ``make
 two-signoff`` on a clean checkout, then the release run of each level; a row
 for each level.
+F9 (``f9_head.rst``) repeats ``make signoff`` and ``make two-signoff`` on
+the commit after the CI disk check and the view-name change, without the
+release runs; a row for each level.
 
 G1's slack is sign-off's partial run on its routed layout, and so is E2's,
 on the layout of the ECO stage (``e2_function_eco.rst``).

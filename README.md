@@ -56,7 +56,8 @@ four-chain figures are release 1.2's.
 
 ![Routed two-chain part](runs/layout_2ch_small.png)
 
-Release 1.3 is commit `7d7364c`. It adds the two-chain part,
+Release 1.3 is commit `7c9d5e0` (run F9); its first release run, F8, was
+on `7d7364c`. It adds the two-chain part,
 `lorikeet_cca_2ch`: the same RTL at `LANES` = 1, a product of its own for
 access points with two receive chains: one lane, chains 0 and 1, 24 macros,
 `smp_data[63:0]` and `ID` 0x4C4B_0101, in an outline of 272.646 x 182.520 um
@@ -84,6 +85,15 @@ compared equal). Both
 routed DEF and GDS equal those of its first layout (P3, D1) by digest.
 `tb/pending` is empty.
 
+The commits after `7d7364c` changed two build files: `.ci/run` checks the
+free disk space first, and each level's view names are set with `:=` in the
+Makefile, so that no environment variable moves them. Run F9
+(`runs/f9_head.rst`) repeated `make signoff` and `make two-signoff` on a
+clean checkout of `7c9d5e0`: `SIGNOFF PASS` for both levels (29 and 28
+checks passed), every figure, own check and layout digest as in F8, and
+each level's views equal to F8's but for the GDS header dates. F8's release
+runs were not repeated on `7c9d5e0`.
+
 | target | required | two-chain part (F8 on `7d7364c`) | four-chain block (F8) |
 |---|---|---|---|
 | core clock | 1.44 GHz, setup at SS with 5% OCV | +20.3 ps | +26.8 ps |
@@ -107,14 +117,15 @@ routed DEF and GDS equal those of its first layout (P3, D1) by digest.
 | hand-off views | GDS, LEF, Liberty, netlist, DEF, SPEF, SDC, macro list | 11 views, view check passes | 11 views, passes |
 
 Every figure of both columns comes from F8, from sign-off's reports or from
-the own checks and views of the same build. The part's synthesis, sign-off's
+the own checks and views of the same build, and F9 gave each of them again. The part's synthesis, sign-off's
 `equiv` and own checks ran in `make two-signoff`; the synthesised netlist's
-own equivalence run (`make two-equivalence`) is not part of it and last ran
-in the work tree (P3). The SRAM macros have typical-only views, so the power
+own equivalence run (`make two-equivalence`) is not part of it; it ran in
+the work tree on the sources of `7c9d5e0` beside F9 and found the netlist
+equal to the RTL. The SRAM macros have typical-only views, so the power
 and IR drop, and every figure on a path through a macro, are estimates.
 
-To rebuild a level from a clean checkout of `7d7364c`: `make signoff` for the
-four-chain block (about 1 h 45 min and 27 GB in F8) and then `make
+To rebuild a level from a clean checkout of `7c9d5e0`: `make signoff` for the
+four-chain block (about 1 h 50 min and 23 to 27 GB in F8 and F9) and then `make
 two-signoff` for the part (about 1 h and 16 GB), never side by side. The
 part's results land in `build/2ch`.
 
@@ -162,7 +173,7 @@ Closed in release 1.3: the two-chain part's plan in the specification and
 its review (design review T1 to T15), the bench and model at one lane, the
 R27, R26 and R23 core-reset tests for both levels, the part's synthesis,
 floorplan, pin table, layout with spare cells, own checks, views and both
-sign-off runs (F8), the spare reach check for both levels, and the four-chain
+sign-off runs (F8, and F9 on `7c9d5e0`), the spare reach check for both levels, and the four-chain
 block's rebuild held to F6's and F7's digests.
 
 Open in release 1.3, and not blocking sign-off:
