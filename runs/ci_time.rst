@@ -303,3 +303,8 @@ flow                     18:35
 set to 100000 it printed ``ci: cannot run, 82 GB free in the checkout's file
 system, and make ci needs 100000 GB`` and exited 1; with the default it went
 on to the test command.
+
+Two more rehearsals of ``.ci/run`` on clean clones with an empty HOME passed
+all 20 steps, with the disk check passing first: on ``971f000`` in 19:33,
+with ``make views`` and ``make two-views`` of the work tree beside it, and
+on ``7c9d5e0`` in 18:52, alone on the machine.
