@@ -2,14 +2,13 @@
 # The routed block as it is handed over: layout, abstract, a timing model for each corner, netlist, DEF,
 # wires, both modes' constraints and the memory macros it uses, with a manifest of their digests.
 # The views depend on the layout's files, whose stamps are checked on every call, so make -n lists every
-# stage of the layout. To make the views of the layout at hand without remaking it, name its files with -o
-# (for the block, FINAL_OUT is build/eco/flow):
-#   make views -o $(FINAL_OUT)/6_final.odb -o $(FINAL_OUT)/final.spef -o $(FINAL_OUT)/final.gds
-#     -o $(FINAL_OUT)/final.v -o $(FINAL_OUT)/final.def -o $PWD/build/platform/asap7.manifest
-#     -o build/memory_map.json
-# A level's names (VIEW_DESIGN, VIEWS_DIR, VIEWS_WORK, VIEW_SETTINGS, VIEW_SCRIPT, VIEW_MEMORY_MAP and
-# FINAL_OUT) are set in the Makefile by VIEW_LEVEL: unset for the block, two_chain for the part, whose
-# views come from a make of its own (two-views in flow/two_chain.mk).
+# stage of the layout. To make the block's views of the layout at hand without remaking it, name its files
+# with -o (the part's layout is in build/2ch/flow):
+#   make views -o $PWD/build/eco/flow/6_final.odb -o $PWD/build/eco/flow/final.spef
+#     -o $PWD/build/eco/flow/final.gds -o $PWD/build/eco/flow/final.v -o $PWD/build/eco/flow/final.def
+#     -o $PWD/build/platform/asap7.manifest -o build/memory_map.json
+# A level's names, listed below, are set in the Makefile by VIEW_LEVEL: unset for the block, two_chain for
+# the part, whose views come from a make of its own (two-views in flow/two_chain.mk).
 $(foreach name,VIEW_DESIGN VIEWS_DIR VIEWS_WORK VIEW_SETTINGS VIEW_SCRIPT VIEW_MEMORY_MAP FINAL_OUT,\
   $(if $(filter file,$(origin $(name))),,$(error $(name) is not set by the Makefile's VIEW_LEVEL block)))
 VIEW_STAMPS  := $(VIEWS_WORK)/stamps
