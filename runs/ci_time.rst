@@ -307,4 +307,6 @@ on to the test command.
 Two more rehearsals of ``.ci/run`` on clean clones with an empty HOME passed
 all 20 steps, with the disk check passing first: on ``971f000`` in 19:33,
 with ``make views`` and ``make two-views`` of the work tree beside it, and
-on ``7c9d5e0`` in 18:52, alone on the machine.
+on ``7c9d5e0`` in 18:52, alone on the machine. A fourth, on ``8db1b61``
+(a comment in ``flow/views.mk`` changed since), passed all 20 in 12:13,
+alone on the machine.
