@@ -63,8 +63,9 @@ on the layout of the ECO stage (``e2_function_eco.rst``).
 Records that are not layout runs: ``w1_power_analysis.rst`` (W1, the power of
 release 1.0 by kind, unit, macro and register group, from a rerun of F4's
 power check), ``m22_mutant.rst`` (M22, why sign-off's mutant 22 of F4
-survives) and ``e1_rtl_compare.rst`` (E1, release 1.1's netlist against
-release 1.0's RTL by equivalence checking).
+survives), ``e1_rtl_compare.rst`` (E1, release 1.1's netlist against
+release 1.0's RTL by equivalence checking) and ``l1_latency.rst`` (L1, the
+RTL's latency in the specification's cases, step by step).
 
 ``ci_time.rst`` records where CI's time went and the change to side-by-side
 steps; it is not a layout run.
