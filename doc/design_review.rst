@@ -342,8 +342,8 @@ specification.
        performed the clear before the reset reached it, but the table said
        that the access is dropped.
      - minor
-     - The row now says that the access is never acknowledged and may have
-       been performed.
+     - The row now says that the access is dropped unacknowledged and may
+       have been performed.
      - ``test=sweep_handshake`` (register reset in each cycle of an access,
        not of a ``STATUS`` write)
    * - R27

@@ -8,32 +8,32 @@ behaviour behind them is in the specification (``doc/specification.rst``).
 Ports
 -----
 
-================  =====  =====================  ===========  ======  =====================
-port              dir    width                  clock        side    budget
-================  =====  =====================  ===========  ======  =====================
-``clk_core``      in     1                                   south
-``rst_core_n``    in     1                      async        south
-``clk_smp``       in     1                                   west
-``rst_smp_n``     in     1                      async        west
-``clk_reg``       in     1                                   north
-``rst_reg_n``     in     1                      async        north
-``smp_valid``     in     1                      ``clk_smp``  west    input 1.4 ns
-``smp_data``      in     ``64*LANES``           ``clk_smp``  west    input 1.4 ns
-``rpt_valid``     out    1                      ``clk_core`` east    output 350 ps
-``rpt_ready``     in     1                      ``clk_core`` east    input 350 ps
-``rpt_last``      out    1                      ``clk_core`` east    output 350 ps
-``rpt_data``      out    64                     ``clk_core`` east    output 350 ps
-``reg_req``       in     1                      ``clk_reg``  north   input 4.5 ns
-``reg_ack``       out    1                      ``clk_reg``  north   output 4.5 ns
-``reg_write``     in     1                      ``clk_reg``  north   input 4.5 ns
-``reg_addr``      in     12                     ``clk_reg``  north   input 4.5 ns
-``reg_wdata``     in     32                     ``clk_reg``  north   input 4.5 ns
-``reg_rdata``     out    32                     ``clk_reg``  north   output 4.5 ns
-``scan_en``       in     1                      static       south
-``scan_mode``     in     1                      static       south
-``scan_in``       in     10                     shift clock  south
-``scan_out``      out    10                     shift clock  south
-================  =====  =====================  ===========  ======  =====================
+================  =====  =====================  ============  ======  =====================
+port              dir    width                  clock         side    budget
+================  =====  =====================  ============  ======  =====================
+``clk_core``      in     1                                    south
+``rst_core_n``    in     1                      async         south
+``clk_smp``       in     1                                    west
+``rst_smp_n``     in     1                      async         west
+``clk_reg``       in     1                                    north
+``rst_reg_n``     in     1                      async         north
+``smp_valid``     in     1                      ``clk_smp``   west    input 1.4 ns
+``smp_data``      in     ``64*LANES``           ``clk_smp``   west    input 1.4 ns
+``rpt_valid``     out    1                      ``clk_core``  east    output 350 ps
+``rpt_ready``     in     1                      ``clk_core``  east    input 350 ps
+``rpt_last``      out    1                      ``clk_core``  east    output 350 ps
+``rpt_data``      out    64                     ``clk_core``  east    output 350 ps
+``reg_req``       in     1                      ``clk_reg``   north   input 4.5 ns
+``reg_ack``       out    1                      ``clk_reg``   north   output 4.5 ns
+``reg_write``     in     1                      ``clk_reg``   north   input 4.5 ns
+``reg_addr``      in     12                     ``clk_reg``   north   input 4.5 ns
+``reg_wdata``     in     32                     ``clk_reg``   north   input 4.5 ns
+``reg_rdata``     out    32                     ``clk_reg``   north   output 4.5 ns
+``scan_en``       in     1                      static        south
+``scan_mode``     in     1                      static        south
+``scan_in``       in     10                     shift clock   south
+``scan_out``      out    10                     shift clock   south
+================  =====  =====================  ============  ======  =====================
 
 Budgets count from the mean clock arrival at the port registers, with a
 minimum of 0 ns in both directions. Every input is driven by
@@ -51,8 +51,8 @@ A sample set is transferred at a rising edge of ``clk_smp`` with
 ``smp_valid`` high. There is no back-pressure. Chain ``c`` is in bits
 ``[32c+31:32c]`` of ``smp_data``, I in the lower and Q in the upper half,
 both signed. ``smp_valid`` may be low in any cycle, and each gap delays the
-frames that include it. A gap during the last 192 samples of a started frame
-makes that frame bad.
+frames that include it. A gap in the last 192 samples of a started frame
+makes the frame bad if the core then reads a sample before it is written.
 
 Samples are dropped while either the sample side or the core side is in
 reset, and while the FIFO is full. A sample in the first two ``clk_smp``
@@ -66,6 +66,13 @@ restarts at sample 0 with the first sample that the core reads after
 bench that needs exact sample numbers holds ``smp_valid`` low while it sets
 ``CTRL.enable``.
 
+When framing stops, because ``CTRL.enable`` falls or a sample-side reset
+reaches the core, the frame set being read is reported bad. A frame set whose
+read has ended is reported as usual, after the flush if no sample follows,
+also while the block is disabled. A ready frame set that has not started is
+counted in ``FRAMES_LOST`` and not reported, and one that is not yet ready is
+dropped.
+
 Reports
 -------
 
@@ -73,11 +80,11 @@ A report is 17 beats of 64 bits on a valid/ready port clocked by
 ``clk_core``. A beat transfers at a rising edge with ``rpt_valid`` and
 ``rpt_ready`` both high. Once ``rpt_valid`` is high it stays high, with the
 same beat, until the beat transfers. With ``rpt_ready`` high the beats of a
-report come in consecutive cycles. After a beat that had to wait, the next
-beat of the same report can follow up to 16 cycles later, with ``rpt_valid``
-low in between. ``rpt_last`` marks beat 16. Reports
-are never interleaved. A core reset empties the report FIFO and drops
-``rpt_valid`` within three core cycles, even in the middle of a report.
+report come in consecutive cycles. After a beat that had to wait,
+``rpt_valid`` can be low for up to 16 cycles before the next beat of the same
+report. ``rpt_last`` marks beat 16. Reports are never interleaved. A core
+reset empties the report FIFO and drops ``rpt_valid`` within three core
+cycles, even in the middle of a report.
 
 One report is made for each frame set, that is, the frames of one parity
 that the lanes finish together. Beat 0 is the header:
@@ -99,7 +106,8 @@ Beat ``1 + j`` describes subchannel ``j`` (0 to 15):
 =========  ==========================================================
 bits       field
 =========  ==========================================================
-63:60      the spectrum with the best sum (an entry of ``REF_SEL[j]``)
+63:60      the spectrum with the best sum (an entry of the reported frame
+           set's copy of ``REF_SEL[j]``)
 59:56      energy flags of chains 3 to 0 for subchannel ``j``
 55:32      ``min(2^24 - 1, (sum over chains of SA[j]) >> 16)``
 31:0       ``min(2^32 - 1, best score sum)``
@@ -128,8 +136,10 @@ to ``clk_reg``:
 4. The block drops ``reg_ack``. The requester may raise ``reg_req`` again in
    the cycle after it sees ``reg_ack`` low.
 
-An access takes about 60 ns, and up to 240 ns more when it waits for a
-reference-table bank. ``reg_ack`` is low while the register side is in reset.
+``reg_ack`` rises at the third ``clk_reg`` edge after the one that first
+samples ``reg_req`` high. A table access is later by up to 256 core cycles
+while it waits for its bank, and by up to 256 more while it waits for a clear.
+``reg_ack`` is low while the register side is in reset.
 Because ``rst_reg_n`` is synchronised, ``reg_ack`` can still rise at either of
 the two ``clk_reg`` edges after the pin falls; from the third edge on it is
 low. The staging register of the reference table has no reset, so a
@@ -139,28 +149,30 @@ Registers
 ---------
 
 Addresses are word addresses on ``reg_addr``. Reads of unlisted addresses
-return 0, and writes to them are acknowledged and ignored. Shadowed registers
-are read back as written and take effect as the specification says.
+return 0, and writes to them are acknowledged and ignored. Bits outside the
+listed fields of an RW register read 0 and ignore writes. Shadowed registers
+read back as written and take effect as the specification says.
 
-========  =================  ====  ===========  =============================================
-address   name               type  reset        fields
-========  =================  ====  ===========  =============================================
-0x000     ``ID``             RO    0x4C4B_0102  bits 3:0 ``LANES``; bits 11:8 ``REVISION``
-0x001     ``CTRL``           RW    0            bit 0 ``enable``; bit 1 ``ref_clear`` (write 1 to
-                                                start, reads 1 until done)
-0x002     ``STATUS``         W1C   0            bit 0 ``fifo_overflow`` (sticky; write 1 to
-                                                clear; cleared by a core reset)
-0x003     ``AVG_CTRL``       RW    0x0006_0102  shadowed; bits 3:0 ``a``, 11:8 ``d``, 19:16 ``u``
-0x004     ``ENERGY_RATIO``   RW    0x0000_0020  shadowed; bits 7:0 ``R``, in units of 1/16
-0x005     ``PRE_THRESH``     RW    0x0001_0000  shadowed; 32-bit preamble threshold
-0x010+j   ``REF_SEL[j]``     RW    0x0000_3210  shadowed; bits ``4r+3:4r`` spectrum for ``r``
-0x020     ``FRAMES_DONE``    RO    0            frame sets that reached the decision unit
-0x021     ``FRAMES_LOST``    RO    0            frame sets skipped before they started
-0x022     ``FRAMES_BAD``     RO    0            frame sets marked bad
-0x023     ``REPORTS_DROPPED`` RO   0            reports that found the FIFO full
-0x800+    reference table    RW                 address ``0x800 + 2k + h``: half ``h`` of bin
-                                                ``k``'s word
-========  =================  ====  ===========  =============================================
+========  ===================  ====  ===========  =============================================
+address   name                 type  reset        fields
+========  ===================  ====  ===========  =============================================
+0x000     ``ID``               RO    0x4C4B_0102  bits 3:0 ``LANES``; bits 11:8 ``REVISION``
+0x001     ``CTRL``             RW    0            bit 0 ``enable``; bit 1 ``ref_clear`` (write 1 to
+                                                  start, reads 1 until done)
+0x002     ``STATUS``           W1C   0            bit 0 ``fifo_overflow`` (sticky; write 1 to
+                                                  clear; cleared by a core reset)
+0x003     ``AVG_CTRL``         RW    0x0006_0102  shadowed; bits 3:0 ``a``, 11:8 ``d``, 19:16 ``u``
+0x004     ``ENERGY_RATIO``     RW    0x0000_0020  shadowed; bits 7:0 ``R``, in units of 1/16
+0x005     ``PRE_THRESH``       RW    0x0001_0000  shadowed; 32-bit preamble threshold
+0x010+j   ``REF_SEL[j]``       RW    0x0000_3210  shadowed; bits ``4r+3:4r`` spectrum for ``r``
+0x020     ``FRAMES_DONE``      RO    0            frame sets that reached the decision unit
+0x021     ``FRAMES_LOST``      RO    0            frame sets skipped before they started, by
+                                                  an overwrite or when framing stops
+0x022     ``FRAMES_BAD``       RO    0            frame sets marked bad
+0x023     ``REPORTS_DROPPED``  RO    0            reports that found the FIFO full
+0x800+    reference table      RW                 address ``0x800 + 2k + h``: half ``h`` of bin
+                                                  ``k``'s word
+========  ===================  ====  ===========  =============================================
 
 The counters are 32 bits, wrap, and are cleared only by a core reset.
 
@@ -199,6 +211,7 @@ reference write while frames use the bin            a frame in its odd half may 
 upper-half write with no lower-half write since     the staging register's old contents are written
 the last commit
 ``ref_clear`` and a table access                    the access waits until the clear is done
+``ref_clear`` and a frame in its odd half           each bin uses the old word or the cleared one
 shadowed write and a frame boundary                 a frame set whose first bin leaves the FFT
                                                     after the write is performed uses the new value
                                                     for its bins, scores, flags and decision; a
@@ -213,11 +226,11 @@ register access during a core reset                 it waits and is performed af
                                                     completes with its data; an upper-half table
                                                     write commits the lower half staged before
                                                     the reset
-register side reset during an access                the access is never acknowledged; it may
+register side reset during an access                the access is dropped unacknowledged; it may
                                                     have been performed (a ``STATUS`` write may have
                                                     cleared ``fifo_overflow``)
-``reg_req`` high in the first cycle after           the access is performed once the register
-``rst_reg_n`` rises                                 side leaves reset
+``reg_req`` still high after ``rst_reg_n`` rises,   a new request: it is performed, a second time
+also one held through the reset                     if the first was, and acknowledged
 sample in the first cycle after ``rst_smp_n``       dropped
 rises
 report in progress at a core reset                  abandoned; ``rpt_valid`` falls within three

@@ -42,6 +42,12 @@ period (20.8 ps, 93.8 ps and 300 ps), and hold uncertainty is 8 ps. Sign-off
 applies 5% OCV to cells and nets and 10% to the SRAMs, whose views are
 typical only.
 
+The rules of the interface specification hold with ``clk_core`` and
+``clk_reg`` at their rated frequencies and ``clk_smp`` within the frame
+scheduler's rate margins, from 18% slow to 12.5% fast. The sample FIFO
+overflows only when the core reads slower than samples arrive, for example
+with ``clk_core`` stopped outside reset.
+
 There are two modes, ``func`` (``scan_en`` = 0, ``scan_mode`` = 0, clocks as
 above) and ``shift`` (``scan_en`` = 1, ``scan_mode`` = 1, all three clock
 ports at 100 MHz).
@@ -65,7 +71,7 @@ further two-flop synchroniser:
 * The core reset state goes to the sample domain, where it holds the FIFO's
   write pointer at zero and drops samples.
 * The sample reset state goes to the core domain, where it holds the FIFO's
-  read pointer at zero, marks the frames in progress bad and restarts framing.
+  read pointer at zero and stops and restarts framing.
 * The register reset state goes to the core domain, where it drops a pending
   register access and clears the bridge's core-side acknowledge.
 
@@ -86,13 +92,19 @@ reset              effect
                    register is kept too, so an upper-half write held across
                    the reset commits the lower half staged before it, and a
                    table write performed twice stores the same word.
-``rst_smp_n``      Clears the FIFO's write side. The core marks the frames in
-                   progress bad, stops reading the FIFO and restarts framing
-                   at sample 0 when the reset ends. Bin state, results and
-                   registers are kept.
+``rst_smp_n``      Clears the FIFO's write side. The core stops reading the
+                   FIFO and restarts framing at sample 0 when the reset ends.
+                   It reports the frame set being read as bad and a frame set
+                   whose read has ended as usual, after the flush. A ready
+                   frame set that has not started is counted in
+                   ``FRAMES_LOST`` and not reported, and one that is not yet
+                   ready is dropped. Bin state, results and registers are
+                   kept.
 ``rst_reg_n``      Clears the register side of the bridge. ``reg_ack`` is low.
-                   The core drops a pending access, so no access is
-                   acknowledged after the reset that was requested before it.
+                   The core drops a pending access. A ``reg_req`` still high
+                   after ``rst_reg_n`` rises is a new request: it is
+                   performed, a second time if the first was, and
+                   acknowledged.
 =================  ==========================================================
 
 Minimum lengths. A reset pulse must reach the second stage of every
@@ -276,9 +288,8 @@ write side is clocked by ``clk_smp`` and the read side by ``clk_core``. Every
 chain's sample leaves the FIFO in the same core cycle. Both pointers stay at
 zero while either side is in reset.
 
-The FIFO cannot overflow in normal operation because the core reads one entry
-a cycle, 4.5 times the write rate. A full FIFO drops the incoming sample and
-sets the sticky status bit ``fifo_overflow``.
+The core reads one entry a cycle, 4.5 times the write rate. A full FIFO drops
+the incoming sample and sets the sticky status bit ``fifo_overflow``.
 
 Input buffer
 ------------
@@ -519,37 +530,38 @@ Latency
 Core cycles from a frame's last sample at the port to the first report beat
 with its flags, with ``rpt_ready`` high and no reference-table access:
 
-==========================================================  ======
-step                                                        cycles
-==========================================================  ======
-sample FIFO and buffer write                                8
-rest of the frame read after its last sample is written     168
-gap to the other parity's frame, which pushes the bins out  128
-FFT delay lines (1023 samples) and pipeline registers       1043
-power unit and correlator after the last bin, 64 scores     80
-decision and report FIFO                                    12
-total                                                       1439
-==========================================================  ======
+===============================================================  ============
+step                                                             cycles
+===============================================================  ============
+sample FIFO, up to the scheduler                                 9
+rest of the frame read, up to its last sample at the FFT input   165
+128 idle cycles, then the other parity's frame pushes the bins   129
+the next frame's 1023 samples and the 20-cycle FFT pipeline      1042
+power unit, correlator and decision, up to the report FIFO       75 to 82
+report FIFO and output register                                  2
+total                                                            1422 to 1429
+===============================================================  ============
 
-The FFT's pipeline adds 20 cycles to the 1023 advances of its delay lines.
-The reference model's scheduler (``model/lorikeet/scheduler.py``) assumes 40,
-which keeps its figures on the safe side, and gives 1455 cycles for
-continuous input.
+The decision unit starts its pass over a frame set's 64 scores at a multiple
+of eight cycles of a free-running count, which gives the range. The reference
+model's scheduler (``model/lorikeet/scheduler.py``) assumes a 40-cycle FFT
+pipeline and 92 cycles from the last bin to the report, which keeps its
+figures on the safe side.
 
 A frame set with no other frame set behind it waits for the flush in place of
-the 128-cycle gap. The slower cases, as the model's scheduler gives them at
-the nominal clock ratio:
+the 128-cycle gap. The slower cases at the nominal clock ratio, from the
+model's scheduler and from the RTL at both phases of the sample clock:
 
-======================================================================  ======
-case                                                                    cycles
-======================================================================  ======
-continuous input                                                        1455
-last frame set before the stream stops                                  1647
-after a gap of 71 samples, the next frame set waits for a cut           1711
-after a gap of 187 samples, it waits for the end of a dummy frame       1701
-after a gap of 43 samples, it is ready just after a dummy frame starts  1837
-the same frame set is the last before the stream stops                  2157
-======================================================================  ======
+======================================================================  =====  ============
+case                                                                    model  RTL
+======================================================================  =====  ============
+continuous input                                                        1455   1422 to 1429
+last frame set before the stream stops                                  1647   1614 to 1621
+after a gap of 71 samples, the next frame set waits for a cut           1711   1679 to 1685
+after a gap of 187 samples, it waits for the end of a dummy frame       1701   1669 to 1675
+after a gap of 43 samples, it is ready just after a dummy frame starts  1837   1805 to 1811
+the same frame set is the last before the stream stops                  2157   2125 to 2131
+======================================================================  =====  ============
 
 A frame set that waits for a cut or for the end of a dummy frame loses the
 128-cycle gap after it, which keeps it near the other cases. The last row is
@@ -561,8 +573,10 @@ The count must also stay above the gap between frame sets, which is 128
 cycles at the nominal ratio and reaches 320 only with a sample clock about
 17% slow. Between that and the rate margin of 18%, every frame set follows a
 cut dummy frame and stays within 1691 cycles, with none lost or bad. We take
-320. The RTL, with its 20-cycle FFT pipeline, comes in about 20 cycles below
-each figure.
+320.
+
+The bound holds at the rated clocks. With a sample clock 10% fast the slowest
+case takes about 2,210 cycles.
 
 The model was also run with a single gap of up to 760 samples placed from
 300 samples before a frame set's ready point to its last sample, and with the
