@@ -129,6 +129,18 @@ four-chain block (about 1 h 50 min and 23 to 27 GB in F8 and F9) and then `make
 two-signoff` for the part (about 1 h and 16 GB), never side by side. The
 part's results land in `build/2ch`.
 
+## Documents after release 1.3
+
+The interface and the specification were corrected where they contradicted
+the RTL or left a rule open: the report port's gap after a waiting beat, the
+gap rule for samples, RW bits outside the fields, the spectrum field of the
+subchannel beats, what happens to frame sets when framing stops, a request
+held through a register-side reset, the clock ranges and FIFO overflow, the
+register access time, a clear meeting a frame, and the latency tables and
+bound. The latency figures come from run L1 (`runs/l1_latency.rst`), which
+measured the RTL step by step with `tests/latency_probe.py`. The RTL, bench,
+constraints and flow did not change.
+
 ## Targets and results
 
 Every figure of release 1.2 comes from F7 on `a6d605b`, from sign-off's
@@ -264,7 +276,8 @@ release macros with their digests, and checks them against the layout.
 targets: `make synth`, `make place`,
 `make cts`, `make route`, `make gds`, `make picture`, `make picture-small`,
 `make own-checks`, `make check-spare-reach`, and `tb/run.sh` for the bench
-alone.
+alone. `python3 tests/latency_probe.py --out DIR` measures the RTL's latency
+in the specification's cases, step by step (run L1).
 
 The two-chain part has targets of its own: `make two-rtl`, `two-synth`,
 `two-gds` (floorplan to GDS), `two-own-checks`, `two-check-release`,
