@@ -31,6 +31,8 @@ F8     7d7364c     release run      +26.8       0           +3.5   0         pas
 F8     7d7364c     release run      +20.3       0           +4.5   0         pass   two-chain part, PASS, 1.3
 F9     7c9d5e0     make signoff     +26.8       0           +3.5   0         pass   block, PASS, 1.3
 F9     7c9d5e0     make signoff     +20.3       0           +4.5   0         pass   two-chain part, PASS, 1.3
+F10    6c4982f     make signoff     +26.8       0           +3.5   0         pass   block, PASS, documents
+F10    6c4982f     make signoff     +20.3       0           +4.5   0         pass   two-chain part, PASS, documents
 =====  ==========  ===============  ==========  ==========  =====  ========  =====  ============================
 
 Synthesis slack is the netlist timing of ``make timing`` (ideal clocks, no
@@ -56,6 +58,8 @@ for each level.
 F9 (``f9_head.rst``) repeats ``make signoff`` and ``make two-signoff`` on
 the commit after the CI disk check and the view-name change, without the
 release runs; a row for each level.
+F10 (``f10_head.rst``) repeats them on the commit after the document
+corrections; a row for each level.
 
 G1's slack is sign-off's partial run on its routed layout, and so is E2's,
 on the layout of the ECO stage (``e2_function_eco.rst``).

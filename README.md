@@ -139,7 +139,10 @@ held through a register-side reset, the clock ranges and FIFO overflow, the
 register access time, a clear meeting a frame, and the latency tables and
 bound. The latency figures come from run L1 (`runs/l1_latency.rst`), which
 measured the RTL step by step with `tests/latency_probe.py`. The RTL, bench,
-constraints and flow did not change.
+constraints and flow did not change. Run F10 (`runs/f10_head.rst`) repeated
+`make signoff` and `make two-signoff` on a clean checkout of `6c4982f`:
+`SIGNOFF PASS` for both levels, with every figure, own check and layout
+digest as in release 1.3.
 
 ## Targets and results
 
