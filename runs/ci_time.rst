@@ -310,3 +310,7 @@ with ``make views`` and ``make two-views`` of the work tree beside it, and
 on ``7c9d5e0`` in 18:52, alone on the machine. A fourth, on ``8db1b61``
 (a comment in ``flow/views.mk`` changed since), passed all 20 in 12:13,
 alone on the machine.
+
+A rehearsal on ``2c50496``, after the document corrections and run F10,
+passed all 20 steps in 11:51 (``make ci``; 11:57 for the whole of
+``.ci/run``), alone on the machine.
