@@ -219,8 +219,8 @@ class Case:
                 flag |= LATENCY | latencies[(fields["frame"], fields["parity"])] << 16
             self.reports.append((epoch | flag, report))
 
-    def write(self):
-        folder = FOLDERS[self.lanes] / self.name
+    def write(self, root=None):
+        folder = (root or FOLDERS[self.lanes]) / self.name
         folder.mkdir(parents=True, exist_ok=True)
         header = HEADERS[self.lanes]
         plan = [0] * PLAN_WORDS
@@ -340,22 +340,31 @@ def workload(content, lanes):
     return case, require_flags(case)
 
 
+def plan_gaps(case, gaps, count):
+    """Gaps in smp_valid before the given sample numbers, with the model's reports and latencies."""
+    for n, length in sorted(gaps.items()):
+        case.items += [n, length]
+        case.gap_count += 1
+    samples = case.samples(0, count)
+    case.configure(scored_setup(case, samples))
+    case.samples_main = count
+    latencies = model_latencies(count, gaps)
+    case.expect(0, case.block.process(samples), REQUIRED, latencies)
+    return latencies
+
+
 def gaps(content, lanes):
     case = Case("gaps", 0x1002, content, lanes)
     lengths = (84, 88, 114, 198, 202, 230, 312, 316, 340)
     spacing = 3 * HOP
+    gaps = {}
     for index, length in enumerate(lengths):
         # Before sample 32 of a hop (or 288 for the odd chains) no started frame is waiting
         # for a sample, so the gap delays the next frame set without an underrun.
         phase = 32 if index % 2 == 0 else 288
-        case.items += [2 * HOP + index * spacing + phase, length]
-        case.gap_count += 1
+        gaps[2 * HOP + index * spacing + phase] = length
     count = 2 * HOP + len(lengths) * spacing + 2 * HOP
-    samples = case.samples(0, count)
-    case.configure(scored_setup(case, samples))
-    case.samples_main = count
-    gaps = dict(zip(case.items[0::2], case.items[1::2]))
-    case.expect(0, case.block.process(samples), REQUIRED, model_latencies(count, gaps))
+    plan_gaps(case, gaps, count)
     return case, require_flags(case)
 
 

@@ -12,8 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "tests"))
 
-import gen_cases  # noqa: E402
-from gen_cases import HOP, REQUIRED, Case, Content, model_latencies, report_fields, scored_setup  # noqa: E402
+from gen_cases import HOP, Case, Content, plan_gaps, report_fields  # noqa: E402
 
 CORE_PERIOD = 0.69444
 AFTER = 512 * 4 + 1024
@@ -45,17 +44,9 @@ FLUSH_CUT = re.compile(r"^case_flush_cut: pause of (\d+) sample periods and ([\d
 def write_case(folder, gaps, count):
     """A gaps plan with the model's reports and latencies, in folder/tests/cases/gaps."""
     cases = folder / "tests" / "cases"
-    gen_cases.FOLDERS = {2: cases}
     case = Case("gaps", 0x1002, Content(), 2)
-    for n, length in sorted(gaps.items()):
-        case.items += [n, length]
-        case.gap_count += 1
-    samples = case.samples(0, count)
-    case.configure(scored_setup(case, samples))
-    case.samples_main = count
-    latencies = model_latencies(count, gaps)
-    case.expect(0, case.block.process(samples), REQUIRED, latencies)
-    case.write()
+    latencies = plan_gaps(case, gaps, count)
+    case.write(cases)
     common = cases / "common"
     if not common.exists():
         common.symlink_to(ROOT / "tests" / "cases" / "common")

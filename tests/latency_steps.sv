@@ -1,11 +1,9 @@
 // Top-level bench with the core-clock times of each frame set's latency steps.
 module latency_steps;
 
-  lorikeet_cca_tb bench ();
+  import lkt_pkg::*;
 
-  localparam int TAG_W      = 19;
-  localparam int TAG_DUMMY  = 18;
-  localparam int TAG_PARITY = 16;
+  lorikeet_cca_tb bench ();
 
   int accepted;
   int fed;
