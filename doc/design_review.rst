@@ -143,8 +143,8 @@ are covered by a named bench run or layout run. Bench runs are named as in
        cycles after its last sample.
      - minor
      - The flush starts after 320 idle cycles in place of 512. The case now
-       takes 2157 cycles in the model and 2131 in the RTL, and the 128-cycle
-       gap between frame sets still never starts a flush.
+       takes 2157 cycles in the model and up to 2132 in the RTL, and the
+       128-cycle gap between frame sets still never starts a flush.
      - ``test=case_flush_cut``, ``test_cut_then_stream_stops`` in the
        model's tests, and the front-end unit bench
        (``tests/unit/run_frontend.sh``), which checks that the dummy frame

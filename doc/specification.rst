@@ -550,17 +550,17 @@ figures on the safe side.
 
 A frame set with no other frame set behind it waits for the flush in place of
 the 128-cycle gap. The slower cases at the nominal clock ratio, from the
-model's scheduler and from the RTL at both phases of the sample clock:
+model's scheduler and from the RTL over every phase of the clocks:
 
 ======================================================================  =====  ============
 case                                                                    model  RTL
 ======================================================================  =====  ============
 continuous input                                                        1455   1422 to 1429
 last frame set before the stream stops                                  1647   1614 to 1621
-after a gap of 71 samples, the next frame set waits for a cut           1711   1679 to 1685
-after a gap of 187 samples, it waits for the end of a dummy frame       1701   1669 to 1675
-after a gap of 43 samples, it is ready just after a dummy frame starts  1837   1805 to 1811
-the same frame set is the last before the stream stops                  2157   2125 to 2131
+after a gap of 71 samples, the next frame set waits for a cut           1711   1678 to 1686
+after a gap of 187 samples, it waits for the end of a dummy frame       1701   1668 to 1676
+after a gap of 43 samples, it is ready just after a dummy frame starts  1837   1804 to 1812
+the same frame set is the last before the stream stops                  2157   2124 to 2132
 ======================================================================  =====  ============
 
 A frame set that waits for a cut or for the end of a dummy frame loses the

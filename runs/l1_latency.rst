@@ -72,10 +72,10 @@ Diagnosis
   the last bin to the report, 20 and 8 to 15 cycles more than the RTL, so the
   RTL is 26 to 33 cycles below every model figure. The step table's 1439 was
   10 to 17 cycles above the RTL.
-- The latency bound holds at the rated clocks (2131 worst). With a sample
-  clock 10% fast the slowest case takes 2206 cycles, over the bound; the
-  bench's ``case_flush_cut`` fails there, as it should at a clock ratio
-  that the requirements do not rate.
+- The latency bound holds at the rated clocks (2131 worst here, 2132 by the
+  sum of the steps). With a sample clock 10% fast the slowest case takes
+  2206 cycles, over the bound; the bench's ``case_flush_cut`` fails there,
+  as it should at a clock ratio that the requirements do not rate.
 
 Fix
 ---
@@ -98,3 +98,26 @@ Not run
   bench's measure, the time from the last sample's ``clk_smp`` edge to the
   header's transfer rounded to the nearest core cycle, as in ``FIGURE
   frame_latency_cycles``.
+
+Ranges at every phase
+---------------------
+
+The RTL column above holds the least and greatest latency of the 24 runs of
+each case. In the four cases after a gap no run met the top of the read's
+one-cycle spread and the top of the decision unit's eight-cycle spread
+together, so each maximum is one cycle below the sum of the steps' maxima.
+The steps of the table add up to these ranges, which the specification
+gives:
+
+===================================  ===========  ============
+case                                 24 runs      sum of steps
+===================================  ===========  ============
+gap of 71 samples, waits for a cut   1679-1685    1678-1686
+gap of 187, waits for dummy's end    1669-1675    1668-1676
+gap of 43, ready after dummy starts  1805-1811    1804-1812
+the same, last before stream stops   2125-2131    2124-2132
+===================================  ===========  ============
+
+The sums rest on the steps measured here. No further run was made to reach
+the new ends, and the two rows of continuous input and of the last frame set
+already equal their sums.
