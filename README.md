@@ -129,20 +129,13 @@ four-chain block (about 1 h 50 min and 23 to 27 GB in F8 and F9) and then `make
 two-signoff` for the part (about 1 h and 16 GB), never side by side. The
 part's results land in `build/2ch`.
 
-## Documents after release 1.3
+## Last sign-off runs
 
-The interface and the specification were corrected where they contradicted
-the RTL or left a rule open: the report port's gap after a waiting beat, the
-gap rule for samples, RW bits outside the fields, the spectrum field of the
-subchannel beats, what happens to frame sets when framing stops, a request
-held through a register-side reset, the clock ranges and FIFO overflow, the
-register access time, a clear meeting a frame, and the latency tables and
-bound. The latency figures come from run L1 (`runs/l1_latency.rst`), which
-measured the RTL step by step with `tests/latency_probe.py`. The RTL, bench,
-constraints and flow did not change. Run F10 (`runs/f10_head.rst`) repeated
-`make signoff` and `make two-signoff` on a clean checkout of `6c4982f`:
-`SIGNOFF PASS` for both levels, with every figure, own check and layout
-digest as in release 1.3.
+The last `make signoff` and `make two-signoff` ran one after the other on a
+clean checkout of `6c4982f`, whose design is release 1.3's (run F10,
+`runs/f10_head.rst`). Both levels gave `SIGNOFF PASS`, with every figure, own
+check and layout digest as in release 1.3. The block's lock group ran apart
+on the same clone and passed.
 
 ## Targets and results
 
