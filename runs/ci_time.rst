@@ -314,3 +314,5 @@ alone on the machine.
 A rehearsal on ``2c50496``, after the document corrections and run F10,
 passed all 20 steps in 11:51 (``make ci``; 11:57 for the whole of
 ``.ci/run``), alone on the machine.
+A rehearsal on ``4807c54``, after the latency probe took the gaps plan from
+the case generator, passed all 20 steps in 11:59, alone on the machine.
