@@ -50,7 +50,8 @@ def write_case(folder, gaps, count):
     common = cases / "common"
     if not common.exists():
         common.symlink_to(ROOT / "tests" / "cases" / "common")
-    order = [(report_fields(report)["frame"], report_fields(report)["parity"]) for _, report in case.reports]
+    fields = [report_fields(report) for _, report in case.reports]
+    order = [(field["frame"], field["parity"]) for field in fields]
     return order, latencies
 
 
