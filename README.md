@@ -201,6 +201,14 @@ Open in release 1.3, and not blocking sign-off:
   paths, and the bench's two top files the same lane-count define block.
 - The stand-alone SDC of the part's views is up to 30.9 ps pessimistic on
   outputs; `rtl` rests on random cycles for 491 of 72,211 compare points.
+- The bench's register access limit (`ACCESS_MAX`, 300 ns, and one register
+  period) is below the interface's bound for a table access that waits for a
+  clear and then for its bank (about 386 ns). No bench run makes that
+  sequence, so nothing fails on it.
+- Run L1 measured the latency at the rated clocks and, for the slowest case
+  only, at a sample clock 10% and 12% fast; it did not measure the two-chain
+  part. The top of each RTL range of the four waiting cases is the sum of
+  L1's steps, one cycle above what its runs reached.
 
 Closed in release 1.2: the register changes in the interface and the
 specification, their review (design review R23 to R31, with the false
